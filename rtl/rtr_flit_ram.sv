@@ -1,0 +1,35 @@
+module rtr_flit_ram (
+  input  logic         clk,
+  input  logic         write_enable,
+  input  logic [6:0]   write_address,
+  input  logic [127:0] write_data,
+  input  logic         read_enable,
+  input  logic [6:0]   read_address,
+  output logic [127:0] read_data
+);
+
+  fakeregfile_128x64 u_low (
+    .rdata_out (read_data[63:0]),
+    .wdata_in  (write_data[63:0]),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wmask_in  ({64{1'b1}}),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .wclk      (clk),
+    .rclk      (clk)
+  );
+
+  fakeregfile_128x64 u_high (
+    .rdata_out (read_data[127:64]),
+    .wdata_in  (write_data[127:64]),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wmask_in  ({64{1'b1}}),
+    .wen_in    (write_enable),
+    .ren_in    (read_enable),
+    .wclk      (clk),
+    .rclk      (clk)
+  );
+
+endmodule

@@ -1,0 +1,128 @@
+package rtr_pkg;
+
+  localparam int PORTS = 6;
+  localparam int VCS = 4;
+  localparam int HEADS = PORTS * VCS;
+  localparam int FLIT_BITS = 128;
+  localparam int FLOWS = 128;
+  localparam int FLOW_BITS = 7;
+  localparam int QUEUE_DEPTH = 32;
+  localparam int CREDITS = 32;
+  localparam int HOST_PORT = 4;
+  localparam int ESCAPE_VC = 3;
+
+  // head flit fields
+  localparam int DEST_LSB = 0;
+  localparam int FLOW_LSB = 7;
+  localparam int LENGTH_LSB = 14;
+  localparam int KIND_BIT = 18;
+
+  // configuration fields
+  localparam int OPCODE_LSB = 19;
+  localparam int INPUT_LSB = 23;
+  localparam int ALL_BIT = 26;
+  localparam int ENTRY_LSB = 27;
+  localparam int ENTRY_VALID_BIT = 34;
+  localparam int MASK_LSB = 35;
+  localparam int ESCAPE_LSB = 41;
+  localparam int VALUE_LSB = 48;
+
+  localparam logic [3:0] OP_ENTRY = 4'd1;
+  localparam logic [3:0] OP_INTERVAL = 4'd2;
+  localparam logic [3:0] OP_PIN_WAIT = 4'd3;
+  localparam logic [3:0] OP_ENABLE = 4'd4;
+  localparam logic [3:0] OP_STATUS = 4'd5;
+
+  // flow table run counters
+  localparam int RUN_BITS = 6;
+
+  typedef logic [FLIT_BITS-1:0] flit_t;
+
+  // lowest set bit
+  function automatic logic [HEADS-1:0] first_24(input logic [HEADS-1:0] request);
+    return request & (~request + 1'b1);
+  endfunction
+
+  function automatic logic [PORTS-1:0] first_6(input logic [PORTS-1:0] request);
+    return request & (~request + 1'b1);
+  endfunction
+
+  function automatic logic [VCS-1:0] first_4(input logic [VCS-1:0] request);
+    return request & (~request + 1'b1);
+  endfunction
+
+  function automatic logic [FLOWS-1:0] first_128(input logic [FLOWS-1:0] request);
+    return request & (~request + 1'b1);
+  endfunction
+
+  // round robin, starting after the one-hot last grant
+  function automatic logic [HEADS-1:0] rotate_24(input logic [HEADS-1:0] request,
+                                                  input logic [HEADS-1:0] last);
+    logic [HEADS-1:0] above;
+    logic [HEADS-1:0] upper;
+    above = ~((last << 1) - 1'b1);
+    upper = request & above & ~last;
+    return (upper != '0) ? first_24(upper) : first_24(request);
+  endfunction
+
+  function automatic logic [PORTS-1:0] rotate_6(input logic [PORTS-1:0] request,
+                                                 input logic [PORTS-1:0] last);
+    logic [PORTS-1:0] above;
+    logic [PORTS-1:0] upper;
+    above = ~((last << 1) - 1'b1);
+    upper = request & above & ~last;
+    return (upper != '0) ? first_6(upper) : first_6(request);
+  endfunction
+
+  function automatic logic [VCS-1:0] rotate_4(input logic [VCS-1:0] request,
+                                               input logic [VCS-1:0] last);
+    logic [VCS-1:0] above;
+    logic [VCS-1:0] upper;
+    above = ~((last << 1) - 1'b1);
+    upper = request & above & ~last;
+    return (upper != '0) ? first_4(upper) : first_4(request);
+  endfunction
+
+  function automatic logic [FLOWS-1:0] rotate_128(input logic [FLOWS-1:0] request,
+                                                   input logic [FLOWS-1:0] last);
+    logic [FLOWS-1:0] above;
+    logic [FLOWS-1:0] upper;
+    above = ~((last << 1) - 1'b1);
+    upper = request & above & ~last;
+    return (upper != '0) ? first_128(upper) : first_128(request);
+  endfunction
+
+  function automatic logic [2:0] encode_6(input logic [PORTS-1:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      if (onehot[i]) begin
+        index = index | 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [1:0] encode_4(input logic [VCS-1:0] onehot);
+    logic [1:0] index;
+    index = '0;
+    for (int i = 0; i < VCS; i++) begin
+      if (onehot[i]) begin
+        index = index | 2'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [6:0] encode_128(input logic [FLOWS-1:0] onehot);
+    logic [6:0] index;
+    index = '0;
+    for (int i = 0; i < FLOWS; i++) begin
+      if (onehot[i]) begin
+        index = index | 7'(i);
+      end
+    end
+    return index;
+  endfunction
+
+endpackage
