@@ -267,7 +267,7 @@ The outline is a rectangle about 1.4 times as wide as tall, sized from the synth
 
 *The outline from the first synthesis is entered here.*
 
-The macro's 212 pins lie on one long edge, on M4, and M1 to M4 are blocked over it. Four macros stacked along a west or east edge would need 4 × 33.6 = 134.4 um, more than the 133 um edge of DR-9 and with no room for channels. With three 15 um channels they would need 179 um, more than the 146 to 157 um of any outline above. Each port's pair therefore stands two deep from its edge. The outer macro is flush with the core edge, a channel of at least 15 um follows, then the inner macro, both with the pin edge facing the block centre. A pair takes 33.6 um of edge and 8.36 + 15 + 8.36 = 31.7 um of depth, so each west and east edge carries two pairs in 67.2 um, and the smallest outline (146 um tall at 32 entries) still leaves 79 um between and around them. The host and memory pairs lie on their side along the south edge in the same way, clear of the link pairs by one channel. The channels carry soft placement blockages and keep room for the hold buffers at the macro pins.
+The macro's 210 signal pins lie on one long edge, on M4, and M1 to M4 are blocked over it. Four macros stacked along a west or east edge would need 4 × 33.6 = 134.4 um, more than the 133 um edge of DR-9 and with no room for channels. With three 15 um channels they would need 179 um, more than the 146 to 157 um of any outline above. Each port's pair therefore stands two deep from its edge. The outer macro is flush with the core edge, a channel of at least 15 um follows, then the inner macro, both with the pin edge facing the block centre. A pair takes 33.6 um of edge and 8.36 + 15 + 8.36 = 31.7 um of depth, so each west and east edge carries two pairs in 67.2 um, and the smallest outline (146 um tall at 32 entries) still leaves 79 um between and around them. The host and memory pairs lie on their side along the south edge in the same way, clear of the link pairs by one channel. The channels carry soft placement blockages and keep room for the hold buffers at the macro pins.
 
 The crossbar, the allocators, the congestion unit and the flow table take the centre. Each port's input register, front registers, route unit and output register sit between its macros and the centre, about 35 um from its pins.
 
