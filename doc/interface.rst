@@ -278,6 +278,8 @@ The wait is counted from the first cycle in which the head requests an output. `
 
 When the receiver on an output returns a release for a flow, the router lowers that flow's in-flight count and owes one release to the input port on which the oldest unreleased packet of that flow arrived. It sends owed releases on ``P_rx_release_*`` of that input port, at most one per port in a cycle, in an order that is left free. Releases of one flow are matched to its packets in grant order. A flow can arrive on two input ports at once only after an event upstream. A head of a flow that already has unreleased packets from two other input ports waits until the older of those ports' packets are all released.
 
+The in-flight count of a flow is 8 bits wide. A head of a flow with 255 packets in flight waits until one is released.
+
 A release for a flow whose in-flight count is zero is a protocol error. It is ignored and sets the sticky bit ``release_error``.
 
 The memory and host controllers release a packet when they accept its last flit. The router releases a configuration packet on the host port when it executes it, except a status read, whose release follows its response (see below).
