@@ -227,7 +227,7 @@ VCs 0 to 2 are adaptive and VC 3 is the escape channel. The table entry ``E`` re
 
 An output VC is free when no packet holds it. A head takes a free output VC, holds it until its last flit has been sent, and sends each flit only with a credit. The allocator grants at most one head to each output port in a cycle.
 
-Among the candidate ports of an adaptive head the router takes, in this order of preference, a port that is not congested, then a port whose group is not remotely congested, then the next port after the input's rotating pointer. A head whose candidates are all congested, or whose mask is empty, takes the escape port on VC 3 when that VC is free and holds a credit. The choice is recomputed every cycle until the head is granted, so a credit returned in cycle *t* is reflected in the choice made in cycle *t* + 1.
+Among the candidate ports of an adaptive head the router takes, in this order of preference, a port that is not congested, then a port whose group is not remotely congested, then the next port after the input's rotating pointer. The pointer moves past the port of each grant on VCs 0 to 2. Which free adaptive VC of the chosen port a head takes is left free. A head whose candidates are all congested, or whose mask is empty, takes the escape port on VC 3 when that VC is free and holds a credit. The choice is recomputed every cycle until the head is granted, so a credit returned in cycle *t* is reflected in the choice made in cycle *t* + 1.
 
 Congestion
 ----------
@@ -274,7 +274,7 @@ Two events move a pin, and each can reorder the flow:
      - the head takes its escape port on VC 3 and the pin moves there
      - ``escape_moves``
 
-The wait is counted from the first cycle in which the head requests an output. ``PIN_WAIT`` is configurable from 1 to 65535 and is 512 after a core reset. Packets of a flow leave in the order that they arrived on one input for every flow for which neither event is counted.
+The wait is counted from the first cycle in which the head requests an output, and a head times out only while its flow is pinned. A grant to the port and VC where the pin already points counts no event. ``PIN_WAIT`` is configurable from 1 to 65535 and is 512 after a core reset. Packets of a flow that arrive on one VC of one input leave in their arrival order, for every flow for which neither event is counted. Heads of one flow on different VCs or inputs are granted in an order that is left free, and the pin then makes them follow each other on one output VC.
 
 When the receiver on an output returns a release for a flow, the router lowers that flow's in-flight count and owes one release to the input port on which the oldest unreleased packet of that flow arrived. It sends owed releases on ``P_rx_release_*`` of that input port, at most one per port in a cycle, in an order that is left free. Releases of one flow are matched to its packets in grant order. A flow can arrive on two input ports at once only after an event upstream. A head of a flow that already has unreleased packets from two other input ports waits until the older of those ports' packets are all released.
 
@@ -336,11 +336,11 @@ A packet of kind 1 that arrives on the host port is a configuration packet. It i
    * - 5
      - read the status
    * - others
-     - no operation, sets the sticky bit ``config_opcode_error``
+     - no operation, sets the sticky bit ``config_opcode_error``, and is released like a write
 
 A write to an entry at or beyond ``DEST_ENTRIES``, or with ``input`` above 5 and ``all`` clear, changes nothing. A write is seen by lookups from the next cycle on, and heads that have passed the table lookup keep their candidates. An enable write takes effect in the next cycle. The host port stays enabled whatever bit 4 says.
 
-A status read turns the request flit into a response. The response is a single-flit packet of kind 1 with the request's ``dest``, ``flow`` and ``opcode``, length 1, and the fields below. It is routed to the host port (4) as a data head of its flow with the host port as its only candidate and as its escape port, so that it leaves on an adaptive VC of the host port or, for a request on VC 3, on VC 3. The host controller releases the response like any other packet, and that release is returned on ``host_rx_release_*`` as the release of the request.
+A status read turns the request flit into a response. The response is a single-flit packet of kind 1 with the request's ``dest``, ``flow`` and ``opcode``, length 1, and the fields below. It is routed to the host port (4) as a data head of its flow with the host port as its only candidate and as its escape port, so that it leaves on an adaptive VC of the host port or, for a request on VC 3, on VC 3. The request's credit is returned when the response crosses the switch. The host controller releases the response like any other packet, and that release is returned on ``host_rx_release_*`` as the release of the request.
 
 .. list-table:: Status response
    :header-rows: 1
