@@ -6,6 +6,16 @@
     "rtl/rtr_sync.sv",
     "rtl/rtr_reset_sync.sv",
     "rtl/rtr_flit_ram.sv",
+    "rtl/rtr_input_port.sv",
+    "rtl/rtr_route_unit.sv",
+    "rtl/rtr_flow_table.sv",
+    "rtl/rtr_congestion.sv",
+    "rtl/rtr_interval_timer.sv",
+    "rtl/rtr_vc_alloc.sv",
+    "rtl/rtr_sw_alloc.sv",
+    "rtl/rtr_crossbar.sv",
+    "rtl/rtr_output_port.sv",
+    "rtl/rtr_config.sv",
     "rtl/wenchi_rtr.sv"
   ],
   "inc": [],

@@ -6,7 +6,6 @@ package rtr_pkg;
   localparam int FLIT_BITS = 128;
   localparam int FLOWS = 128;
   localparam int FLOW_BITS = 7;
-  localparam int QUEUE_DEPTH = 32;
   localparam int CREDITS = 32;
   localparam int HOST_PORT = 4;
   localparam int ESCAPE_VC = 3;

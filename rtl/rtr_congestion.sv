@@ -1,0 +1,139 @@
+module rtr_congestion
+  import rtr_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [PORTS-1:0] credit_valid,
+  input  logic [1:0]       credit_vc [PORTS],
+  input  logic [PORTS-1:0] credit_congested,
+
+  input  logic [PORTS-1:0] consume_valid,
+  input  logic [1:0]       consume_vc [PORTS],
+
+  input  logic             interval_end,
+
+  output logic [HEADS-1:0] credit_available,
+  output logic [PORTS-1:0] congested_now,
+  output logic [PORTS-1:0] congested,
+  output logic [3:0]       remote,
+  output logic             router_state
+);
+
+  localparam int COUNT_BITS = 15;
+
+  // free credits of each output VC and their total for each port
+  logic [5:0] free_count [HEADS];
+  logic [7:0] total [PORTS];
+  logic [PORTS-1:0] total_high;
+  logic [PORTS-1:0] total_edge;
+
+  logic [5:0] free_count_next [HEADS];
+  logic [7:0] total_next [PORTS];
+
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      for (int c = 0; c < VCS; c++) begin
+        logic returned;
+        logic used;
+        returned = credit_valid[o] && (credit_vc[o] == 2'(c));
+        used = consume_valid[o] && (consume_vc[o] == 2'(c));
+        free_count_next[o * VCS + c] = free_count[o * VCS + c] + 6'(returned) - 6'(used);
+      end
+      total_next[o] = total[o] + 8'(credit_valid[o]) - 8'(consume_valid[o]);
+    end
+  end
+
+  // a credit in the input register can be used at once
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      for (int c = 0; c < VCS; c++) begin
+        credit_available[o * VCS + c] = (free_count[o * VCS + c] != '0)
+                                     || (credit_valid[o] && (credit_vc[o] == 2'(c)));
+      end
+    end
+  end
+
+  // a credit in the input register counts at once: total plus one is at least 64
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      congested_now[o] = !(total_high[o] || (total_edge[o] && credit_valid[o]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < HEADS; i++) begin
+        free_count[i] <= 6'(CREDITS);
+      end
+      for (int o = 0; o < PORTS; o++) begin
+        total[o] <= 8'(CREDITS * VCS);
+      end
+      total_high <= '1;
+      total_edge <= '0;
+      congested <= '0;
+    end else begin
+      for (int i = 0; i < HEADS; i++) begin
+        free_count[i] <= free_count_next[i];
+      end
+      for (int o = 0; o < PORTS; o++) begin
+        total[o] <= total_next[o];
+        total_high[o] <= (total_next[o] >= 8'd64);
+        total_edge[o] <= (total_next[o] == 8'd63);
+        congested[o] <= (total_next[o] < 8'd64);
+      end
+    end
+  end
+
+  always_comb begin
+    logic [2:0] count;
+    count = '0;
+    for (int o = 0; o < PORTS; o++) begin
+      count = count + 3'(congested[o]);
+    end
+    router_state = (count >= 3'd3);
+  end
+
+  // receivers' latest states, averaged over each interval
+  logic [PORTS-1:0] latest;
+  logic [COUNT_BITS-1:0] busy [PORTS];
+  logic [COUNT_BITS-1:0] cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latest <= '0;
+      for (int o = 0; o < PORTS; o++) begin
+        busy[o] <= '0;
+      end
+      cycles <= '0;
+      remote <= '0;
+    end else begin
+      for (int o = 0; o < PORTS; o++) begin
+        if (credit_valid[o]) begin
+          latest[o] <= credit_congested[o];
+        end
+      end
+      if (interval_end) begin
+        remote[0] <= ({1'b0, busy[0]} + {1'b0, busy[1]}) >= {1'b0, cycles};
+        remote[1] <= ({1'b0, busy[2]} + {1'b0, busy[3]}) >= {1'b0, cycles};
+        remote[2] <= {busy[4], 1'b0} >= {1'b0, cycles};
+        remote[3] <= {busy[5], 1'b0} >= {1'b0, cycles};
+        for (int o = 0; o < PORTS; o++) begin
+          busy[o] <= '0;
+        end
+        cycles <= '0;
+      end else begin
+        // counts hold at their limit while the reference clock is stopped
+        for (int o = 0; o < PORTS; o++) begin
+          if (latest[o] && (busy[o] != '1)) begin
+            busy[o] <= busy[o] + 1'b1;
+          end
+        end
+        if (cycles != '1) begin
+          cycles <= cycles + 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

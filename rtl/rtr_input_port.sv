@@ -1,0 +1,322 @@
+module rtr_input_port
+  import rtr_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 host,
+  input  logic                 enable,
+
+  input  logic                 rx_valid,
+  input  logic [1:0]           rx_vc,
+  input  flit_t                rx_flit,
+  output logic                 rx_ready,
+  output logic                 rx_credit_valid,
+  output logic [1:0]           rx_credit_vc,
+  output logic                 rx_credit_congested,
+  output logic                 rx_release_valid,
+  output logic [FLOW_BITS-1:0] rx_release_flow,
+  input  logic                 tx_credit_valid,
+  input  logic [1:0]           tx_credit_vc,
+  input  logic                 tx_credit_congested,
+  input  logic                 tx_release_valid,
+  input  logic [FLOW_BITS-1:0] tx_release_flow,
+
+  output logic                 credit_valid,
+  output logic [1:0]           credit_vc,
+  output logic                 credit_congested,
+  output logic                 release_valid,
+  output logic [FLOW_BITS-1:0] release_flow,
+
+  input  logic                 router_state,
+  input  logic                 send_valid,
+  input  logic [FLOW_BITS-1:0] send_flow,
+
+  output logic [VCS*FLIT_BITS-1:0] front_flits,
+  output flit_t                arrival_flit,
+  output logic [VCS-1:0]       head_waiting,
+  output logic [VCS-1:0]       bypass_head,
+  output logic [VCS-1:0]       response,
+
+  input  logic [VCS-1:0]       va_grant,
+  input  logic [VCS*3-1:0]     va_port,
+  input  logic [VCS*2-1:0]     va_vc,
+
+  input  logic [HEADS-1:0]     credit_available,
+  input  logic [PORTS-1:0]     space,
+  output logic                 sa_request,
+  output logic [2:0]           sa_port,
+  output logic [1:0]           sa_vc,
+  output logic                 sa_last,
+  input  logic                 sa_grant,
+  output flit_t                xbar_flit,
+
+  output logic                 execute,
+  output flit_t                execute_flit,
+  input  logic [127:23]        status
+);
+
+  flit_t front_flit [VCS];
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      front_flits[v * FLIT_BITS +: FLIT_BITS] = front_flit[v];
+    end
+  end
+
+  // input register
+  logic       arrival_valid;
+  logic       arrival_ready;
+  logic [1:0] arrival_vc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+      arrival_ready <= 1'b0;
+      credit_valid <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      arrival_valid <= rx_valid;
+      arrival_ready <= enable;
+      credit_valid <= tx_credit_valid;
+      release_valid <= tx_release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_vc <= rx_vc;
+    arrival_flit <= rx_flit;
+    credit_vc <= tx_credit_vc;
+    credit_congested <= tx_credit_congested;
+    release_flow <= tx_release_flow;
+  end
+
+  assign rx_ready = enable && rst_n;
+
+  // queue state of each VC
+  logic [VCS-1:0] front_valid;
+  logic [VCS-1:0] leaving;
+  logic [VCS-1:0] refill;
+  logic [5:0]     count [VCS];
+  logic [4:0]     write_pointer [VCS];
+  logic [4:0]     read_pointer [VCS];
+
+  // packet state of each VC
+  logic [VCS-1:0] allocated;
+  logic [2:0]     out_port [VCS];
+  logic [1:0]     out_vc [VCS];
+  logic [3:0]     remaining [VCS];
+  logic [3:0]     drop [VCS];
+  logic [VCS-1:0] last_pick;
+
+  logic           ram_write;
+  logic [6:0]     ram_write_address;
+  logic           ram_read;
+  logic [6:0]     ram_read_address;
+  flit_t          ram_data;
+
+  logic [VCS-1:0] arrive;
+  logic [VCS-1:0] bypass;
+  logic [VCS-1:0] present;
+  logic [VCS-1:0] available;
+  logic [VCS-1:0] data_request;
+  logic [VCS-1:0] drop_request;
+  logic [VCS-1:0] config_request;
+  logic [VCS-1:0] pick;
+  logic [VCS-1:0] granted;
+  logic [VCS-1:0] status_read;
+  logic [VCS-1:0] departing;
+  logic [VCS-1:0] prefetch;
+  logic [VCS-1:0] read_select;
+  logic [VCS-1:0] lands;
+
+  // buffer write, or bypass into an empty VC's front register
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      logic vacant;
+      logic empty;
+      arrive[v] = arrival_valid && arrival_ready && (arrival_vc == 2'(v));
+      vacant = !front_valid[v] || leaving[v];
+      empty = (count[v] == '0) && !refill[v] && vacant;
+      bypass[v] = arrive[v] && empty;
+      present[v] = front_valid[v] && !leaving[v];
+      available[v] = present[v] || refill[v] || bypass[v];
+    end
+    ram_write = (arrive & ~bypass) != '0;
+    ram_write_address = {arrival_vc, write_pointer[arrival_vc]};
+  end
+
+  // what the flit at the front of each VC asks for
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      logic config_kind;
+      config_kind = host && front_flit[v][KIND_BIT] && !response[v];
+      data_request[v] = allocated[v] && available[v]
+                     && credit_available[{out_port[v], out_vc[v]}] && space[out_port[v]];
+      drop_request[v] = !allocated[v] && (drop[v] != '0) && !response[v] && available[v];
+      config_request[v] = present[v] && !allocated[v] && (drop[v] == '0) && config_kind;
+      head_waiting[v] = present[v] && !allocated[v] && (drop[v] == '0) && !config_kind;
+      bypass_head[v] = bypass[v] && !allocated[v] && (drop[v] == '0)
+                    && !(host && arrival_flit[KIND_BIT]);
+    end
+  end
+
+  // one switch slot a cycle, rotating over the VCs
+  always_comb begin
+    pick = rotate_4(data_request | drop_request | config_request, last_pick);
+    sa_request = (pick & allocated) != '0;
+    sa_port = out_port[encode_4(pick)];
+    sa_vc = out_vc[encode_4(pick)];
+    sa_last = (remaining[encode_4(pick)] == 4'd1);
+  end
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      granted[v] = pick[v] && (!allocated[v] || sa_grant);
+      status_read[v] = pick[v] && config_request[v]
+                    && (front_flit[v][OPCODE_LSB +: 4] == OP_STATUS);
+      departing[v] = granted[v] && !status_read[v];
+    end
+    execute = (pick & config_request) != '0;
+    execute_flit = front_flit[encode_4(pick)] & {FLIT_BITS{execute}};
+  end
+
+  // refill read: an empty front first, else the picked VC, which is used
+  // only if its flit is granted and so leaves as the read data lands
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      prefetch[v] = !available[v] && (count[v] != '0);
+    end
+    if (prefetch != '0) begin
+      read_select = first_4(prefetch);
+      ram_read = 1'b1;
+      lands = read_select;
+    end else begin
+      read_select = pick;
+      ram_read = (pick != '0) && (count[encode_4(pick)] != '0);
+      for (int v = 0; v < VCS; v++) begin
+        lands[v] = departing[v] && (count[v] != '0);
+      end
+    end
+    ram_read_address = {encode_4(read_select), read_pointer[encode_4(read_select)]};
+  end
+
+  rtr_flit_ram u_ram (
+    .clk           (clk),
+    .write_enable  (ram_write),
+    .write_address (ram_write_address),
+    .write_data    (arrival_flit),
+    .read_enable   (ram_read),
+    .read_address  (ram_read_address),
+    .read_data     (ram_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_valid <= '0;
+      leaving <= '0;
+      refill <= '0;
+      allocated <= '0;
+      response <= '0;
+      last_pick <= '0;
+      for (int v = 0; v < VCS; v++) begin
+        count[v] <= '0;
+        write_pointer[v] <= '0;
+        read_pointer[v] <= '0;
+        remaining[v] <= '0;
+        drop[v] <= '0;
+      end
+    end else begin
+      front_valid <= refill | bypass | present;
+      leaving <= departing;
+      refill <= lands;
+      if (granted != '0) begin
+        last_pick <= pick;
+      end
+      for (int v = 0; v < VCS; v++) begin
+        logic written;
+        written = arrive[v] && !bypass[v];
+        count[v] <= count[v] + 6'(written) - 6'(lands[v]);
+        write_pointer[v] <= write_pointer[v] + 5'(written);
+        read_pointer[v] <= read_pointer[v] + 5'(lands[v]);
+
+        if (va_grant[v]) begin
+          allocated[v] <= 1'b1;
+          if (front_flit[v][LENGTH_LSB +: 4] == '0) begin
+            remaining[v] <= 4'd1;
+          end else begin
+            remaining[v] <= front_flit[v][LENGTH_LSB +: 4];
+          end
+        end else if (granted[v] && allocated[v]) begin
+          remaining[v] <= remaining[v] - 1'b1;
+          if (remaining[v] == 4'd1) begin
+            allocated[v] <= 1'b0;
+            response[v] <= 1'b0;
+          end
+        end
+
+        // configuration heads set up the drop of their other flits
+        if (granted[v] && config_request[v]) begin
+          if (front_flit[v][LENGTH_LSB +: 4] == '0) begin
+            drop[v] <= '0;
+          end else begin
+            drop[v] <= front_flit[v][LENGTH_LSB +: 4] - 1'b1;
+          end
+        end else if (granted[v] && drop_request[v]) begin
+          drop[v] <= drop[v] - 1'b1;
+        end
+
+        if (status_read[v]) begin
+          response[v] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (va_grant[v]) begin
+        out_port[v] <= va_port[v * 3 +: 3];
+        out_vc[v] <= va_vc[v * 2 +: 2];
+      end
+      if (refill[v]) begin
+        front_flit[v] <= ram_data;
+      end else if (bypass[v]) begin
+        front_flit[v] <= arrival_flit;
+      end else if (status_read[v]) begin
+        front_flit[v] <= {status, front_flit[v][22:18], 4'd1, front_flit[v][13:0]};
+      end
+    end
+  end
+
+  // switch input: the flit granted at the last edge
+  always_comb begin
+    xbar_flit = '0;
+    for (int v = 0; v < VCS; v++) begin
+      xbar_flit = xbar_flit | (front_flit[v] & {FLIT_BITS{leaving[v]}});
+    end
+  end
+
+  // credit and release returns to the sender
+  logic credit_out;
+  logic release_out;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_out <= 1'b0;
+      release_out <= 1'b0;
+    end else begin
+      credit_out <= (leaving != '0);
+      release_out <= send_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_credit_vc <= encode_4(leaving);
+    rx_credit_congested <= router_state;
+    rx_release_flow <= send_flow;
+  end
+
+  assign rx_credit_valid = credit_out && rst_n;
+  assign rx_release_valid = release_out && rst_n;
+
+endmodule

@@ -1,0 +1,293 @@
+module rtr_route_unit
+  import rtr_pkg::*;
+#(
+  parameter int DEST_ENTRIES = 64
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 table_write,
+  input  logic [6:0]           table_entry,
+  input  logic                 table_valid,
+  input  logic [5:0]           table_mask,
+  input  logic [2:0]           table_escape,
+
+  input  logic [VCS*14-1:0]    front_heads,
+  input  logic [13:0]          arrival_head,
+  input  logic [VCS-1:0]       head_waiting,
+  input  logic [VCS-1:0]       bypass_head,
+  input  logic [VCS-1:0]       response,
+
+  output logic                 read_valid,
+  output logic [VCS-1:0]       read_vc,
+  output logic [FLOW_BITS-1:0] read_flow,
+
+  input  logic [VCS-1:0]       view_pinned,
+  input  logic [VCS*3-1:0]     view_ports,
+  input  logic [VCS*2-1:0]     view_vcs,
+
+  input  logic [PORTS-1:0]     congested_now,
+  input  logic [PORTS-1:0]     remote_port,
+  input  logic [HEADS-1:0]     owned,
+  input  logic [HEADS-1:0]     credit_available,
+  input  logic [15:0]          pin_wait,
+
+  input  logic [VCS-1:0]       va_grant,
+  output logic [VCS-1:0]       choice_valid,
+  output logic [VCS*3-1:0]     choice_ports,
+  output logic [VCS*2-1:0]     choice_vcs,
+  output logic [VCS-1:0]       choice_escape
+);
+
+  logic [13:0] front_head [VCS];
+  logic [2:0]  view_port [VCS];
+  logic [1:0]  view_vc [VCS];
+  logic [2:0]  choice_port [VCS];
+  logic [1:0]  choice_vc [VCS];
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      front_head[v] = front_heads[v * 14 +: 14];
+      view_port[v] = view_ports[v * 3 +: 3];
+      view_vc[v] = view_vcs[v * 2 +: 2];
+      choice_ports[v * 3 +: 3] = choice_port[v];
+      choice_vcs[v * 2 +: 2] = choice_vc[v];
+    end
+  end
+
+  // destination table, one clock gate per entry
+  logic [DEST_ENTRIES-1:0] entry_valid;
+  logic [5:0]              entry_mask [DEST_ENTRIES];
+  logic [2:0]              entry_escape [DEST_ENTRIES];
+
+  for (genvar e = 0; e < DEST_ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+    logic valid_bit;
+    logic [5:0] mask;
+    logic [2:0] escape;
+
+    rtr_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((table_write && (table_entry == 7'(e))) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        valid_bit <= 1'b0;
+      end else begin
+        valid_bit <= table_valid;
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      mask <= table_mask;
+      escape <= table_escape;
+    end
+
+    assign entry_valid[e] = valid_bit;
+    assign entry_mask[e] = mask;
+    assign entry_escape[e] = escape;
+  end
+
+  // one lookup a cycle: a head waiting in its front register first,
+  // else a head bypassing into one, else a refresh of a waiting head's pin
+  logic [VCS-1:0] routed;
+  logic [VCS-1:0] last_refresh;
+  logic [VCS-1:0] slot;
+  logic           lookup;
+  logic [13:0]    source;
+  logic [5:0]     lookup_mask;
+  logic [2:0]     lookup_escape;
+
+  always_comb begin
+    logic [VCS-1:0] pending;
+    logic [6:0] dest;
+    logic hit;
+    logic [5:0] mask;
+    logic [2:0] escape;
+    pending = head_waiting & ~routed;
+    if (pending != '0) begin
+      slot = first_4(pending);
+      lookup = 1'b1;
+      source = front_head[encode_4(slot)];
+    end else if (bypass_head != '0) begin
+      slot = bypass_head;
+      lookup = 1'b1;
+      source = arrival_head;
+    end else begin
+      slot = rotate_4(head_waiting & routed, last_refresh);
+      lookup = 1'b0;
+      source = front_head[encode_4(slot)];
+    end
+    read_valid = (slot != '0);
+    read_vc = slot;
+    read_flow = source[FLOW_LSB +: FLOW_BITS];
+
+    dest = source[DEST_LSB +: 7];
+    hit = 1'b0;
+    mask = '0;
+    escape = '0;
+    for (int e = 0; e < DEST_ENTRIES; e++) begin
+      if (dest == 7'(e)) begin
+        hit = entry_valid[e];
+        mask = entry_mask[e];
+        escape = entry_escape[e];
+      end
+    end
+
+    // unknown destinations go to the host port on VC 3
+    if ((slot & response) != '0) begin
+      lookup_mask = 6'(1 << HOST_PORT);
+      lookup_escape = 3'(HOST_PORT);
+    end else if (hit && (escape <= 3'd5)) begin
+      lookup_mask = mask;
+      lookup_escape = escape;
+    end else begin
+      lookup_mask = '0;
+      lookup_escape = 3'(HOST_PORT);
+    end
+  end
+
+  logic [5:0]  route_mask [VCS];
+  logic [2:0]  route_escape [VCS];
+  logic [15:0] wait_count [VCS];
+  logic [PORTS-1:0] pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      routed <= '0;
+      last_refresh <= '0;
+      for (int v = 0; v < VCS; v++) begin
+        wait_count[v] <= '0;
+      end
+    end else begin
+      if (!lookup && (slot != '0)) begin
+        last_refresh <= slot;
+      end
+      for (int v = 0; v < VCS; v++) begin
+        if (lookup && slot[v]) begin
+          routed[v] <= 1'b1;
+          wait_count[v] <= '0;
+        end else if (va_grant[v]) begin
+          routed[v] <= 1'b0;
+        end else if (routed[v] && (wait_count[v] != '1)) begin
+          wait_count[v] <= wait_count[v] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VCS; v++) begin
+      if (lookup && slot[v]) begin
+        route_mask[v] <= lookup_mask;
+        route_escape[v] <= lookup_escape;
+      end
+    end
+  end
+
+  // route selection, recomputed every cycle until the grant
+  logic [VCS-1:0] select_valid;
+  logic [2:0]     select_port [VCS];
+  logic [1:0]     select_vc [VCS];
+  logic [VCS-1:0] select_escape;
+
+  always_comb begin
+    logic [PORTS-1:0] free_adaptive;
+    for (int o = 0; o < PORTS; o++) begin
+      free_adaptive[o] = (owned[o * VCS +: 3] != 3'b111);
+    end
+
+    for (int v = 0; v < VCS; v++) begin
+      logic [2:0] escape;
+      logic escape_free;
+      logic escape_ready;
+      logic timed_out;
+      logic [PORTS-1:0] candidates;
+      logic [PORTS-1:0] preferred;
+      logic [PORTS-1:0] port_onehot;
+      logic [2:0] port;
+      logic [2:0] free_vcs;
+      logic [2:0] credited_vcs;
+      logic [2:0] vc_pick;
+      logic [1:0] vc_index;
+
+      escape = route_escape[v];
+      escape_free = !owned[{escape, 2'(ESCAPE_VC)}];
+      escape_ready = escape_free && credit_available[{escape, 2'(ESCAPE_VC)}];
+      timed_out = (wait_count[v] >= pin_wait);
+
+      candidates = route_mask[v] & free_adaptive;
+      if ((candidates & ~congested_now & ~remote_port) != '0) begin
+        preferred = candidates & ~congested_now & ~remote_port;
+      end else if ((candidates & ~congested_now) != '0) begin
+        preferred = candidates & ~congested_now;
+      end else if ((candidates & ~remote_port) != '0) begin
+        preferred = candidates & ~remote_port;
+      end else begin
+        preferred = candidates;
+      end
+      port_onehot = rotate_6(preferred, pointer);
+      port = encode_6(port_onehot);
+      free_vcs = ~owned[{port, 2'd0} +: 3];
+      credited_vcs = free_vcs & credit_available[{port, 2'd0} +: 3];
+      if (credited_vcs != '0) begin
+        vc_pick = credited_vcs & (~credited_vcs + 1'b1);
+      end else begin
+        vc_pick = free_vcs & (~free_vcs + 1'b1);
+      end
+
+      vc_index = '0;
+      for (int i = 0; i < 3; i++) begin
+        if (vc_pick[i]) begin
+          vc_index = vc_index | 2'(i);
+        end
+      end
+
+      select_escape[v] = 1'b0;
+      if ((v == ESCAPE_VC) || (view_pinned[v] && timed_out)) begin
+        select_valid[v] = escape_free;
+        select_port[v] = escape;
+        select_vc[v] = 2'(ESCAPE_VC);
+        select_escape[v] = 1'b1;
+      end else if (view_pinned[v]) begin
+        select_valid[v] = !owned[{view_port[v], view_vc[v]}];
+        select_port[v] = view_port[v];
+        select_vc[v] = view_vc[v];
+      end else if (((route_mask[v] & ~congested_now) == '0) && escape_ready) begin
+        select_valid[v] = 1'b1;
+        select_port[v] = escape;
+        select_vc[v] = 2'(ESCAPE_VC);
+      end else begin
+        select_valid[v] = (candidates != '0);
+        select_port[v] = port;
+        select_vc[v] = vc_index;
+      end
+      select_valid[v] = select_valid[v] && routed[v] && head_waiting[v] && !va_grant[v];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_valid <= '0;
+      pointer <= '0;
+    end else begin
+      choice_valid <= select_valid;
+      for (int v = 0; v < VCS; v++) begin
+        if (va_grant[v]) begin
+          pointer <= 6'(1 << choice_port[v]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    choice_port <= select_port;
+    choice_vc <= select_vc;
+    choice_escape <= select_escape;
+  end
+
+endmodule
