@@ -43,11 +43,12 @@ module rtr_input_port
 
   input  logic [HEADS-1:0]     credit_available,
   input  logic [PORTS-1:0]     space,
-  output logic                 sa_request,
-  output logic [2:0]           sa_port,
-  output logic [1:0]           sa_vc,
-  output logic                 sa_last,
-  input  logic                 sa_grant,
+  output logic [VCS-1:0]       sa_request,
+  output logic [VCS*3-1:0]     sa_port,
+  output logic [VCS*2-1:0]     sa_vc,
+  output logic [VCS-1:0]       sa_last,
+  output logic [VCS-1:0]       sa_preferred,
+  input  logic [VCS-1:0]       sa_grant,
   output flit_t                xbar_flit,
 
   output logic                 execute,
@@ -160,18 +161,25 @@ module rtr_input_port
     end
   end
 
-  // one switch slot a cycle, rotating over the VCs
+  // one switch slot a cycle: the local pick executes configuration or
+  // drops a flit, else every data VC bids and the allocator accepts one
+  logic local_slot;
+
   always_comb begin
     pick = rotate_4(data_request | drop_request | config_request, last_pick);
-    sa_request = (pick & allocated) != '0;
-    sa_port = out_port[encode_4(pick)];
-    sa_vc = out_vc[encode_4(pick)];
-    sa_last = (remaining[encode_4(pick)] == 4'd1);
+    local_slot = (pick & ~allocated) != '0;
+    sa_preferred = pick;
+    for (int v = 0; v < VCS; v++) begin
+      sa_request[v] = data_request[v] && !local_slot;
+      sa_port[v * 3 +: 3] = out_port[v];
+      sa_vc[v * 2 +: 2] = out_vc[v];
+      sa_last[v] = (remaining[v] == 4'd1);
+    end
   end
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      granted[v] = pick[v] && (!allocated[v] || sa_grant);
+      granted[v] = (pick[v] && !allocated[v]) || sa_grant[v];
       status_read[v] = pick[v] && config_request[v]
                     && (front_flit[v][OPCODE_LSB +: 4] == OP_STATUS);
       departing[v] = granted[v] && !status_read[v];
@@ -194,7 +202,7 @@ module rtr_input_port
       read_select = pick;
       ram_read = (pick != '0) && (count[encode_4(pick)] != '0);
       for (int v = 0; v < VCS; v++) begin
-        lands[v] = departing[v] && (count[v] != '0);
+        lands[v] = pick[v] && departing[v] && (count[v] != '0);
       end
     end
     ram_read_address = {encode_4(read_select), read_pointer[encode_4(read_select)]};
@@ -230,7 +238,7 @@ module rtr_input_port
       leaving <= departing;
       refill <= lands;
       if (granted != '0) begin
-        last_pick <= pick;
+        last_pick <= granted;
       end
       for (int v = 0; v < VCS; v++) begin
         logic written;

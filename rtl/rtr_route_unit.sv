@@ -37,7 +37,8 @@ module rtr_route_unit
   output logic [VCS-1:0]       choice_valid,
   output logic [VCS*3-1:0]     choice_ports,
   output logic [VCS*2-1:0]     choice_vcs,
-  output logic [VCS-1:0]       choice_escape
+  output logic [VCS-1:0]       choice_escape,
+  output logic [VCS-1:0]       choice_adaptive
 );
 
   logic [13:0] front_head [VCS];
@@ -194,6 +195,7 @@ module rtr_route_unit
   logic [2:0]     select_port [VCS];
   logic [1:0]     select_vc [VCS];
   logic [VCS-1:0] select_escape;
+  logic [VCS-1:0] select_adaptive;
 
   always_comb begin
     logic [PORTS-1:0] free_adaptive;
@@ -210,17 +212,19 @@ module rtr_route_unit
       logic [PORTS-1:0] preferred;
       logic [PORTS-1:0] port_onehot;
       logic [2:0] port;
-      logic [2:0] free_vcs;
-      logic [2:0] credited_vcs;
-      logic [2:0] vc_pick;
-      logic [1:0] vc_index;
 
       escape = route_escape[v];
       escape_free = !owned[{escape, 2'(ESCAPE_VC)}];
       escape_ready = escape_free && credit_available[{escape, 2'(ESCAPE_VC)}];
       timed_out = (wait_count[v] >= pin_wait);
 
-      candidates = route_mask[v] & free_adaptive;
+      // a port with a free VC if there is one, else the best port, whose
+      // VC is assigned at the grant
+      if ((route_mask[v] & free_adaptive) != '0) begin
+        candidates = route_mask[v] & free_adaptive;
+      end else begin
+        candidates = route_mask[v];
+      end
       if ((candidates & ~congested_now & ~remote_port) != '0) begin
         preferred = candidates & ~congested_now & ~remote_port;
       end else if ((candidates & ~congested_now) != '0) begin
@@ -232,22 +236,9 @@ module rtr_route_unit
       end
       port_onehot = rotate_6(preferred, pointer);
       port = encode_6(port_onehot);
-      free_vcs = ~owned[{port, 2'd0} +: 3];
-      credited_vcs = free_vcs & credit_available[{port, 2'd0} +: 3];
-      if (credited_vcs != '0) begin
-        vc_pick = credited_vcs & (~credited_vcs + 1'b1);
-      end else begin
-        vc_pick = free_vcs & (~free_vcs + 1'b1);
-      end
-
-      vc_index = '0;
-      for (int i = 0; i < 3; i++) begin
-        if (vc_pick[i]) begin
-          vc_index = vc_index | 2'(i);
-        end
-      end
 
       select_escape[v] = 1'b0;
+      select_adaptive[v] = 1'b0;
       if ((v == ESCAPE_VC) || (view_pinned[v] && timed_out)) begin
         select_valid[v] = escape_free;
         select_port[v] = escape;
@@ -264,7 +255,8 @@ module rtr_route_unit
       end else begin
         select_valid[v] = (candidates != '0);
         select_port[v] = port;
-        select_vc[v] = vc_index;
+        select_vc[v] = '0;
+        select_adaptive[v] = 1'b1;
       end
       select_valid[v] = select_valid[v] && routed[v] && head_waiting[v] && !va_grant[v];
     end
@@ -277,7 +269,7 @@ module rtr_route_unit
     end else begin
       choice_valid <= select_valid;
       for (int v = 0; v < VCS; v++) begin
-        if (va_grant[v]) begin
+        if (va_grant[v] && (choice_adaptive[v] || (choice_vc[v] != 2'(ESCAPE_VC)))) begin
           pointer <= 6'(1 << choice_port[v]);
         end
       end
@@ -288,6 +280,7 @@ module rtr_route_unit
     choice_port <= select_port;
     choice_vc <= select_vc;
     choice_escape <= select_escape;
+    choice_adaptive <= select_adaptive;
   end
 
 endmodule

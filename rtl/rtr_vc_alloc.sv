@@ -8,6 +8,7 @@ module rtr_vc_alloc
   input  logic [2:0]           choice_port [HEADS],
   input  logic [1:0]           choice_vc [HEADS],
   input  logic [HEADS-1:0]     choice_escape,
+  input  logic [HEADS-1:0]     choice_adaptive,
   input  logic [FLOW_BITS-1:0] head_flow [HEADS],
 
   input  logic [HEADS-1:0]     view_pinned,
@@ -17,8 +18,10 @@ module rtr_vc_alloc
   input  logic [HEADS-1:0]     same_flow [HEADS],
 
   input  logic [HEADS-1:0]     owned,
+  input  logic [HEADS-1:0]     credit_available,
 
   output logic [HEADS-1:0]     head_grant,
+  output logic [HEADS*2-1:0]   head_vc,
   output logic [HEADS-1:0]     take,
 
   output logic [PORTS-1:0]     grant_valid,
@@ -33,15 +36,52 @@ module rtr_vc_alloc
   logic [HEADS-1:0] move;
   logic [HEADS-1:0] early;
   logic [HEADS-1:0] request;
+  logic [1:0]       assigned [HEADS];
+
+  // the adaptive VC of each port handed out at a grant: a free one with a
+  // credit first, so that it depends on registers and the input credits only
+  logic [PORTS-1:0] port_free;
+  logic [1:0]       port_vc [PORTS];
+
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      logic [2:0] free_vcs;
+      logic [2:0] credited;
+      logic [2:0] chosen;
+      free_vcs = ~owned[o * VCS +: 3];
+      credited = free_vcs & credit_available[o * VCS +: 3];
+      if (credited != '0) begin
+        chosen = credited & (~credited + 1'b1);
+      end else begin
+        chosen = free_vcs & (~free_vcs + 1'b1);
+      end
+      port_free[o] = (free_vcs != '0);
+      port_vc[o] = '0;
+      for (int c = 0; c < 3; c++) begin
+        if (chosen[c]) begin
+          port_vc[o] = port_vc[o] | 2'(c);
+        end
+      end
+    end
+  end
 
   // pin check against the table as updated by every earlier grant
   always_comb begin
     for (int h = 0; h < HEADS; h++) begin
       logic on_pin;
-      on_pin = (view_port[h] == choice_port[h]) && (view_vc[h] == choice_vc[h]);
+      logic vc_free;
+      if (choice_adaptive[h]) begin
+        assigned[h] = port_vc[choice_port[h]];
+        vc_free = port_free[choice_port[h]];
+      end else begin
+        assigned[h] = choice_vc[h];
+        vc_free = !owned[{choice_port[h], choice_vc[h]}];
+      end
+      head_vc[h * 2 +: 2] = assigned[h];
+      on_pin = (view_port[h] == choice_port[h]) && (view_vc[h] == assigned[h]);
       legal[h] = view_eligible[h] && (!view_pinned[h] || on_pin || choice_escape[h]);
       move[h] = view_pinned[h] && !on_pin && choice_escape[h];
-      early[h] = choice_valid[h] && legal[h] && !owned[{choice_port[h], choice_vc[h]}];
+      early[h] = choice_valid[h] && legal[h] && vc_free;
     end
   end
 
@@ -69,7 +109,7 @@ module rtr_vc_alloc
       vc = '0;
       for (int h = 0; h < HEADS; h++) begin
         if (winner[o][h]) begin
-          vc = vc | choice_vc[h];
+          vc = vc | assigned[h];
         end
       end
       if (winner[o] != '0) begin
@@ -111,7 +151,7 @@ module rtr_vc_alloc
         if (winner[o][h]) begin
           flow = flow | head_flow[h];
           input_port = input_port | 3'(h / VCS);
-          vc = vc | choice_vc[h];
+          vc = vc | assigned[h];
           if (h % VCS == ESCAPE_VC) begin
             escape_move = escape_move | move[h];
           end else begin

@@ -209,13 +209,16 @@ module wenchi_rtr
   logic [HEADS*2-1:0]             choice_vcs;
   logic [HEADS-1:0]               choice_valid;
   logic [HEADS-1:0]               choice_escape;
+  logic [HEADS-1:0]               choice_adaptive;
+  logic [HEADS*2-1:0]             head_vcs;
   logic [HEADS-1:0]               credit_available;
   logic [PORTS-1:0]               space;
-  logic [PORTS-1:0]               sa_request;
-  logic [PORTS*3-1:0]             sa_port;
-  logic [PORTS*2-1:0]             sa_vc;
-  logic [PORTS-1:0]               sa_last;
-  logic [PORTS-1:0]               sa_grant;
+  logic [HEADS-1:0]               sa_request;
+  logic [HEADS*3-1:0]             sa_port;
+  logic [HEADS*2-1:0]             sa_vc;
+  logic [HEADS-1:0]               sa_last;
+  logic [HEADS-1:0]               sa_preferred;
+  logic [HEADS-1:0]               sa_grant;
   logic [PORTS*FLIT_BITS-1:0]     xbar_flits;
   logic [PORTS-1:0]               execute;
   logic [PORTS*FLIT_BITS-1:0]     execute_flits;
@@ -255,13 +258,14 @@ module wenchi_rtr
     .response            (response),
     .va_grant            (head_grant),
     .va_port             (choice_ports),
-    .va_vc               (choice_vcs),
+    .va_vc               (head_vcs),
     .credit_available    (credit_available),
     .space               (space),
     .sa_request          (sa_request),
     .sa_port             (sa_port),
     .sa_vc               (sa_vc),
     .sa_last             (sa_last),
+    .sa_preferred        (sa_preferred),
     .sa_grant            (sa_grant),
     .xbar_flit           (xbar_flits),
     .execute             (execute),
@@ -337,7 +341,8 @@ module wenchi_rtr
     .choice_valid     (choice_valid),
     .choice_ports     (choice_ports),
     .choice_vcs       (choice_vcs),
-    .choice_escape    (choice_escape)
+    .choice_escape    (choice_escape),
+    .choice_adaptive  (choice_adaptive)
   );
 
   // flow-ordering table and VC allocation
@@ -413,6 +418,7 @@ module wenchi_rtr
     .choice_port       (choice_port),
     .choice_vc         (choice_vc),
     .choice_escape     (choice_escape),
+    .choice_adaptive   (choice_adaptive),
     .head_flow         (head_flow),
     .view_pinned       (view_pinned),
     .view_eligible     (view_eligible),
@@ -420,7 +426,9 @@ module wenchi_rtr
     .view_vc           (view_vc),
     .same_flow         (same_flow),
     .owned             (owned),
+    .credit_available  (credit_available),
     .head_grant        (head_grant),
+    .head_vc           (head_vcs),
     .take              (take),
     .grant_valid       (grant_valid),
     .grant_flow        (grant_flow),
@@ -443,8 +451,8 @@ module wenchi_rtr
   end
 
   // switch allocation and crossbar
-  logic [2:0]       request_port [PORTS];
-  logic [1:0]       request_vc [PORTS];
+  logic [2:0]       request_port [HEADS];
+  logic [1:0]       request_vc [HEADS];
   logic [PORTS-1:0] consume_valid;
   logic [1:0]       consume_vc [PORTS];
   logic [HEADS-1:0] free;
@@ -457,9 +465,11 @@ module wenchi_rtr
   logic [PORTS*FLIT_BITS-1:0] push_flits;
 
   always_comb begin
+    for (int h = 0; h < HEADS; h++) begin
+      request_port[h] = sa_port[h * 3 +: 3];
+      request_vc[h] = sa_vc[h * 2 +: 2];
+    end
     for (int p = 0; p < PORTS; p++) begin
-      request_port[p] = sa_port[p * 3 +: 3];
-      request_vc[p] = sa_vc[p * 2 +: 2];
       xbar_in[p] = xbar_flits[p * FLIT_BITS +: FLIT_BITS];
       push_flits[p * FLIT_BITS +: FLIT_BITS] = xbar_out[p];
       push_vcs[p * 2 +: 2] = push_vc[p];
@@ -473,6 +483,7 @@ module wenchi_rtr
     .request_port  (request_port),
     .request_vc    (request_vc),
     .request_last  (sa_last),
+    .preferred     (sa_preferred),
     .grant         (sa_grant),
     .consume_valid (consume_valid),
     .consume_vc    (consume_vc),
