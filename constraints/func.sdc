@@ -75,8 +75,12 @@ set_input_delay {*}$reference -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$reference -max [expr {0.40 * $ref_period}] [get_ports {scan_out[16]}]
 set_output_delay {*}$reference -min 0 [get_ports {scan_out[16]}]
 if {[info exists ::test_controls_free] && $::test_controls_free} {
-  set_input_delay {*}$core -max [expr {0.40 * $period}] [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  # scan_en and test_mode reach registers on both clocks, so their input delay only names a clock
+  set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
+  # their paths into both domains are bounded by one core period, which also sizes the scan_en tree
+  set_max_delay -ignore_clock_latency $period -from [get_ports {scan_en test_mode}]
+  # the tester holds both steady around the shift clock edges, so they have no hold check
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # resets
