@@ -1,0 +1,125 @@
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/wenchi_rtr/$(FLOW_VARIANT)
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/wenchi_rtr/$(FLOW_VARIANT)
+FLOW_THREADS ?= 8
+FLOW_SDC     ?= $(FLOW_ROOT)/constraints/flow.sdc
+FLOW_JSON    ?= $(FLOW_ROOT)/design.json
+FLOW_PYTHON  ?= python3
+
+# the platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line; DFFHQx4 is barred because it has no scan twin
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
+  FLOW_SDC=$(FLOW_SDC) DESIGN_JSON=$(FLOW_JSON) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ORFS_ARGS) \
+  $(if $(FLOW_TOP_PARAMS),VERILOG_TOP_PARAMS='$(FLOW_TOP_PARAMS)')
+
+FLOW_RTL = $(addprefix $(FLOW_ROOT)/,$(shell $(FLOW_PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_JSON) 2>/dev/null))
+FLOW_COMMON = $(addprefix $(FLOW_ROOT)/flow/,config.mk flow.mk) $(FLOW_SDC) \
+  $(wildcard $(dir $(FLOW_SDC))func.sdc)
+FLOW_SYNTH_INPUTS = $(FLOW_ROOT)/flow/synth.mk $(FLOW_JSON) $(FLOW_RTL)
+FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.mk floorplan.py floorplan_step.tcl \
+  pre_floorplan.tcl post_floorplan.tcl pdn.tcl post_pdn.tcl) $(wildcard $(FLOW_ROOT)/flow/scan_swap.tcl)
+FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place.mk post_global_place_skip_io.tcl \
+  global_connect.tcl report_place.tcl ci_place.tcl) \
+  $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl)
+
+# each stage keeps a hash of its inputs' content beside its database, named so
+# that the ORFS clean targets leave it; the hash file is rewritten only when the
+# content changes, so a changed input redoes the stage and a touched one does not
+define flow_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(1)); echo '$(FLOW_DONT_USE) $(FLOW_ORFS_ARGS) $(FLOW_TOP_PARAMS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: synth floorplan place ci-place check-floorplan check-floorplan-bad flow-image FLOW_FORCE
+.PHONY: floorplan-dest32 check-floorplan-dest32
+FLOW_FORCE:
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# synthesis
+# ORFS copies the SDC into its results folder, where flow.sdc would not find
+# func.sdc beside it, so the flow gets a file that sources it by path
+$(FLOW_RESULTS)/synth.inputs: FLOW_FORCE
+	$(call flow_hash,$(FLOW_COMMON) $(FLOW_SYNTH_INPUTS))
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/synth.inputs
+	echo 'source $(FLOW_SDC)' > $(FLOW_RESULTS)/flow_entry.sdc
+	$(FLOW_ORFS) clean_synth
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# floorplan
+$(FLOW_RESULTS)/floorplan.inputs: $(FLOW_RESULTS)/1_synth.odb FLOW_FORCE
+	$(call flow_hash,$(FLOW_COMMON) $(FLOW_FLOORPLAN_INPUTS) $(FLOW_RESULTS)/1_2_yosys.v)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/floorplan.inputs
+	$(FLOW_ORFS) clean_floorplan
+	$(FLOW_ORFS) do-floorplan
+
+# placement
+$(FLOW_RESULTS)/place.inputs: $(FLOW_RESULTS)/2_floorplan.odb FLOW_FORCE
+	$(call flow_hash,$(FLOW_COMMON) $(FLOW_PLACE_INPUTS) $(FLOW_RESULTS)/2_floorplan.odb)
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/place.inputs
+	$(FLOW_ORFS) clean_place
+	$(FLOW_ORFS) do-place
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
+
+# CI: through global placement, then the checks that stop a landing
+PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+$(FLOW_RESULTS)/place_gp.inputs: $(FLOW_RESULTS)/2_floorplan.odb FLOW_FORCE
+	$(call flow_hash,$(FLOW_COMMON) $(FLOW_PLACE_INPUTS) $(FLOW_RESULTS)/2_floorplan.odb)
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/place_gp.inputs
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+ci-place: $(PLACED_ODB)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/ci_place.tcl RUN_LOG_NAME_STEM=ci_place
+	@awk '/^ci: constraints begin/ { on = 1 } /^ci: constraints end/ { on = 0 } \
+	  on && /not found|matched nothing|no match/' $(FLOW_LOGS)/ci_place.log > $(FLOW_LOGS)/ci_unmatched.txt
+	@if [ -s $(FLOW_LOGS)/ci_unmatched.txt ]; then cat $(FLOW_LOGS)/ci_unmatched.txt; \
+	  echo "ci-place: the constraints name objects that are not in the design"; exit 1; fi
+
+# floorplan and scan targets on the placed database
+check-floorplan: $(PLACED_ODB)
+	$(FLOW_PYTHON) $(FLOW_ROOT)/tests/check_floorplan.py $(PLACED_ODB)
+
+# the check must reject a pin on the wrong side
+check-floorplan-bad: $(PLACED_ODB)
+	@if $(FLOW_PYTHON) $(FLOW_ROOT)/tests/check_floorplan.py \
+	  --case $(FLOW_ROOT)/tests/cases/pin_wrong_side.def $(PLACED_ODB); then \
+	  echo "check-floorplan-bad: the bad case passed"; exit 1; \
+	else echo "check-floorplan-bad: the bad case was rejected"; fi
+
+# the smaller outline of DEST_ENTRIES = 32 must hold the same arrangement
+FLOW_DEST32_ODB = $(FLOW_WORK)/results/asap7/wenchi_rtr/dest32/2_floorplan.odb
+
+floorplan-dest32:
+	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk floorplan FLOW_VARIANT=dest32 \
+	  FLOW_TOP_PARAMS='DEST_ENTRIES 32'
+
+check-floorplan-dest32: floorplan-dest32
+	$(FLOW_PYTHON) $(FLOW_ROOT)/tests/check_floorplan.py --stage floorplan $(FLOW_DEST32_ODB)
+
+# layout picture of the placed block
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
+
+flow-image: $(FLOW_RESULTS)/3_place.odb
+	echo 'read_db $<; write_def $(FLOW_RESULTS)/3_place.def' > $(FLOW_RESULTS)/write_def.tcl
+	openroad -exit -no_splash $(FLOW_RESULTS)/write_def.tcl
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/image.py $(FLOW_RESULTS)/3_place.def \
+	  $(FLOW_ROOT)/runs/wenchi_rtr_place.png $(FLOW_LEFS)
