@@ -67,7 +67,7 @@ In each cycle VA checks every request in rotating order against the flow entry a
 Runs
 ----
 
-Each configuration is the model with the named switches set false. The figures are from one ``make model -j3`` run on the shared build host, with four threads per run. The pass runs must report no error, and every other run must report the error listed, which shows that each check can fail.
+Each configuration is the model with the named switches set false. The figures are from one ``make model -j3`` run on the build host, with four threads per run. The pass runs must report no error, and every other run must report the error listed, which shows that each check can fail.
 
 .. list-table::
    :header-rows: 1
