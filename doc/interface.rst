@@ -257,7 +257,7 @@ The interval is a number of ticks of a timer on ``ref_clk`` that ticks every 8 r
 Flow ordering and releases
 --------------------------
 
-The flow-ordering table has 128 entries, one for each flow ID. A packet of a data flow is in flight at this router from the grant of its head until the receiver on its output returns a release for it. While a flow has packets in flight it is pinned: its heads request only the port and VC on which its last packet was granted. At most one head of a flow is granted in a cycle, and a head is checked against the table as updated by every earlier grant.
+The flow-ordering table has 128 entries, one for each flow ID. A packet of a data flow is in flight at this router from the grant of its head until the receiver on its output returns a release for it. While a flow has packets in flight it is pinned: its heads request only the port and VC on which its last packet was granted. At most one head of a flow is granted in a cycle, and a head is checked against the table as updated by every earlier grant. Route selection follows the pin as the table holds it in each cycle, so a head that was looked up before another head of its flow was granted requests the new pin from the next cycle on.
 
 Two events move a pin, and each can reorder the flow:
 
@@ -276,7 +276,7 @@ Two events move a pin, and each can reorder the flow:
 
 The wait is counted from the first cycle in which the head requests an output, and a head times out only while its flow is pinned. A grant to the port and VC where the pin already points counts no event. ``PIN_WAIT`` is configurable from 1 to 65535 and is 512 after a core reset. Packets of a flow that arrive on one VC of one input leave in their arrival order, for every flow for which neither event is counted. Heads of one flow on different VCs or inputs are granted in an order that is left free, and the pin then makes them follow each other on one output VC.
 
-When the receiver on an output returns a release for a flow, the router lowers that flow's in-flight count and owes one release to the input port on which the oldest unreleased packet of that flow arrived. It sends owed releases on ``P_rx_release_*`` of that input port, at most one per port in a cycle, in an order that is left free. Releases of one flow are matched to its packets in grant order. A flow can arrive on two input ports at once only after an event upstream. A head of a flow that already has unreleased packets from two other input ports waits until the older of those ports' packets are all released.
+When the receiver on output *o* returns a release for a flow, the router matches it to the oldest unreleased packet of that flow that was granted on *o*, lowers the flow's in-flight count, and owes one release to the input port on which that packet arrived. It sends owed releases on ``P_rx_release_*`` of that input port, at most one per port in a cycle, in an order that is left free. Matching by output keeps the release chain live when a pin move sends a flow back through a router that it has already crossed. A flow can arrive on two input ports at once only after an event, which is counted at the router that the packet returns to. The table keeps two runs of unreleased packets for each flow, each run from one input port to one output. A head whose grant would need a third run waits until the older run is released.
 
 The in-flight count of a flow is 8 bits wide. A head of a flow with 255 packets in flight waits until one is released.
 
