@@ -22,7 +22,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # test controls
-# Functional operation keeps scan shift and the reset bypass off. The flow reads flow.sdc, which leaves
+# functional operation keeps scan shift and the reset bypass off. The flow reads flow.sdc, which leaves
 # both free, so that the shift paths are placed and repaired too.
 if {![info exists ::test_controls_free] || !$::test_controls_free} {
   # scan_en is low outside test
@@ -97,7 +97,7 @@ set_max_delay -ignore_clock_latency $ref_period -from [get_ports ref_rst_n]
 set_false_path -hold -from [get_ports ref_rst_n]
 
 # interval tick
-# The tick crosses from ref_clk into the two-stage synchronizer on clk. Its wire to the first stage is
+# the tick crosses from ref_clk into the two-stage synchronizer on clk. Its wire to the first stage is
 # bounded by one core period, so that a tick is never seen more than a cycle late.
 set tick_sync [get_cells u_timer.u_tick_sync.*]
 if {![llength $tick_sync]} { error "no tick synchronizer u_timer.u_tick_sync in the netlist" }

@@ -63,7 +63,7 @@ set_output_delay {*}$core -max [expr {0.40 * $period}] $port_outputs
 set_output_delay {*}$core -min 0 $port_outputs
 
 # resets
-# With test_mode high, rst_n reaches every core register through the bypass, as well as its synchronizer
+# with test_mode high, rst_n reaches every core register through the bypass, as well as its synchronizer
 # and the ready, valid and release outputs. It stays asynchronous here, bounded by one shift period.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
@@ -76,7 +76,7 @@ set_max_delay -ignore_clock_latency $period -from [get_ports ref_rst_n]
 set_false_path -hold -from [get_ports ref_rst_n]
 
 # interval tick
-# The tick crosses from ref_clk into the two-stage synchronizer on clk, bounded by one clk period.
+# the tick crosses from ref_clk into the two-stage synchronizer on clk, bounded by one clk period.
 set tick_sync [get_cells u_timer.u_tick_sync.*]
 if {![llength $tick_sync]} { error "no tick synchronizer u_timer.u_tick_sync in the netlist" }
 set_max_delay -ignore_clock_latency $period -from [get_clocks ref_clk] -to $tick_sync

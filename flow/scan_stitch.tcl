@@ -138,7 +138,7 @@ foreach inst [$block getInsts] {
 }
 
 # synchronizer first stages travel with their second stage
-# A chain that ended on a first stage would give it a second load, so the first stage is always stitched
+# a chain that ended on a first stage would give it a second load, so the first stage is always stitched
 # straight into the flop that it feeds.
 set first_of {}
 set paired {}
