@@ -1,4 +1,4 @@
-// liberty gives the ASAP7 clock gates as a state table, which yosys read_liberty leaves out.
+// the ASAP7 clock gates are given in Liberty as a state table, which yosys read_liberty leaves out.
 // the enable latch is open while CLK is low and takes ENA or the test enable SE.
 `define ASAP7_ICG(name) \
 module name (GCLK, ENA, SE, CLK); \
