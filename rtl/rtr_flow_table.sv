@@ -35,208 +35,229 @@ module rtr_flow_table
   output logic                 release_error
 );
 
-  // entries: an older and a newer run of packets, each from one input port
-  logic [2:0]          old_port [FLOWS];
-  logic [RUN_BITS-1:0] old_live [FLOWS];
-  logic [RUN_BITS-1:0] old_owed [FLOWS];
-  logic [2:0]          new_port [FLOWS];
-  logic [RUN_BITS-1:0] new_live [FLOWS];
-  logic [RUN_BITS-1:0] new_owed [FLOWS];
-  logic [2:0]          pin_port [FLOWS];
-  logic [1:0]          pin_vc [FLOWS];
+  localparam int GROUPS = FLOWS / 8;
 
-  logic [2:0]          old_port_next [FLOWS];
-  logic [RUN_BITS-1:0] old_live_next [FLOWS];
-  logic [RUN_BITS-1:0] old_owed_next [FLOWS];
-  logic [2:0]          new_port_next [FLOWS];
-  logic [RUN_BITS-1:0] new_live_next [FLOWS];
-  logic [RUN_BITS-1:0] new_owed_next [FLOWS];
-  logic [2:0]          pin_port_next [FLOWS];
-  logic [1:0]          pin_vc_next [FLOWS];
+  // entries
+  logic [7:0] in_flight [FLOWS];
+  logic [7:0] unreleased [FLOWS];
+  logic [7:0] newer_count [FLOWS];
+  logic [FLOWS-1:0] two_runs;
+  logic [2:0] older_port [FLOWS];
+  logic [2:0] newer_port [FLOWS];
+  logic [2:0] pin_port [FLOWS];
+  logic [1:0] pin_vc [FLOWS];
 
-  logic [FLOWS-1:0]    release_excess;
+  // per-entry terms of the update
+  logic [FLOWS-1:0] granted;
+  logic [2:0]       granted_input [FLOWS];
+  logic [2:0]       granted_port [FLOWS];
+  logic [1:0]       granted_vc [FLOWS];
+  logic [2:0]       taken [FLOWS];
+  logic [FLOWS-1:0] release_short;
+  logic [FLOWS-1:0] idle;
+  logic [FLOWS-1:0] retire;
+  logic             release_excess;
 
-  // summary read by the heads
-  logic [FLOWS-1:0]    summary_any;
-  logic [FLOWS-1:0]    summary_two;
-  logic [FLOWS-1:0]    summary_small;
-  logic [FLOWS-1:0]    summary_pinned;
-  logic [2:0]          summary_newest [FLOWS];
+  // shared decoders
+  logic [FLOWS-1:0] grant_hit [PORTS];
+  logic [FLOWS-1:0] release_hit [PORTS];
 
-  logic [FLOWS-1:0]    owes [PORTS];
-  logic [FLOWS-1:0]    send_pick [PORTS];
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      grant_hit[o] = decode_128(grant_valid[o], grant_flow[o]);
+      release_hit[o] = decode_128(release_valid[o], release_flow[o]);
+    end
+  end
+
+  // owed releases, one group of eight flows per port and cycle
+  logic [FLOWS-1:0] owes [PORTS];
+  logic [FLOWS-1:0] sent;
+  logic [GROUPS-1:0] group_owes [PORTS];
+  logic [GROUPS-1:0] last_group [PORTS];
+  logic [GROUPS-1:0] group_pick [PORTS];
+  logic [7:0] member_pick [PORTS];
 
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin
-      logic old_occupied;
-      logic new_occupied;
-      logic [2:0] release_count;
-      logic [2:0] old_take;
-      logic [2:0] rest;
-      logic [2:0] new_take;
-      logic old_sent;
-      logic new_sent;
-      logic granted;
-      logic [2:0] granted_input;
-      logic [2:0] granted_port;
-      logic [1:0] granted_vc;
-      logic old_start;
-      logic old_append;
-      logic new_start;
-      logic [RUN_BITS-1:0] old_live_step;
-      logic [RUN_BITS-1:0] old_owed_step;
-      logic [RUN_BITS-1:0] new_live_step;
-      logic [RUN_BITS-1:0] new_owed_step;
-      logic [2:0] old_port_step;
-      logic [2:0] new_port_step;
-
-      old_occupied = (old_live[f] != '0) || (old_owed[f] != '0);
-      new_occupied = (new_live[f] != '0) || (new_owed[f] != '0);
-
-      // releases match the oldest unreleased packets
-      release_count = '0;
-      for (int k = 0; k < PORTS; k++) begin
-        release_count = release_count + 3'(release_valid[k] && (release_flow[k] == FLOW_BITS'(f)));
+      logic owing;
+      logic [PORTS-1:0] older;
+      owing = (unreleased[f] != in_flight[f]) && !retire[f];
+      older = onehot_6(older_port[f]);
+      for (int p = 0; p < PORTS; p++) begin
+        owes[p][f] = owing && older[p];
       end
+    end
+    owes[HOST_PORT] = owes[HOST_PORT] & {FLOWS{!host_busy}};
 
-      old_take = (old_live[f] < RUN_BITS'(release_count)) ? old_live[f][2:0] : release_count;
-      rest = release_count - old_take;
-      new_take = (new_live[f] < RUN_BITS'(rest)) ? new_live[f][2:0] : rest;
-      release_excess[f] = (rest != new_take);
+    sent = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [7:0] members;
+      group_pick[p] = rotate_16(group_owes[p], last_group[p]);
+      members = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        members = members | (owes[p][g * 8 +: 8] & {8{group_pick[p][g]}});
+      end
+      member_pick[p] = first_8(members);
+      for (int g = 0; g < GROUPS; g++) begin
+        sent[g * 8 +: 8] = sent[g * 8 +: 8] | (member_pick[p] & {8{group_pick[p][g]}});
+      end
+      send_valid[p] = (member_pick[p] != '0);
+      send_flow[p] = {encode_16(group_pick[p]), encode_8(member_pick[p])};
+    end
+  end
 
-      old_sent = send_pick[old_port[f]][f] && (old_owed[f] != '0);
-      new_sent = send_pick[new_port[f]][f] && (new_owed[f] != '0);
-
-      old_live_step = old_live[f] - RUN_BITS'(old_take);
-      old_owed_step = old_owed[f] + RUN_BITS'(old_take) - RUN_BITS'(old_sent);
-      new_live_step = new_live[f] - RUN_BITS'(new_take);
-      new_owed_step = new_owed[f] + RUN_BITS'(new_take) - RUN_BITS'(new_sent);
-
-      // grant, at most one for a flow in a cycle
-      granted = 1'b0;
-      granted_input = '0;
-      granted_port = '0;
-      granted_vc = '0;
-      for (int o = 0; o < PORTS; o++) begin
-        if (grant_valid[o] && (grant_flow[o] == FLOW_BITS'(f))) begin
-          granted = 1'b1;
-          granted_input = granted_input | grant_input[o];
-          granted_port = granted_port | 3'(o);
-          granted_vc = granted_vc | grant_vc[o];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+        group_owes[p] <= '0;
+        last_group[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          group_owes[p][g] <= (owes[p][g * 8 +: 8] != '0);
+        end
+        if (send_valid[p]) begin
+          last_group[p] <= group_pick[p];
         end
       end
+    end
+  end
 
-      old_start = granted && !old_occupied;
-      old_append = granted && old_occupied && !new_occupied && (old_port[f] == granted_input);
-      new_start = granted && old_occupied && !new_occupied && (old_port[f] != granted_input);
-
-      old_live_step = old_live_step + RUN_BITS'(old_start || old_append);
-      old_port_step = old_start ? granted_input : old_port[f];
-      new_live_step = new_live_step + RUN_BITS'(granted && !(old_start || old_append));
-      new_port_step = new_start ? granted_input : new_port[f];
-
-      // the newer run moves up once the older one is fully released upstream
-      if ((old_live_step == '0) && (old_owed_step == '0)) begin
-        old_port_next[f] = new_port_step;
-        old_live_next[f] = new_live_step;
-        old_owed_next[f] = new_owed_step;
-        new_port_next[f] = new_port_step;
-        new_live_next[f] = '0;
-        new_owed_next[f] = '0;
-      end else begin
-        old_port_next[f] = old_port_step;
-        old_live_next[f] = old_live_step;
-        old_owed_next[f] = old_owed_step;
-        new_port_next[f] = new_port_step;
-        new_live_next[f] = new_live_step;
-        new_owed_next[f] = new_owed_step;
+  // entry update
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      logic [2:0] released;
+      granted[f] = 1'b0;
+      granted_input[f] = '0;
+      granted_port[f] = '0;
+      granted_vc[f] = '0;
+      released = '0;
+      for (int o = 0; o < PORTS; o++) begin
+        granted[f] = granted[f] | grant_hit[o][f];
+        granted_input[f] = granted_input[f] | (grant_input[o] & {3{grant_hit[o][f]}});
+        granted_port[f] = granted_port[f] | (3'(o) & {3{grant_hit[o][f]}});
+        granted_vc[f] = granted_vc[f] | (grant_vc[o] & {2{grant_hit[o][f]}});
+        released = released + 3'(release_hit[o][f]);
       end
 
-      pin_port_next[f] = granted ? granted_port : pin_port[f];
-      pin_vc_next[f] = granted ? granted_vc : pin_vc[f];
+      // releases beyond the in-flight count are dropped
+      release_short[f] = (in_flight[f][7:3] == '0) && (in_flight[f][2:0] < released);
+      taken[f] = release_short[f] ? in_flight[f][2:0] : released;
 
-      summary_any[f] = old_occupied;
-      summary_two[f] = new_occupied;
-      summary_newest[f] = new_occupied ? new_port[f] : old_port[f];
-      if (new_occupied) begin
-        summary_small[f] = (new_live[f][5:4] == '0) && (new_owed[f][5:4] == '0);
-      end else begin
-        summary_small[f] = (old_live[f][5:4] == '0) && (old_owed[f][5:4] == '0);
-      end
-      summary_pinned[f] = (old_live[f] != '0) || (new_live[f] != '0);
+      idle[f] = (unreleased[f] == '0);
+      retire[f] = two_runs[f] && (unreleased[f] == newer_count[f]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int f = 0; f < FLOWS; f++) begin
-        old_live[f] <= '0;
-        old_owed[f] <= '0;
-        new_live[f] <= '0;
-        new_owed[f] <= '0;
+        in_flight[f] <= '0;
+        unreleased[f] <= '0;
       end
+      two_runs <= '0;
     end else begin
       for (int f = 0; f < FLOWS; f++) begin
-        old_live[f] <= old_live_next[f];
-        old_owed[f] <= old_owed_next[f];
-        new_live[f] <= new_live_next[f];
-        new_owed[f] <= new_owed_next[f];
+        in_flight[f] <= in_flight[f] + 8'(granted[f]) - 8'(taken[f]);
+        case ({granted[f], sent[f]})
+          2'b10: unreleased[f] <= unreleased[f] + 1'b1;
+          2'b01: unreleased[f] <= unreleased[f] - 1'b1;
+          default: unreleased[f] <= unreleased[f];
+        endcase
+        if (retire[f]) begin
+          two_runs[f] <= 1'b0;
+        end else if (granted[f] && !idle[f] && !two_runs[f] && (granted_input[f] != older_port[f])) begin
+          two_runs[f] <= 1'b1;
+        end
       end
     end
   end
 
-  // ports and pins are read only while their counts are not zero
+  // ports and counts are read only while unreleased is not zero
   always_ff @(posedge clk) begin
     for (int f = 0; f < FLOWS; f++) begin
-      old_port[f] <= old_port_next[f];
-      new_port[f] <= new_port_next[f];
-      pin_port[f] <= pin_port_next[f];
-      pin_vc[f] <= pin_vc_next[f];
+      if (retire[f]) begin
+        older_port[f] <= newer_port[f];
+      end else if (granted[f] && idle[f]) begin
+        older_port[f] <= granted_input[f];
+      end
+      if (granted[f] && !two_runs[f]) begin
+        newer_port[f] <= granted_input[f];
+        newer_count[f] <= 8'd1;
+      end else if (granted[f]) begin
+        newer_count[f] <= newer_count[f] + 1'b1;
+      end
+      if (granted[f]) begin
+        pin_port[f] <= granted_port[f];
+        pin_vc[f] <= granted_vc[f];
+      end
     end
   end
 
-  // owed releases, lowest flow first
+  // read word of each entry: the pin (port 7 when not pinned), the one
+  // input allowed to add a packet (7 for any, 6 for none) and the room
+  // left below 255 unreleased packets, counted up to 3
+  logic [FLOWS-1:0][9:0] words;
+
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int f = 0; f < FLOWS; f++) begin
-        owes[p][f] = ((old_owed[f] != '0) && (old_port[f] == 3'(p)))
-                  || ((new_owed[f] != '0) && (new_port[f] == 3'(p)));
+    for (int f = 0; f < FLOWS; f++) begin
+      logic [2:0] allowed;
+      logic [1:0] room;
+      if (unreleased[f] == '1) begin
+        allowed = 3'd6;
+      end else if (two_runs[f]) begin
+        allowed = newer_port[f];
+      end else begin
+        allowed = 3'd7;
       end
-      if ((p == HOST_PORT) && host_busy) begin
-        owes[p] = '0;
+      if (unreleased[f][7:2] == '1) begin
+        room = ~unreleased[f][1:0];
+      end else begin
+        room = 2'd3;
       end
-      send_pick[p] = first_128(owes[p]);
-      send_valid[p] = (owes[p] != '0);
-      send_flow[p] = encode_128(send_pick[p]);
+      words[f] = {room, allowed, pin_vc[f], (in_flight[f] != '0) ? pin_port[f] : 3'd7};
     end
   end
 
-  // head views: copy from the last read, plus the grants of the last edge
-  logic [HEADS-1:0] copy_pinned;
-  logic [HEADS-1:0] copy_eligible;
-  logic [2:0]       copy_port [HEADS];
-  logic [1:0]       copy_vc [HEADS];
+  function automatic logic [9:0] select_word(input logic [FLOWS-1:0][9:0] table_words,
+                                             input logic [FLOW_BITS-1:0] index);
+    logic [FLOWS-1:0][9:0] level;
+    level = table_words;
+    for (int k = 0; k < FLOW_BITS; k++) begin
+      for (int i = 0; i < (FLOWS >> (k + 1)); i++) begin
+        level[i] = index[k] ? level[2 * i + 1] : level[2 * i];
+      end
+    end
+    return level[0];
+  endfunction
 
+  // a head's view follows the grants of its flow since the read: a grant
+  // from its own input spends one unit of room, and a grant from another
+  // input makes it ineligible until the route unit reads the entry again
   logic [PORTS-1:0] read_pinned;
   logic [PORTS-1:0] read_eligible;
   logic [2:0]       read_port [PORTS];
   logic [1:0]       read_pin_vc [PORTS];
+  logic [1:0]       read_room [PORTS];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [FLOW_BITS-1:0] flow;
-      logic newest_here;
-      flow = read_flow[p];
-      newest_here = (summary_newest[flow] == 3'(p));
-      read_pinned[p] = summary_pinned[flow];
-      read_port[p] = pin_port[flow];
-      read_pin_vc[p] = pin_vc[flow];
-      read_eligible[p] = !summary_any[flow] || (newest_here ? summary_small[flow] : !summary_two[flow]);
+      logic [9:0] word;
+      logic [2:0] allowed;
+      word = select_word(words, read_flow[p]);
+      allowed = word[7:5];
+      read_room[p] = word[9:8];
+      read_port[p] = word[2:0];
+      read_pin_vc[p] = word[4:3];
+      read_pinned[p] = (read_port[p] != 3'd7);
+      read_eligible[p] = (allowed == 3'd7) || (allowed == 3'(p));
       for (int o = 0; o < PORTS; o++) begin
-        if (grant_valid[o] && (grant_flow[o] == flow)) begin
+        if (grant_valid[o] && (grant_flow[o] == read_flow[p])) begin
           read_pinned[p] = 1'b1;
           read_port[p] = 3'(o);
           read_pin_vc[p] = grant_vc[o];
+          read_room[p] = read_room[p] - 1'b1;
           if (grant_input[o] != 3'(p)) begin
             read_eligible[p] = 1'b0;
           end
@@ -245,22 +266,33 @@ module rtr_flow_table
     end
   end
 
+  logic [HEADS-1:0] copy_pinned;
+  logic [HEADS-1:0] copy_eligible;
+  logic [2:0]       copy_port [HEADS];
+  logic [1:0]       copy_vc [HEADS];
+  logic [1:0]       copy_room [HEADS];
+  logic [1:0]       view_room [HEADS];
+  logic [HEADS-1:0] view_allowed;
+
   always_comb begin
     for (int h = 0; h < HEADS; h++) begin
       view_pinned[h] = copy_pinned[h];
-      view_eligible[h] = copy_eligible[h];
+      view_allowed[h] = copy_eligible[h];
       view_port[h] = copy_port[h];
       view_vc[h] = copy_vc[h];
+      view_room[h] = copy_room[h];
       for (int o = 0; o < PORTS; o++) begin
         if (grant_valid[o] && (grant_flow[o] == head_flow[h])) begin
           view_pinned[h] = 1'b1;
           view_port[h] = 3'(o);
           view_vc[h] = grant_vc[o];
+          view_room[h] = view_room[h] - 1'b1;
           if (grant_input[o] != 3'(h / VCS)) begin
-            view_eligible[h] = 1'b0;
+            view_allowed[h] = 1'b0;
           end
         end
       end
+      view_eligible[h] = view_allowed[h] && (view_room[h] != '0);
     end
   end
 
@@ -268,14 +300,16 @@ module rtr_flow_table
     for (int h = 0; h < HEADS; h++) begin
       if (read_valid[h / VCS] && read_vc[h / VCS][h % VCS]) begin
         copy_pinned[h] <= read_pinned[h / VCS];
-        copy_eligible[h] <= read_eligible[h / VCS];
+        copy_eligible[h] <= read_eligible[h / VCS] && (read_room[h / VCS] != '0);
         copy_port[h] <= read_port[h / VCS];
         copy_vc[h] <= read_pin_vc[h / VCS];
+        copy_room[h] <= read_room[h / VCS];
       end else begin
         copy_pinned[h] <= view_pinned[h];
         copy_eligible[h] <= view_eligible[h];
         copy_port[h] <= view_port[h];
         copy_vc[h] <= view_vc[h];
+        copy_room[h] <= view_room[h];
       end
     end
   end
@@ -317,6 +351,14 @@ module rtr_flow_table
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      release_excess <= 1'b0;
+    end else begin
+      release_excess <= (release_short != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       pin_timeouts <= '0;
       escape_moves <= '0;
       release_error <= 1'b0;
@@ -331,7 +373,7 @@ module rtr_flow_table
       end else begin
         escape_moves <= escape_moves + 16'(move_count);
       end
-      if (release_excess != '0) begin
+      if (release_excess) begin
         release_error <= 1'b1;
       end
     end

@@ -32,9 +32,6 @@ package rtr_pkg;
   localparam logic [3:0] OP_ENABLE = 4'd4;
   localparam logic [3:0] OP_STATUS = 4'd5;
 
-  // flow table run counters
-  localparam int RUN_BITS = 6;
-
   typedef logic [FLIT_BITS-1:0] flit_t;
 
   // lowest set bit
@@ -50,7 +47,11 @@ package rtr_pkg;
     return request & (~request + 1'b1);
   endfunction
 
-  function automatic logic [FLOWS-1:0] first_128(input logic [FLOWS-1:0] request);
+  function automatic logic [7:0] first_8(input logic [7:0] request);
+    return request & (~request + 1'b1);
+  endfunction
+
+  function automatic logic [15:0] first_16(input logic [15:0] request);
     return request & (~request + 1'b1);
   endfunction
 
@@ -82,13 +83,31 @@ package rtr_pkg;
     return (upper != '0) ? first_4(upper) : first_4(request);
   endfunction
 
-  function automatic logic [FLOWS-1:0] rotate_128(input logic [FLOWS-1:0] request,
-                                                   input logic [FLOWS-1:0] last);
-    logic [FLOWS-1:0] above;
-    logic [FLOWS-1:0] upper;
+  function automatic logic [15:0] rotate_16(input logic [15:0] request,
+                                            input logic [15:0] last);
+    logic [15:0] above;
+    logic [15:0] upper;
     above = ~((last << 1) - 1'b1);
     upper = request & above & ~last;
-    return (upper != '0) ? first_128(upper) : first_128(request);
+    return (upper != '0) ? first_16(upper) : first_16(request);
+  endfunction
+
+  // one-hot flow decoder, predecoded in two halves
+  function automatic logic [FLOWS-1:0] decode_128(input logic valid,
+                                                  input logic [FLOW_BITS-1:0] index);
+    logic [7:0] low;
+    logic [15:0] high;
+    logic [FLOWS-1:0] onehot;
+    low = 8'(1) << index[2:0];
+    high = 16'(valid) << index[6:3];
+    for (int f = 0; f < FLOWS; f++) begin
+      onehot[f] = high[f / 8] && low[f % 8];
+    end
+    return onehot;
+  endfunction
+
+  function automatic logic [PORTS-1:0] onehot_6(input logic [2:0] port);
+    return PORTS'(1) << port;
   endfunction
 
   function automatic logic [2:0] encode_6(input logic [PORTS-1:0] onehot);
@@ -113,12 +132,23 @@ package rtr_pkg;
     return index;
   endfunction
 
-  function automatic logic [6:0] encode_128(input logic [FLOWS-1:0] onehot);
-    logic [6:0] index;
+  function automatic logic [2:0] encode_8(input logic [7:0] onehot);
+    logic [2:0] index;
     index = '0;
-    for (int i = 0; i < FLOWS; i++) begin
+    for (int i = 0; i < 8; i++) begin
       if (onehot[i]) begin
-        index = index | 7'(i);
+        index = index | 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [3:0] encode_16(input logic [15:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (onehot[i]) begin
+        index = index | 4'(i);
       end
     end
     return index;
