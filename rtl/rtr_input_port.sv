@@ -35,6 +35,8 @@ module rtr_input_port
   output flit_t                arrival_flit,
   output logic [VCS-1:0]       head_waiting,
   output logic [VCS-1:0]       bypass_head,
+  output logic [VCS-1:0]       landing_head,
+  output logic [13:0]          landing_fields,
   output logic [VCS-1:0]       response,
 
   input  logic [VCS-1:0]       va_grant,
@@ -158,6 +160,8 @@ module rtr_input_port
       head_waiting[v] = present[v] && !allocated[v] && (drop[v] == '0) && !config_kind;
       bypass_head[v] = bypass[v] && !allocated[v] && (drop[v] == '0)
                     && !(host && arrival_flit[KIND_BIT]);
+      landing_head[v] = refill[v] && !allocated[v] && (drop[v] == '0)
+                     && !(host && ram_data[KIND_BIT]);
     end
   end
 
@@ -179,7 +183,7 @@ module rtr_input_port
 
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
-      granted[v] = (pick[v] && !allocated[v]) || sa_grant[v];
+      granted[v] = local_slot ? pick[v] : sa_grant[v];
       status_read[v] = pick[v] && config_request[v]
                     && (front_flit[v][OPCODE_LSB +: 4] == OP_STATUS);
       departing[v] = granted[v] && !status_read[v];
@@ -188,23 +192,21 @@ module rtr_input_port
     execute_flit = front_flit[encode_4(pick)] & {FLIT_BITS{execute}};
   end
 
-  // refill read: an empty front first, else the picked VC, which is used
-  // only if its flit is granted and so leaves as the read data lands
+  // refill read: the granted VC first, so that it sends again in the
+  // next cycle, else a VC whose front register is empty
   always_comb begin
+    logic [VCS-1:0] follow;
     for (int v = 0; v < VCS; v++) begin
       prefetch[v] = !available[v] && (count[v] != '0);
+      follow[v] = departing[v] && (count[v] != '0);
     end
-    if (prefetch != '0) begin
-      read_select = first_4(prefetch);
-      ram_read = 1'b1;
-      lands = read_select;
+    if (follow != '0) begin
+      read_select = follow;
     end else begin
-      read_select = pick;
-      ram_read = (pick != '0) && (count[encode_4(pick)] != '0);
-      for (int v = 0; v < VCS; v++) begin
-        lands[v] = pick[v] && departing[v] && (count[v] != '0);
-      end
+      read_select = first_4(prefetch);
     end
+    lands = read_select;
+    ram_read = (read_select != '0);
     ram_read_address = {encode_4(read_select), read_pointer[encode_4(read_select)]};
   end
 
@@ -279,6 +281,8 @@ module rtr_input_port
       end
     end
   end
+
+  assign landing_fields = ram_data[13:0];
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin

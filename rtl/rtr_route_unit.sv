@@ -17,6 +17,8 @@ module rtr_route_unit
   input  logic [13:0]          arrival_head,
   input  logic [VCS-1:0]       head_waiting,
   input  logic [VCS-1:0]       bypass_head,
+  input  logic [VCS-1:0]       landing_head,
+  input  logic [13:0]          landing_fields,
   input  logic [VCS-1:0]       response,
 
   output logic                 read_valid,
@@ -93,8 +95,9 @@ module rtr_route_unit
     assign entry_escape[e] = escape;
   end
 
-  // one lookup a cycle: a head waiting in its front register first,
-  // else a head bypassing into one, else a refresh of a waiting head's pin
+  // one lookup a cycle: a head waiting in its front register first, else
+  // a head bypassing into one or landing in one from the macro, else a
+  // refresh of a waiting head's pin
   logic [VCS-1:0] routed;
   logic [VCS-1:0] last_refresh;
   logic [VCS-1:0] slot;
@@ -118,6 +121,10 @@ module rtr_route_unit
       slot = bypass_head;
       lookup = 1'b1;
       source = arrival_head;
+    end else if (landing_head != '0) begin
+      slot = landing_head;
+      lookup = 1'b1;
+      source = landing_fields;
     end else begin
       slot = rotate_4(head_waiting & routed, last_refresh);
       lookup = 1'b0;

@@ -20,54 +20,99 @@ module rtr_sw_alloc
   output logic [1:0]       push_vc [PORTS]
 );
 
-  logic [PORTS-1:0] last [PORTS];
-  logic [PORTS-1:0] offer [PORTS];
-  logic [PORTS-1:0] used [PORTS];
+  // input by output request matrix, and the VC that each pair would use
+  logic [PORTS-1:0] wants [PORTS];
+  logic [VCS-1:0]   candidate [PORTS][PORTS];
 
-  // each output offers its slot to one bidding input
-  always_comb begin
-    for (int o = 0; o < PORTS; o++) begin
-      logic [PORTS-1:0] bidders;
-      for (int p = 0; p < PORTS; p++) begin
-        bidders[p] = 1'b0;
-        for (int v = 0; v < VCS; v++) begin
-          if (request[p * VCS + v] && (request_port[p * VCS + v] == 3'(o))) begin
-            bidders[p] = 1'b1;
-          end
-        end
-      end
-      offer[o] = rotate_6(bidders, last[o]);
-    end
-  end
-
-  // each input accepts one offer, its own pick first
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [VCS-1:0] offered;
-      for (int v = 0; v < VCS; v++) begin
-        offered[v] = request[p * VCS + v] && offer[request_port[p * VCS + v]][p];
-      end
-      if ((offered & preferred[p * VCS +: VCS]) != '0) begin
-        grant[p * VCS +: VCS] = offered & preferred[p * VCS +: VCS];
-      end else begin
-        grant[p * VCS +: VCS] = first_4(offered);
+      for (int o = 0; o < PORTS; o++) begin
+        logic [VCS-1:0] bidders;
+        for (int v = 0; v < VCS; v++) begin
+          bidders[v] = request[p * VCS + v] && (request_port[p * VCS + v] == 3'(o));
+        end
+        wants[p][o] = (bidders != '0);
+        if ((bidders & preferred[p * VCS +: VCS]) != '0) begin
+          candidate[p][o] = bidders & preferred[p * VCS +: VCS];
+        end else begin
+          candidate[p][o] = first_4(bidders);
+        end
       end
     end
   end
+
+  // wrapped wavefront: the cells of one diagonal share no input and no
+  // output, so the diagonals are settled one after another, starting
+  // from a diagonal that rotates every cycle
+  logic [PORTS-1:0] first_diagonal;
+  logic [PORTS-1:0] shifted [PORTS];
+  logic [PORTS-1:0] matched [PORTS];
+  logic [PORTS-1:0] match [PORTS];
+
+  always_comb begin
+    logic [PORTS-1:0] input_used;
+    logic [PORTS-1:0] output_used;
+
+    // column c of the shifted matrix is output (c + first) mod 6
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < PORTS; c++) begin
+        shifted[p][c] = 1'b0;
+        for (int d = 0; d < PORTS; d++) begin
+          shifted[p][c] = shifted[p][c] | (first_diagonal[d] && wants[p][(c + d) % PORTS]);
+        end
+      end
+    end
+
+    input_used = '0;
+    output_used = '0;
+    for (int k = 0; k < PORTS; k++) begin
+      logic [PORTS-1:0] input_step;
+      logic [PORTS-1:0] output_step;
+      input_step = '0;
+      output_step = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        matched[p][(k + PORTS - p) % PORTS] = shifted[p][(k + PORTS - p) % PORTS]
+                                           && !input_used[p] && !output_used[(k + PORTS - p) % PORTS];
+        input_step[p] = matched[p][(k + PORTS - p) % PORTS];
+        output_step[(k + PORTS - p) % PORTS] = matched[p][(k + PORTS - p) % PORTS];
+      end
+      input_used = input_used | input_step;
+      output_used = output_used | output_step;
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      for (int o = 0; o < PORTS; o++) begin
+        match[p][o] = 1'b0;
+        for (int d = 0; d < PORTS; d++) begin
+          match[p][o] = match[p][o] | (first_diagonal[d] && matched[p][(o + PORTS - d) % PORTS]);
+        end
+      end
+    end
+  end
+
+  // grants, and what each output takes
+  logic [PORTS-1:0] used [PORTS];
 
   always_comb begin
     free = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      grant[p * VCS +: VCS] = '0;
+      for (int o = 0; o < PORTS; o++) begin
+        grant[p * VCS +: VCS] = grant[p * VCS +: VCS] | (candidate[p][o] & {VCS{match[p][o]}});
+      end
+    end
     for (int o = 0; o < PORTS; o++) begin
       logic [1:0] vc;
       logic tail;
-      used[o] = '0;
       vc = '0;
       tail = 1'b0;
-      for (int h = 0; h < HEADS; h++) begin
-        if (grant[h] && (request_port[h] == 3'(o))) begin
-          used[o][h / VCS] = 1'b1;
-          vc = vc | request_vc[h];
-          tail = tail | request_last[h];
+      for (int p = 0; p < PORTS; p++) begin
+        used[o][p] = match[p][o];
+        for (int v = 0; v < VCS; v++) begin
+          if (match[p][o] && candidate[p][o][v]) begin
+            vc = vc | request_vc[p * VCS + v];
+            tail = tail | request_last[p * VCS + v];
+          end
         end
       end
       consume_valid[o] = (used[o] != '0);
@@ -80,16 +125,10 @@ module rtr_sw_alloc
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int o = 0; o < PORTS; o++) begin
-        last[o] <= '0;
-      end
+      first_diagonal <= 6'd1;
       push <= '0;
     end else begin
-      for (int o = 0; o < PORTS; o++) begin
-        if (used[o] != '0) begin
-          last[o] <= used[o];
-        end
-      end
+      first_diagonal <= {first_diagonal[PORTS-2:0], first_diagonal[PORTS-1]};
       push <= consume_valid;
     end
   end

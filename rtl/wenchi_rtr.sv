@@ -203,6 +203,8 @@ module wenchi_rtr
   logic [PORTS*FLIT_BITS-1:0]     arrival_flits;
   logic [HEADS-1:0]               head_waiting;
   logic [HEADS-1:0]               bypass_head;
+  logic [HEADS-1:0]               landing_head;
+  logic [PORTS*14-1:0]            landing_fields;
   logic [HEADS-1:0]               response;
   logic [HEADS-1:0]               head_grant;
   logic [HEADS*3-1:0]             choice_ports;
@@ -255,6 +257,8 @@ module wenchi_rtr
     .arrival_flit        (arrival_flits),
     .head_waiting        (head_waiting),
     .bypass_head         (bypass_head),
+    .landing_head        (landing_head),
+    .landing_fields      (landing_fields),
     .response            (response),
     .va_grant            (head_grant),
     .va_port             (choice_ports),
@@ -325,6 +329,8 @@ module wenchi_rtr
     .arrival_head     (arrival_heads),
     .head_waiting     (head_waiting),
     .bypass_head      (bypass_head),
+    .landing_head     (landing_head),
+    .landing_fields   (landing_fields),
     .response         (response),
     .read_valid       (read_valid),
     .read_vc          (read_vcs),
