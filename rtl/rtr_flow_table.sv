@@ -20,6 +20,10 @@ module rtr_flow_table
   input  logic [VCS-1:0]       read_vc [PORTS],
   input  logic [FLOW_BITS-1:0] read_flow [PORTS],
 
+  output logic [PORTS-1:0]     read_pinned,
+  output logic [2:0]           read_port [PORTS],
+  output logic [1:0]           read_pin_vc [PORTS],
+
   output logic [HEADS-1:0]     view_pinned,
   output logic [HEADS-1:0]     view_eligible,
   output logic [2:0]           view_port [HEADS],
@@ -235,10 +239,7 @@ module rtr_flow_table
   // a head's view follows the grants of its flow since the read: a grant
   // from its own input spends one unit of room, and a grant from another
   // input makes it ineligible until the route unit reads the entry again
-  logic [PORTS-1:0] read_pinned;
   logic [PORTS-1:0] read_eligible;
-  logic [2:0]       read_port [PORTS];
-  logic [1:0]       read_pin_vc [PORTS];
   logic [1:0]       read_room [PORTS];
 
   always_comb begin

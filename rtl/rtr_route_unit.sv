@@ -25,6 +25,10 @@ module rtr_route_unit
   output logic [VCS-1:0]       read_vc,
   output logic [FLOW_BITS-1:0] read_flow,
 
+  input  logic                 read_pinned,
+  input  logic [2:0]           read_port,
+  input  logic [1:0]           read_pin_vc,
+
   input  logic [VCS-1:0]       view_pinned,
   input  logic [VCS*3-1:0]     view_ports,
   input  logic [VCS*2-1:0]     view_vcs,
@@ -269,12 +273,45 @@ module rtr_route_unit
     end
   end
 
+  // a head that needs no choice between ports gets it in its lookup
+  // cycle: a VC 3 head, a pinned head, or a single candidate that is not
+  // congested. Any other head waits one cycle for route selection
+  logic       fast_valid;
+  logic [2:0] fast_port;
+  logic [1:0] fast_vc;
+  logic       fast_escape;
+  logic       fast_adaptive;
+
+  always_comb begin
+    logic single;
+    single = (lookup_mask != '0) && ((lookup_mask & (lookup_mask - 1'b1)) == '0);
+    fast_valid = 1'b0;
+    fast_port = encode_6(lookup_mask);
+    fast_vc = '0;
+    fast_escape = 1'b0;
+    fast_adaptive = 1'b0;
+    if (slot[ESCAPE_VC]) begin
+      fast_valid = 1'b1;
+      fast_port = lookup_escape;
+      fast_vc = 2'(ESCAPE_VC);
+      fast_escape = 1'b1;
+    end else if (read_pinned) begin
+      fast_valid = 1'b1;
+      fast_port = read_port;
+      fast_vc = read_pin_vc;
+    end else if (single && ((lookup_mask & congested_now) == '0)) begin
+      fast_valid = 1'b1;
+      fast_adaptive = 1'b1;
+    end
+    fast_valid = fast_valid && lookup;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       choice_valid <= '0;
       pointer <= '0;
     end else begin
-      choice_valid <= select_valid;
+      choice_valid <= select_valid | (slot & {VCS{fast_valid}});
       for (int v = 0; v < VCS; v++) begin
         if (va_grant[v] && (choice_adaptive[v] || (choice_vc[v] != 2'(ESCAPE_VC)))) begin
           pointer <= 6'(1 << choice_port[v]);
@@ -284,10 +321,19 @@ module rtr_route_unit
   end
 
   always_ff @(posedge clk) begin
-    choice_port <= select_port;
-    choice_vc <= select_vc;
-    choice_escape <= select_escape;
-    choice_adaptive <= select_adaptive;
+    for (int v = 0; v < VCS; v++) begin
+      if (fast_valid && slot[v]) begin
+        choice_port[v] <= fast_port;
+        choice_vc[v] <= fast_vc;
+        choice_escape[v] <= fast_escape;
+        choice_adaptive[v] <= fast_adaptive;
+      end else begin
+        choice_port[v] <= select_port[v];
+        choice_vc[v] <= select_vc[v];
+        choice_escape[v] <= select_escape[v];
+        choice_adaptive[v] <= select_adaptive[v];
+      end
+    end
   end
 
 endmodule

@@ -301,6 +301,9 @@ module wenchi_rtr
   logic [PORTS-1:0]           read_valid;
   logic [HEADS-1:0]           read_vcs;
   logic [PORTS*FLOW_BITS-1:0] read_flows;
+  logic [PORTS-1:0]           read_pinned;
+  logic [PORTS*3-1:0]         read_ports;
+  logic [PORTS*2-1:0]         read_pin_vcs;
   logic [HEADS-1:0]           view_pinned;
   logic [HEADS-1:0]           view_eligible;
   logic [HEADS*3-1:0]         view_ports;
@@ -335,6 +338,9 @@ module wenchi_rtr
     .read_valid       (read_valid),
     .read_vc          (read_vcs),
     .read_flow        (read_flows),
+    .read_pinned      (read_pinned),
+    .read_port        (read_ports),
+    .read_pin_vc      (read_pin_vcs),
     .view_pinned      (view_pinned),
     .view_ports       (view_ports),
     .view_vcs         (view_vcs),
@@ -359,6 +365,8 @@ module wenchi_rtr
   logic [HEADS-1:0]     same_flow [HEADS];
   logic [VCS-1:0]       read_vc [PORTS];
   logic [FLOW_BITS-1:0] read_flow [PORTS];
+  logic [2:0]           read_port [PORTS];
+  logic [1:0]           read_pin_vc [PORTS];
   logic [FLOW_BITS-1:0] release_flows [PORTS];
   logic [PORTS-1:0]     table_send_valid;
   logic [FLOW_BITS-1:0] table_send_flow [PORTS];
@@ -385,6 +393,8 @@ module wenchi_rtr
     for (int p = 0; p < PORTS; p++) begin
       read_vc[p] = read_vcs[p * VCS +: VCS];
       read_flow[p] = read_flows[p * FLOW_BITS +: FLOW_BITS];
+      read_ports[p * 3 +: 3] = read_port[p];
+      read_pin_vcs[p * 2 +: 2] = read_pin_vc[p];
       release_flows[p] = release_flow[p * FLOW_BITS +: FLOW_BITS];
     end
   end
@@ -404,6 +414,9 @@ module wenchi_rtr
     .read_valid        (read_valid),
     .read_vc           (read_vc),
     .read_flow         (read_flow),
+    .read_pinned       (read_pinned),
+    .read_port         (read_port),
+    .read_pin_vc       (read_pin_vc),
     .view_pinned       (view_pinned),
     .view_eligible     (view_eligible),
     .view_port         (view_port),
