@@ -45,7 +45,6 @@ module rtr_flow_table
   logic [7:0] in_flight [FLOWS];
   logic [7:0] unreleased [FLOWS];
   logic [7:0] newer_count [FLOWS];
-  logic [FLOWS-1:0] two_runs;
   logic [2:0] older_port [FLOWS];
   logic [2:0] newer_port [FLOWS];
   logic [2:0] pin_port [FLOWS];
@@ -59,6 +58,7 @@ module rtr_flow_table
   logic [2:0]       taken [FLOWS];
   logic [FLOWS-1:0] release_short;
   logic [FLOWS-1:0] idle;
+  logic [FLOWS-1:0] two_runs;
   logic [FLOWS-1:0] retire;
   logic             release_excess;
 
@@ -150,6 +150,7 @@ module rtr_flow_table
       taken[f] = release_short[f] ? in_flight[f][2:0] : released;
 
       idle[f] = (unreleased[f] == '0);
+      two_runs[f] = (newer_count[f] != '0);
       retire[f] = two_runs[f] && (unreleased[f] == newer_count[f]);
     end
   end
@@ -159,8 +160,8 @@ module rtr_flow_table
       for (int f = 0; f < FLOWS; f++) begin
         in_flight[f] <= '0;
         unreleased[f] <= '0;
+        newer_count[f] <= '0;
       end
-      two_runs <= '0;
     end else begin
       for (int f = 0; f < FLOWS; f++) begin
         in_flight[f] <= in_flight[f] + 8'(granted[f]) - 8'(taken[f]);
@@ -170,15 +171,17 @@ module rtr_flow_table
           default: unreleased[f] <= unreleased[f];
         endcase
         if (retire[f]) begin
-          two_runs[f] <= 1'b0;
-        end else if (granted[f] && !idle[f] && !two_runs[f] && (granted_input[f] != older_port[f])) begin
-          two_runs[f] <= 1'b1;
+          newer_count[f] <= '0;
+        end else if (granted[f] && two_runs[f]) begin
+          newer_count[f] <= newer_count[f] + 1'b1;
+        end else if (granted[f] && !idle[f] && (granted_input[f] != older_port[f])) begin
+          newer_count[f] <= 8'd1;
         end
       end
     end
   end
 
-  // ports and counts are read only while unreleased is not zero
+  // ports and pins are read only while their counts are not zero
   always_ff @(posedge clk) begin
     for (int f = 0; f < FLOWS; f++) begin
       if (retire[f]) begin
@@ -188,9 +191,6 @@ module rtr_flow_table
       end
       if (granted[f] && !two_runs[f]) begin
         newer_port[f] <= granted_input[f];
-        newer_count[f] <= 8'd1;
-      end else if (granted[f]) begin
-        newer_count[f] <= newer_count[f] + 1'b1;
       end
       if (granted[f]) begin
         pin_port[f] <= granted_port[f];
