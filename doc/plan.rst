@@ -32,7 +32,7 @@ Units
      - reference-clock timer and its tick synchronizer
    * - ``u_vca``, ``u_swa``
      - ``rtr_vc_alloc``, ``rtr_sw_alloc``
-     - round-robin allocators
+     - round-robin VC allocator, wavefront switch allocator
    * - ``u_xbar``
      - ``rtr_crossbar``
      - 6x6 crossbar, 128 bits
@@ -58,17 +58,17 @@ Pipeline and latency
    * - BW
      - write to the VC's queue in the macro pair, or bypass into the VC's front register when the queue is empty
    * - RC
-     - destination-table lookup and flow-table read for a new head in a front register
+     - destination-table lookup and flow-table read for a new head, in the cycle it enters its front register from the input register or the macro
    * - RS
      - route selection, recomputed every cycle until the head is granted
    * - VA
      - VC allocation, at most one grant per output port in a cycle
    * - SA
-     - switch allocation, and the macro read that refills the front register
+     - switch allocation over the 6x6 matrix of inputs and outputs, and the macro read that refills the granted VC's front register
    * - ST
      - crossbar traversal into the output register
 
-A flit taken at the rx pins is in IR at that edge and reaches the output register at the sixth edge after it, so the receiver takes it at the seventh. The stage list therefore gives 7 cycles from transfer to transfer. A head that finds its queue empty is bypassed into the front register, and its table lookup is done in the same cycle as BW, so a head that meets no contention takes 6 cycles. The limit is 8 cycles. The plan holds to the 7 of the full stage list, which keeps one stage in reserve for timing, so no stage is added on this path without removing another.
+A flit taken at the rx pins is in IR at that edge and reaches the output register at the sixth edge after it, so the receiver takes it at the seventh. The stage list therefore gives 7 cycles from transfer to transfer. A head that finds its queue empty is bypassed into the front register, and its table lookup is done in the same cycle as BW, so a head that meets no contention takes 6 cycles. A head that has no choice to make between ports gets its route choice in its lookup cycle and skips RS. These are a head on VC 3, a pinned head, and a head with a single candidate that is not congested, and they take 5 cycles. A head that lands from the macro is looked up in the cycle it lands in the same way. The limit is 8 cycles. The plan holds to the 7 of the full stage list, which keeps one stage in reserve for timing, so no stage is added on this path without removing another.
 
 While ``P_tx_ready`` is low the output register holds its flit. The switch allocator sees ready one cycle late through a register, so up to two flits granted before it saw the change are already on their way, and the output port keeps them in a two-flit skid buffer. Without it a flit would be lost whenever ready falls with a flit in ST.
 
@@ -84,11 +84,11 @@ Throughput
 
 The target is 0.70 delivered flits per port per cycle with uniform random destinations, single-flit and five-flit packets in equal numbers, and every source backlogged. Three conditions decide it.
 
-A VC must send on consecutive cycles. SA grants a VC on the count of flits already written to its queue, not on its front register, and the macro read issued with the grant lands in the front register at the edge at which the granted flit leaves it (DR-6). The body flits of a packet therefore leave one per cycle and each is read once. Between packets a VC loses four cycles, because the next head reaches the front register at the tail's ST edge and then passes RC, RS and VA, so a packet of *L* flits holds its VC for *L* + 4 cycles.
+A VC must send on consecutive cycles. SA grants a VC on the count of flits already written to its queue, not on its front register, and the macro read issued with the grant lands in the front register at the edge at which the granted flit leaves it (DR-6). The refill of the granted VC takes the read port ahead of a VC whose front register is empty, so the body flits of a packet leave one per cycle and each is read once. Between packets a VC loses two cycles. The next head lands at the tail's ST edge, is looked up in that cycle, and passes VA in the next, so a packet of *L* flits holds its VC for *L* + 2 cycles, or *L* + 3 when the head has a choice between ports and passes RS as well. The output VC comes free at the edge after its tail is granted.
 
-The VCs must supply more than the input's switch slot takes. With the fabric's mix the mean packet is 3 flits, carried in 7 cycles, or 0.43 flits per cycle per VC. The workload sends on the three adaptive VCs, which supply 3 × 0.43 = 1.29 flits per cycle, above the one flit that an input can send. With single-flit packets alone a VC carries one flit in five cycles and three VCs supply 0.6, which is why that figure is reported without a target.
+The VCs must supply more than the input's switch slot takes. With the fabric's mix the mean packet is 3 flits, carried in 5 cycles, or 0.6 flits per cycle per VC. The workload sends on the three adaptive VCs, which supply 3 × 0.6 = 1.8 flits per cycle, above the one flit that an input can send. With single-flit packets alone a VC carries one flit in three cycles and three VCs supply 1.0, before any loss in allocation. That figure is reported without a target.
 
-The allocators must match well enough. At 0.70 flits per cycle in 3-flit packets an output needs 0.23 head grants per cycle, well within VA's one. The narrow point is the switch. When each input offers one request to a random output, a single pass of a separable allocator serves 1 − (5/6)^6 = 0.665 of the outputs. The allocator gains on this figure only when an input has more than one VC to offer and the round-robin pointers spread the grants, and the supply of 1.29 flits per cycle leaves little choice at the input. The arithmetic therefore does not show the target with margin. The workload run measures it (``FIGURE throughput``), and it is the main performance risk of the plan. A second allocator pass over the inputs and outputs that the first pass left unmatched, and the table lookup for a queued head done on the refill read as it is for a bypassed head, are the remedies that leave the chapter Interface unchanged.
+The allocators must match well enough. At 0.70 flits per cycle in 3-flit packets an output needs 0.23 head grants per cycle, well within VA's one. The narrow point is the switch. When each input offers one request to a random output, a single pass of a separable allocator serves 1 − (5/6)^6 = 0.665 of the outputs, which is below the target. SA therefore offers every VC that has a flit, an allocated output VC, a credit and room at the output, and forms a 6x6 matrix of inputs and outputs from these requests. A wrapped wavefront settles the matrix in one cycle. Its six diagonals each hold one cell of every input and of every output, so the cells of one diagonal never conflict, and the diagonals are granted one after another, each against the inputs and outputs that the earlier ones took. The result is a maximal matching. The diagonal taken first rotates every cycle, which keeps the inputs and outputs fair. Each input then sends on the VC of the matched pair, its rotating pick first when several of its VCs ask for the same output. The macro read address follows from the grant in the same cycle, so this path ends at the macro's address pins. The workload run measures the result (``FIGURE throughput``).
 
 Congestion averaging
 --------------------
@@ -122,7 +122,7 @@ The interval's cycle counter and the six per-port counters of cycles with a set 
 Flow-ordering table and releases
 --------------------------------
 
-The table has 128 entries, indexed by the flow ID, of 35 bits each.
+The table has 128 entries, indexed by the flow ID, of 35 bits each. Every entry is updated in place from shared one-hot decoders of the six registered grant flows and the six registered release flows, so no entry compares flow IDs itself. At most one grant reaches an entry in a cycle, and up to six releases can.
 
 .. list-table::
    :header-rows: 1
@@ -139,17 +139,21 @@ The table has 128 entries, indexed by the flow ID, of 35 bits each.
    * - older arrival port
      - 3
      - input port of the oldest packets not yet released upstream
-   * - older unreleased count
+   * - unreleased count
      - 8
-     - those packets
+     - packets granted here and not yet released upstream, from both arrival ports
    * - newer arrival port
      - 3
      - a second input port, used only after a pin move upstream
-   * - newer unreleased count
+   * - newer count
      - 8
-     - packets from the second port not yet released upstream
+     - packets from the second port not yet released upstream, zero while the flow has one arrival port
 
-The releases owed upstream are the sum of the two unreleased counts less the in-flight count, and they go to the older arrival port until its count reaches zero, when the newer port becomes the older. A head from a third port waits until the older port's packets are all released. A head from the older port that arrives while the newer port has unreleased packets is counted with the older port's packets, so its release can go upstream ahead of the newer port's. This happens only after a pin move upstream, for which order is not guaranteed, and every release still reaches its port. A head whose flow's in-flight count or whose arrival port's unreleased count is at 255 is not granted until a release lowers it.
+Releases match packets in grant order, and the packets of the older port were all granted before those of the newer port. The releases owed upstream are therefore the unreleased count less the in-flight count, and they all go to the older arrival port. When the unreleased count falls to the newer count, the older port's packets are all released upstream, and at the next edge the newer port becomes the older and the newer count returns to zero. No release is sent in that cycle. A head from a third port, or from the older port while the newer count is not zero, waits until the older port's packets are all released, so every release leaves on the port of its own packet. A head whose flow's unreleased count is at 255 is not granted until a release lowers it, which also keeps the in-flight count within its 8 bits.
+
+Each input port sends at most one owed release a cycle. A registered summary marks the groups of eight flows that owe it a release, a rotating pick takes one such group, and the first flow of that group that still owes a release is sent and counted down at the same edge. A group that was emptied at the last edge costs the port one cycle, which is acceptable because releases are only owed, and a release that has waited does not hold up any flit.
+
+The table is read at RC for a new head, one read a cycle for each input, through a tree of 2-to-1 multiplexers over a packed word of 10 bits per entry: the pin, the input allowed to add a packet, and the room left below 255 counted up to 3. Each of the 24 heads keeps a copy of its read, which the grants of its flow then follow. A grant from the head's own input moves the copy's pin and spends one unit of room, and a grant from another input makes the head ineligible until the route unit reads the entry again. Its refresh reads run in the cycles that no new head needs.
 
 .. list-table:: Release chain
    :header-rows: 1
