@@ -21,7 +21,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(FLOW_TOP_PARAMS),VERILOG_TOP_PARAMS='$(FLOW_TOP_PARAMS)')
 
 FLOW_RTL = $(addprefix $(FLOW_ROOT)/,$(shell $(FLOW_PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_JSON) 2>/dev/null))
-FLOW_COMMON = $(addprefix $(FLOW_ROOT)/flow/,config.mk flow.mk) $(FLOW_SDC) \
+FLOW_COMMON = $(FLOW_ROOT)/flow/config.mk $(FLOW_SDC) \
   $(wildcard $(dir $(FLOW_SDC))func.sdc)
 FLOW_SYNTH_INPUTS = $(FLOW_ROOT)/flow/synth.mk $(FLOW_JSON) $(FLOW_RTL)
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.mk floorplan.py floorplan_step.tcl \
@@ -30,12 +30,14 @@ FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place.mk post_global_place_sk
   global_connect.tcl report_place.tcl ci_place.tcl) \
   $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl)
 
-# each stage keeps a hash of its inputs' content beside its database, named so
-# that the ORFS clean targets leave it; the hash file is rewritten only when the
-# content changes, so a changed input redoes the stage and a touched one does not
+# each stage keeps a hash of its inputs' content, and of the settings that this
+# file passes, beside its database, named so that the ORFS clean targets leave
+# it; the hash file is rewritten only when the content changes, so a changed
+# input redoes the stage and a touched one does not
 define flow_hash
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(sort $(1)); echo '$(FLOW_DONT_USE) $(FLOW_ORFS_ARGS) $(FLOW_TOP_PARAMS)'; } > $@.new
+	@{ cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(sort $(1))); \
+	  echo '$(FLOW_DONT_USE) $(FLOW_ORFS_ARGS) $(FLOW_TOP_PARAMS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
