@@ -139,6 +139,6 @@ Scan and test modes
      - 770 MHz, 100 MHz
      - 100 MHz each
 
-Every register of the block is a scan flop except the four stages of the two reset synchronizers, which have an asynchronous reset that no ASAP7 scan flop offers. ``test_mode`` bypasses those synchronizers. Chains 0 to 15 shift on ``clk`` and chain 16 on ``ref_clk``, each from ``scan_in[k]`` to ``scan_out[k]``. They are stitched by placement, each ``clk`` chain covering one vertical strip of the core, so their lengths differ by at most a few flops. With the first synthesis (17,436 scan flops) a ``clk`` chain holds 1,089 or 1,090 flops, and a full load takes 10.9 us at 100 MHz. Chain 16 holds the three flops of the reference divider. The two stages of the tick synchronizer are on a ``clk`` chain, one directly after the other. The clock gates pass the clock while ``scan_en`` is high, so every gated register shifts.
+Every register of the block is a scan flop except the four stages of the two reset synchronizers, which have an asynchronous reset that no ASAP7 scan flop offers. ``test_mode`` bypasses those synchronizers. Chains 0 to 15 shift on ``clk`` and chain 16 on ``ref_clk``, each from ``scan_in[k]`` to ``scan_out[k]``. They are stitched by placement, each ``clk`` chain covering one vertical strip of the core, so their lengths differ by at most a few flops. With the current netlist (17,454 scan flops) a ``clk`` chain holds 1,090 or 1,091 flops, and a full load takes 10.9 us at 100 MHz. Chain 16 holds the three flops of the reference divider. The two stages of the tick synchronizer are on a ``clk`` chain, one directly after the other. The clock gates pass the clock while ``scan_en`` is high, so every gated register shifts.
 
 The ASAP7 scan flop has only an inverted output, so each stage inverts. A chain of odd length returns its scan input inverted, and the test program must take each chain's length from the netlist that is delivered with the block. ``scan_out`` changes after the rising edge of its chain's clock and is sampled by the tester before the next one.

@@ -40,15 +40,15 @@ Results
      - ``clk`` chains
      - ``ref_clk`` chain
      - result
-   * - first synthesis of the full RTL (384 clock gates), swapped and stitched by the two scripts after a global placement without taps
-     - 17,436
-     - 16 of 1,089 or 1,090
+   * - the flow's database after the stitch (``3_2_place_iop.odb``)
+     - 17,454
+     - 16 of 1,090 or 1,091
      - 3
-     - ``SCAN PASS`` in 17,948 cycles
-   * - the same with ``--break`` (scan input of ``u_in[4].count[2][3]`` tied low)
-     - 17,436
-     - chain 6 broken
+     - ``SCAN PASS`` in 17,966 cycles
+   * - the same with ``--break`` (scan input of ``u_in[4].credit_congested`` tied low)
+     - 17,454
+     - chain 7 broken
      - 3
      - ``SCAN FAIL``, exit status 1
 
-The build takes about three minutes and the simulation under a second. The test has not yet been run on the flow's own placed or final database, whose chain lengths will differ with its synthesis.
+The build takes about three minutes and the simulation under a second. The test has not yet been run on a database after the clock tree or routing.
