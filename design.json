@@ -27,11 +27,24 @@
   "more_resets": [{"port": "ref_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "wenchi_rtr_tb",
-    "files": ["tb/wenchi_rtr_tb.sv"],
+    "files": ["tb/wenchi_rtr_bus.sv", "tb/wenchi_tb_pkg.sv", "tb/wenchi_bench_pkg.sv", "tb/wenchi_rtr_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=single_flit",
+      "+test=latency",
+      "+test=congestion",
+      "+test=flow_order",
+      "+test=config",
+      "+test=core_reset",
+      "+test=ref_reset",
+      "+test=ready_toggle",
+      "+test=protocol_errors",
+      "+test=release_return_path",
+      "+test=pin_after_late_grant"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/wenchi_model.py",

@@ -1,0 +1,188 @@
+Verification
+============
+
+The top-level testbench ``wenchi_rtr_tb`` drives one ``wenchi_rtr`` from its pins and checks it against the Interface chapter alone. It plays every port partner. A sender and a receiver stand at each of the six ports, and a configuration driver writes the host port. A scoreboard follows every packet from the rx pins to the tx pins and every credit and release back. The bench reads no signal inside the design, overrides no parameter and writes no file, so it runs unchanged on the RTL and on netlists. Runs are selected with ``+test=NAME``, and ``+period_ns`` sets the ``clk`` period (1.2987 ns by default). ``ref_clk`` runs at 10 ns with an odd phase offset to ``clk``.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/wenchi_rtr_bus.sv``
+     - the pins of the router as one interface
+   * - ``tb/wenchi_tb_pkg.sv``
+     - sizes, the head and status formats, packet records
+   * - ``tb/wenchi_bench_pkg.sv``
+     - the partners, the scoreboard, the configuration driver and the runs, as one class
+   * - ``tb/wenchi_rtr_tb.sv``
+     - clocks, the router instance, and the copy of the partners' outputs to the pins after each edge
+
+The bench is a class because Verilator inlines every task and function of a module at each call site. As module code the runs compiled into one coroutine of 270,000 lines and took 34 minutes to build. As class methods they build in under a minute.
+
+Every rising edge of ``clk`` the bench samples the router's outputs as they were before the edge, updates the scoreboard and computes the partners' outputs for the next cycle. Test sequences run on the falling edge.
+
+Partners
+--------
+
+A sender holds 32 credits for each VC and offers one flit per cycle, rotating over the VCs that have a flit and a credit. Packets of 1 to 9 flits are contiguous on their VC. Valid, VC and flit are held while ``P_rx_ready`` is low.
+
+A receiver offers 32 flits of buffer for each VC and fails the run if the router sends a flit beyond them. It returns one credit per cycle at most, after a delay drawn from a range set by the run, with its own congestion bit. It can withhold credits up to a quota (at most a given number on each VC) to make a port congested. It returns one release per cycle at most, a set delay after it has taken a packet's last flit, and can hold its releases. It can drop ``P_tx_ready`` at random in any cycle. While ``P_tx_ready`` is low the receiver checks that ``P_tx_valid``, ``P_tx_vc`` and ``P_tx_flit`` stay unchanged.
+
+The partners share the core reset. They drop their outputs at the first edge at which ``rst_n`` is low, forget every packet in flight and restore their credits.
+
+Every run first writes the destination tables of all inputs on host VC 0 (59 writes, so DR-7's 33rd write on one VC occurs in every run) and then enables all ports.
+
+.. list-table:: Destination table written at the start of every run
+   :header-rows: 1
+
+   * - entries
+     - valid
+     - candidate mask
+     - escape port
+   * - 0 to 47
+     - 1
+     - port *d* mod 6
+     - *d* mod 6
+   * - 48 to 56
+     - 1
+     - ports *d* mod 6 and (*d* + 3) mod 6
+     - *d* mod 6
+   * - 57
+     - 1
+     - empty
+     - 3
+   * - 58
+     - 1
+     - port 1
+     - 7, so the host port on VC 3
+   * - 59 to 63
+     - 0
+     - left from reset
+     -
+
+Random traffic draws destinations mostly from the valid entries and sometimes beyond them. Flow IDs 0 to 107 are data flows, 18 for each source port. A source uses two flows for each primary port of a destination on VCs 0 to 2, and one flow for each escape port on VC 3, so that a flow on VC 3 always has the same escape port and moves no pin. Flows 108 to 127 are configuration flows, and each is held by one configuration packet until the router releases it.
+
+Scoreboard
+----------
+
+Each packet carries its record number in bits 127:112 of every flit, and its body flits carry their index. The checks are:
+
+* Integrity. Every flit arrives exactly as sent, every packet exactly once, and body flits follow their head on the same output VC with no other flit between them.
+* Route. The output port and VC are legal for the table entry by the routing table of the Interface chapter. Where configuration writes to the entry are in flight, every version that can have been in force between the head's arrival and its departure is accepted. A write is taken to be in force no earlier than its acceptance on ``host_rx`` and no later than its release on ``host_rx_release``. Writes racing lookups go on one host VC, whose writes execute in order. Some runs also state the one output they expect.
+* Pin. Two packets of a flow whose times from departure of the head to release by the receiver overlap must use the same output port and VC. Both are then in flight at the router together. A head that is not on VC 3 may also take the output of a packet of its flow that was unreleased when it arrived.
+* Order. Packets of a flow that arrive on one VC of one input leave in their arrival order. Flows that a run exposes to a counted pin move are exempt from the pin and order checks.
+* Credits. A credit on ``P_rx_credit_*`` must match a flit that the router holds on that VC. At the end every sender holds 32 credits on every VC.
+* Releases. A release on ``P_rx_release_*`` for a flow must not exceed the packets of that flow taken on that port. For a flow without a counted event it must also not exceed the releases owed there. The owed releases are found by matching each receiver release on output *o* to the oldest delivered packet of the flow on *o*. At the end the releases on each port equal the packets taken there, for every flow, configuration packets included.
+* Ready. ``P_rx_ready`` is low at the first two edges after ``rst_n`` rises and follows the port enables after that, with the host port always enabled. While ``rst_n`` is low, ``P_rx_ready``, ``P_tx_valid``, ``P_rx_credit_valid`` and ``P_rx_release_valid`` must be low.
+* Status. A status read is decoded by the Status response table and compared with the counters, sticky bits, enables (bit 4 is not compared), interval and ``PIN_WAIT`` that the bench expects, and, where the run asks, with the congested and remote flags. Its head fields, reserved bits and output VC are checked too.
+
+Every failed check prints a line that starts with ``ERROR`` and gives the cycle, the time and the packet. A run that fails ends with ``BENCH FAIL``. It also stops at the 25th error or when its watchdog expires (60,000 cycles by default, or ``+watchdog=N``). Every run ends by waiting until all packets are delivered and all credits and releases have returned. It then reads the status and checks every packet, credit and release count. Only then does it print ``BENCH PASS``, and only if no check failed. ``+trace`` prints every accepted head and every release.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 10 14
+
+   * - run
+     - checks
+     - covers
+     - figures
+   * - ``workload``
+     - Uniform random destinations over the six ports, single-flit and five-flit packets in equal numbers, three packets always queued on each of VCs 0 to 2 at every source, credits and releases returned in the next cycle. The flow of a packet is 36 *r* + 6 *input* + *destination* with *r* drawn from 0 to 2. Delivered flits per port per cycle are counted over 6,000 cycles after 1,500 of warm-up, and the run fails below 0.70. This run gives the activity for power.
+     - DR-6
+     - ``throughput``, ``steady_start_ns``, ``steady_end_ns``
+   * - ``single_flit``
+     - The same workload with single-flit packets only.
+     - DR-6
+     - ``single_flit_throughput``
+   * - ``latency``
+     - One packet at a time from every input to every output, on an adaptive VC (single flit) and on VC 3 (five flits). The figure is the largest number of clock edges from the transfer of a head on ``P_rx_flit`` to its transfer on ``P_tx_flit``. The run fails above 8. Each head must take the candidate port.
+     - DR-12
+     - ``passthrough_latency_cycles``
+   * - ``congestion``
+     - Receivers withhold credits until exactly 65, 64 and 70 are out on ports 0, 2 and 5. The status must then show ports 0 and 5 congested and port 2 not. Returned credits must carry state 0 with two ports congested and 1 with three. Heads with one congested candidate take the other one. Heads whose candidates are all congested, or whose mask is empty, take the escape port on VC 3. With the interval at two ticks, the receivers' congestion bits set the remote flags of the west group (both members, and one member alone, which is exactly half), of the host and of the memory group. Heads then avoid the remotely congested group.
+     -
+     -
+   * - ``flow_order``
+     - Heads of one flow at once on host VCs 0 to 2 and on two links, with releases delayed 150 to 300 cycles. One flow from three inputs whose tables point to different ports. A pinned VC held by a packet that has run out of credits, with ``PIN_WAIT`` at 40, must move the next head to its escape port on VC 3 and count one ``pin_timeouts``. A head on VC 3 of a pinned flow must move the pin and count one ``escape_moves``.
+     - DR-2, DR-3, DR-4, DR-5
+     -
+   * - ``config``
+     - Under traffic: a whole table of one input written on host VC 2, writes that must change nothing (input 7, entries 100 and 104), six writes of one entry racing lookups of it from every input, a four-flit configuration packet, opcodes 0 and 9, zero operands (with traffic stopped, since a ``PIN_WAIT`` of one cycle would time out ordinary heads), link 1 disabled and the host enable bit cleared, and a status read on VC 3.
+     - DR-7
+     -
+   * - ``core_reset``
+     - ``rst_n`` falls between two edges while flits are offered. The outputs named above must fall at once, and no flit may be taken at the next edge. After the reset the status must show the reset values. A data packet offered on host VC 0 must be taken at the third edge after ``rst_n`` rises, which is the first cycle of ``host_rx_ready``. With its entry invalid it must leave on the host port on VC 3. The link ports must take nothing until the enable write.
+     - DR-1, DR-8
+     -
+   * - ``ref_reset``
+     - Under traffic, with the east receivers congested and the interval at two ticks, ``ref_rst_n`` is asserted. The east remote flag must hold while the receivers clear. A status read taken in the first ``clk`` cycle after the reference domain leaves reset must still show it, and it must clear after the next intervals. A stopped ``ref_clk`` must hold the flags in the same way.
+     -
+     -
+   * - ``ready_toggle``
+     - Random traffic while every receiver drops ``P_tx_ready`` in 35% of cycles. At least 20 cycles of each port must stall in mid-packet. Nothing may be lost, repeated or changed.
+     - DR-8
+     -
+   * - ``protocol_errors``
+     - Releases of two flows with nothing in flight must be ignored and set ``release_error``. Length 0 must be one flit. Configuration packets on links must be forwarded as data and change nothing. An unknown opcode and a long configuration packet must set their sticky bits, and all three bits must stay set to the end.
+     -
+     -
+   * - ``release_return_path``
+     - The protocol model chapter's scenario for PM-1, PM-2 and PM-4 on flow 5. 32 packets fill link 2's VC, the next one must move to link 0 on VC 3 after ``PIN_WAIT`` of 16, and the first packet returns on link 2 VC 3. Two releases on link 0 must give one release on ``host_rx_release`` and one on ``link2_rx_release``.
+     - DR-2
+     -
+   * - ``pin_after_late_grant``
+     - The protocol model chapter's scenario for PM-3, four times. Two heads of one flow one cycle apart on VCs 1 and 0 of one input, with two candidates, must leave on the same port and VC at most two cycles apart.
+     - DR-5
+     -
+
+The runs take about 12 seconds together on the RTL.
+
+Four-state check
+----------------
+
+``tests/xcheck.sh`` simulates the RTL in Icarus Verilog (``iverilog -g2012``) with ``tb/xcheck_tb.sv``. After the reset it runs 20 idle cycles, then a table write, an interval write, an enable write and a status read, and 60 more cycles. In every cycle from the third edge after ``rst_n`` rises, every 1-bit output, ``P_rx_credit_vc``, ``P_rx_release_flow``, ``P_tx_vc`` and ``scan_out`` must be neither X nor Z. The script exits with an error otherwise, and lists each signal that was unknown. Extra arguments go to ``iverilog``, so ``tests/xcheck.sh -DXCHECK_FLOAT_RESET`` leaves ``rst_n`` undriven and shows the check failing. Icarus parses the RTL, and reports only that some ``always_comb`` blocks become sensitive to whole vectors.
+
+Results
+-------
+
+.. list-table:: Runs on the RTL of commit 668be41, Verilator 5.046
+   :header-rows: 1
+
+   * - run
+     - result
+     - figure
+   * - ``workload``
+     - pass
+     - throughput 0.708
+   * - ``single_flit``
+     - pass
+     - 0.620
+   * - ``latency``
+     - pass
+     - 5 cycles
+   * - ``congestion``
+     - pass
+     -
+   * - ``protocol_errors``
+     - pass
+     -
+   * - ``flow_order``, ``config``, ``core_reset``, ``ref_reset``, ``ready_toggle``
+     - fail
+     - heads of one flow granted on two outputs while both are in flight, then lost releases
+   * - ``release_return_path``
+     - fail
+     - no pin move after ``PIN_WAIT`` while the pinned VC has no credit
+   * - ``pin_after_late_grant``
+     - fail
+     - second head three cycles after the first
+   * - four-state check
+     - fail
+     - ``P_tx_vc`` unknown on all six ports after reset
+
+The workload figure clears the target by 0.008, so a different random draw can fall below it.

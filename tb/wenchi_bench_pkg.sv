@@ -1,0 +1,1797 @@
+`timescale 1ns / 1ps
+
+package wenchi_bench_pkg;
+  import wenchi_tb_pkg::*;
+
+  typedef enum int {GEN_WORKLOAD, GEN_SINGLE, GEN_MIXED} gen_mode_t;
+
+  class wenchi_bench;
+    virtual wenchi_rtr_bus bus;
+    real period_ns;
+    bit ref_clk_running;
+
+    // partner outputs, copied to the pins after each edge
+    logic [PORTS-1:0] drive_rx_valid;
+    logic [1:0] drive_rx_vc [PORTS];
+    logic [127:0] drive_rx_flit [PORTS];
+    logic [PORTS-1:0] drive_tx_ready;
+    logic [PORTS-1:0] drive_tx_credit_valid;
+    logic [1:0] drive_tx_credit_vc [PORTS];
+    logic [PORTS-1:0] drive_tx_credit_congested;
+    logic [PORTS-1:0] drive_tx_release_valid;
+    logic [6:0] drive_tx_release_flow [PORTS];
+
+    // run state
+    string test_name;
+    longint cycle;
+    int reset_edges;
+    longint reset_release_cycle;
+    longint watchdog_cycles;
+    int errors;
+    bit end_checks_done;
+    bit trace;
+
+    // packets
+    packet_t pkts [MAX_PACKETS];
+    logic [127:0] flits [MAX_PACKETS][MAX_FLITS];
+    int packet_count;
+    int open_packets;
+
+    // senders
+    int send_q [QUEUE_PORTS][VCS][$];
+    int cur_pkt [PORTS][VCS];
+    int cur_flit [PORTS][VCS];
+    int credits [PORTS][VCS];
+    int router_holds [PORTS][VCS];
+    int offer_vc [PORTS];
+    int sender_rr [PORTS];
+    bit sender_pause [PORTS];
+
+    // receivers
+    int occupancy [PORTS][VCS];
+    int rx_pkt [PORTS][VCS];
+    int rx_next [PORTS][VCS];
+    int rx_left [PORTS][VCS];
+    pending_t credit_pend [QUEUE_PORTS][$];
+    pending_t release_pend [QUEUE_PORTS][$];
+    int withheld [PORTS][VCS];
+    int withhold_left [PORTS];
+    int withhold_vc_cap [PORTS];
+    int credit_delay_min [PORTS];
+    int credit_delay_max [PORTS];
+    int release_delay_min [PORTS];
+    int release_delay_max [PORTS];
+    bit hold_release [PORTS];
+    bit receiver_congested [PORTS];
+    int ready_low_percent [PORTS];
+    bit stalled [PORTS];
+    logic [1:0] stalled_vc [PORTS];
+    logic [127:0] stalled_flit [PORTS];
+    int midpacket_stalls [PORTS];
+
+    // scoreboard
+    int recv_count [PORTS][FLOWS];
+    int router_rel [PORTS][FLOWS];
+    int owed [PORTS][FLOWS];
+    int receiver_rel_total [FLOWS];
+    int router_rel_total [FLOWS];
+    int total_recv;
+    int total_router_rel;
+    bit event_flow [FLOWS];
+    int next_vc_seq [PORTS][VCS][FLOWS];
+    int expect_vc_seq [PORTS][VCS][FLOWS];
+    int pin_hist [FLOWS][$];
+    int order_q [FLOWS][QUEUE_PORTS][$];
+    entry_version_t tables [QUEUE_PORTS][DEST_ENTRIES][$];
+    int config_owner [FLOWS];
+    bit config_busy [FLOWS];
+    int status_request [FLOWS];
+    int config_flow_next;
+    int config_open;
+    int expect_own_state;
+    int own_state_checked;
+
+    // expected status
+    int exp_pin_timeouts;
+    int exp_escape_moves;
+    bit exp_release_error;
+    bit exp_length_error;
+    bit exp_opcode_error;
+    int exp_interval;
+    int exp_pin_wait;
+    logic [5:0] enable_value;
+    int enable_pending;
+
+    // measurement
+    bit measuring;
+    longint measured_flits;
+    longint total_flits;
+    bit measure_latency;
+    int max_latency;
+    int max_link_latency;
+
+    // traffic generator
+    bit gen_on;
+    gen_mode_t gen_mode;
+    bit gen_backlog;
+    int gen_rate;
+    logic [PORTS-1:0] gen_ports;
+    int gen_vc3_percent;
+    int gen_kind1_percent;
+
+    // reporting
+    function void fail(string message);
+      errors++;
+      $display("ERROR cycle %0d (%0.3f ns) [%s]: %s", cycle, $realtime, test_name, message);
+      if (errors >= 25) begin
+        $display("stopping after %0d errors", errors);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    function void finish_fail(string message);
+      fail(message);
+      $display("BENCH FAIL");
+      $finish;
+    endfunction
+
+    function string packet_text(int id);
+      return $sformatf("packet %0d (flow %0d, dest %0d, %0d flits, from %s/vc%0d)", id, pkts[id].flow,
+                       pkts[id].dest, pkts[id].flits, port_name(pkts[id].src), pkts[id].src_vc);
+    endfunction
+
+    // table model
+    function entry_t current_entry(int port, int dest);
+      entry_t invalid;
+      invalid = '0;
+      if (dest >= DEST_ENTRIES) return invalid;
+      if (tables[port][dest].size() == 0) return invalid;
+      return tables[port][dest][tables[port][dest].size() - 1].entry;
+    endfunction
+
+    function logic [23:0] entry_outputs(entry_t e, int vc);
+      if (!e.valid || e.escape > 3'd5) return output_bit(HOST, ESCAPE_VC);
+      if (vc == ESCAPE_VC) return output_bit(int'(e.escape), ESCAPE_VC);
+      return adaptive_outputs(e.mask) | output_bit(int'(e.escape), ESCAPE_VC);
+    endfunction
+
+    // every table version that can have been in force between the head's arrival and its departure
+    function logic [23:0] table_outputs(int id);
+      logic [23:0] bits;
+      int src;
+      int dest;
+      int n;
+      entry_t invalid;
+      bits = '0;
+      invalid = '0;
+      src = pkts[id].src;
+      dest = pkts[id].dest;
+      if (dest >= DEST_ENTRIES) return entry_outputs(invalid, pkts[id].src_vc);
+      n = tables[src][dest].size();
+      if (n == 0) return entry_outputs(invalid, pkts[id].src_vc);
+      for (int k = 0; k < n; k++) begin
+        if (longint'(tables[src][dest][k].accepted) > cycle) continue;
+        if (k + 1 < n && longint'(tables[src][dest][k + 1].executed_by) < pkts[id].rx_cycle) continue;
+        bits |= entry_outputs(tables[src][dest][k].entry, pkts[id].src_vc);
+      end
+      return bits;
+    endfunction
+
+    function void reset_tables();
+      entry_version_t version;
+      version.entry = '0;
+      version.accepted = 64'(cycle);
+      version.executed_by = 64'(cycle);
+      version.packet = '1;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int d = 0; d < DEST_ENTRIES; d++) begin
+          tables[p][d].delete();
+          tables[p][d].push_back(version);
+        end
+      end
+    endfunction
+
+    function int standard_flow(int src, int dest, int vc);
+      entry_t e;
+      int primary;
+      int escape;
+      e = current_entry(src, dest);
+      if (dest >= DEST_ENTRIES || !e.valid || e.escape > 3'd5) begin
+        primary = HOST;
+        escape = HOST;
+      end else begin
+        escape = int'(e.escape);
+        primary = escape;
+        for (int p = PORTS - 1; p >= 0; p--) begin
+          if (e.mask[p]) primary = p;
+        end
+      end
+      if (vc == ESCAPE_VC) return FLOWS_PER_SOURCE * src + 12 + escape;
+      return FLOWS_PER_SOURCE * src + 2 * primary + int'($urandom_range(1, 0));
+    endfunction
+
+    // packet creation
+    function logic [127:0] random_flit();
+      return {$urandom, $urandom, $urandom, $urandom};
+    endfunction
+
+    function int create_packet(int src, int vc, int dest, int flow, int flit_count, bit kind,
+                                         int length_field = -1);
+      int id;
+      logic [127:0] head;
+      logic [127:0] body;
+      id = packet_count;
+      if (id >= MAX_PACKETS) finish_fail("out of packet records");
+      packet_count++;
+      open_packets++;
+      pkts[id].src = src;
+      pkts[id].src_vc = vc;
+      pkts[id].dest = dest;
+      pkts[id].flow = flow;
+      pkts[id].flits = flit_count;
+      pkts[id].kind = kind;
+      pkts[id].is_config = (src == HOST) && kind;
+      pkts[id].is_status = 1'b0;
+      pkts[id].opcode = 0;
+      pkts[id].vc_seq = -1;
+      pkts[id].rx_cycle = -1;
+      pkts[id].rx_time = 0.0;
+      pkts[id].tx_cycle = -1;
+      pkts[id].done_cycle = -1;
+      pkts[id].release_cycle = -1;
+      pkts[id].out_port = -1;
+      pkts[id].out_vc = -1;
+      pkts[id].state = QUEUED;
+      pkts[id].expect_outputs = '0;
+      pkts[id].response_seen = 1'b0;
+      pkts[id].response = '0;
+      head = random_flit();
+      head[127:112] = 16'(id);
+      head[18] = kind;
+      head[17:14] = 4'((length_field < 0) ? flit_count : length_field);
+      head[13:7] = 7'(flow);
+      head[6:0] = 7'(dest);
+      flits[id][0] = head;
+      for (int k = 1; k < flit_count; k++) begin
+        body = random_flit();
+        body[127:112] = 16'(id);
+        body[111:108] = 4'(k);
+        flits[id][k] = body;
+      end
+      send_q[src][vc].push_back(id);
+      return id;
+    endfunction
+
+    function int data_packet(int src, int vc, int dest, int flit_count, int flow = -1);
+      if (flow < 0) flow = standard_flow(src, dest, vc);
+      return create_packet(src, vc, dest, flow, flit_count, 1'b0);
+    endfunction
+
+    // sender side
+    function void config_accepted(int id);
+      logic [127:0] head;
+      int opcode;
+      int flow;
+      int entry;
+      entry_version_t version;
+      head = flits[id][0];
+      opcode = int'(head[22:19]);
+      flow = pkts[id].flow;
+      config_owner[flow] = id;
+      pkts[id].opcode = opcode;
+      case (opcode)
+        OP_ENTRY: begin
+          entry = int'(head[33:27]);
+          version.entry = {head[34], head[40:35], head[43:41]};
+          version.accepted = 64'(cycle);
+          version.executed_by = 64'(NEVER);
+          version.packet = 32'(id);
+          if (entry < DEST_ENTRIES) begin
+            for (int p = 0; p < PORTS; p++) begin
+              if (head[26] || int'(head[25:23]) == p) tables[p][entry].push_back(version);
+            end
+          end
+        end
+        OP_INTERVAL: exp_interval = (head[55:48] == 8'd0) ? 1 : int'(head[55:48]);
+        OP_PIN_WAIT: exp_pin_wait = (head[63:48] == 16'd0) ? 1 : int'(head[63:48]);
+        OP_ENABLES: begin
+          enable_value = head[53:48];
+          enable_pending++;
+        end
+        OP_STATUS: begin
+          pkts[id].is_status = 1'b1;
+          status_request[flow] = id;
+        end
+        default: exp_opcode_error = 1'b1;
+      endcase
+      if (pkts[id].flits > 1) exp_length_error = 1'b1;
+      if (opcode != OP_STATUS) owed[HOST][flow]++;
+    endfunction
+
+    function void head_accepted(int id);
+      int src;
+      src = pkts[id].src;
+      pkts[id].state = IN_ROUTER;
+      pkts[id].rx_cycle = cycle;
+      pkts[id].rx_time = $realtime;
+      pkts[id].vc_seq = next_vc_seq[src][pkts[id].src_vc][pkts[id].flow];
+      next_vc_seq[src][pkts[id].src_vc][pkts[id].flow]++;
+      recv_count[src][pkts[id].flow]++;
+      total_recv++;
+      if (pkts[id].is_config) config_accepted(id);
+      if (trace) $display("trace %0d: %s taken, %s", cycle, port_name(src), packet_text(id));
+    endfunction
+
+    function void sender_accept(int p);
+      int v;
+      int id;
+      v = offer_vc[p];
+      id = cur_pkt[p][v];
+      router_holds[p][v]++;
+      if (cur_flit[p][v] == 0) head_accepted(id);
+      cur_flit[p][v]++;
+      if (cur_flit[p][v] == pkts[id].flits) cur_pkt[p][v] = -1;
+    endfunction
+
+    function void drive_sender(int p);
+      int v;
+      bit found;
+      found = 1'b0;
+      v = 0;
+      if (drive_rx_valid[p] && !bus.rx_ready[p]) return;
+      if (!sender_pause[p]) begin
+        for (int k = 1; k <= VCS; k++) begin
+          v = (sender_rr[p] + k) % VCS;
+          if (credits[p][v] == 0) continue;
+          if (cur_pkt[p][v] < 0) begin
+            if (send_q[p][v].size() == 0) continue;
+            cur_pkt[p][v] = send_q[p][v].pop_front();
+            cur_flit[p][v] = 0;
+          end
+          found = 1'b1;
+          break;
+        end
+      end
+      if (found) begin
+        sender_rr[p] = v;
+        offer_vc[p] = v;
+        credits[p][v]--;
+        drive_rx_valid[p] = 1'b1;
+        drive_rx_vc[p] = 2'(v);
+        drive_rx_flit[p] = flits[cur_pkt[p][v]][cur_flit[p][v]];
+      end else begin
+        drive_rx_valid[p] = 1'b0;
+      end
+    endfunction
+
+    function void observe_credit(int p);
+      int v;
+      v = int'(bus.rx_credit_vc[p]);
+      if (router_holds[p][v] == 0) begin
+        fail($sformatf("%s_rx_credit for vc%0d with no flit of that VC held by the router", port_name(p), v));
+        return;
+      end
+      router_holds[p][v]--;
+      credits[p][v]++;
+      if (expect_own_state >= 0) begin
+        own_state_checked++;
+        if (int'(bus.rx_credit_congested[p]) != expect_own_state)
+          fail($sformatf("%s_rx_credit_congested is %0d, expected %0d", port_name(p), bus.rx_credit_congested[p],
+                         expect_own_state));
+      end
+    endfunction
+
+    // release bookkeeping
+    function void config_released(int flow);
+      int id;
+      logic [127:0] head;
+      int entry;
+      id = config_owner[flow];
+      if (id < 0) begin
+        fail($sformatf("host_rx_release of configuration flow %0d with no configuration packet open", flow));
+        return;
+      end
+      head = flits[id][0];
+      entry = int'(head[33:27]);
+      if (pkts[id].opcode == OP_ENTRY && entry < DEST_ENTRIES) begin
+        for (int p = 0; p < PORTS; p++) begin
+          for (int k = 0; k < tables[p][entry].size(); k++) begin
+            if (int'(tables[p][entry][k].packet) == id) tables[p][entry][k].executed_by = 64'(cycle);
+          end
+        end
+      end
+      if (pkts[id].opcode == OP_ENABLES) enable_pending--;
+      if (pkts[id].is_status && !pkts[id].response_seen)
+        fail($sformatf("status read %0d released before its response left", id));
+      pkts[id].state = EXECUTED;
+      pkts[id].done_cycle = cycle;
+      config_owner[flow] = -1;
+      config_busy[flow] = 1'b0;
+      config_open--;
+      open_packets--;
+    endfunction
+
+    function void observe_release(int p);
+      int flow;
+      flow = int'(bus.rx_release_flow[p]);
+      if (trace) $display("trace %0d: %s_rx_release flow %0d", cycle, port_name(p), flow);
+      router_rel[p][flow]++;
+      router_rel_total[flow]++;
+      total_router_rel++;
+      if (router_rel[p][flow] > recv_count[p][flow]) begin
+        fail($sformatf("%s_rx_release for flow %0d, release %0d on that port, which has taken only %0d packets of it",
+                       port_name(p), flow, router_rel[p][flow], recv_count[p][flow]));
+      end else if (flow >= FIRST_CONFIG_FLOW) begin
+        if (p != HOST || router_rel[p][flow] > owed[p][flow])
+          fail($sformatf("%s_rx_release for configuration flow %0d before it was owed", port_name(p), flow));
+        else config_released(flow);
+      end else if (!event_flow[flow] && router_rel[p][flow] > owed[p][flow]) begin
+        fail($sformatf("%s_rx_release for flow %0d: %0d releases on that port, but only %0d owed there by the receivers' releases in grant order",
+                       port_name(p), flow, router_rel[p][flow], owed[p][flow]));
+      end else if (router_rel_total[flow] > receiver_rel_total[flow]) begin
+        fail($sformatf("%s_rx_release for flow %0d: %0d releases sent upstream, but receivers returned only %0d",
+                       port_name(p), flow, router_rel_total[flow], receiver_rel_total[flow]));
+      end
+    endfunction
+
+    // a release from output o is owed to the input of the oldest unreleased packet of the flow granted on o
+    function void receiver_released(int p, int id);
+      int flow;
+      int from;
+      flow = pkts[id].flow;
+      pkts[id].release_cycle = cycle;
+      receiver_rel_total[flow]++;
+      if (order_q[flow][p].size() == 0) begin
+        fail($sformatf("bench released flow %0d on %s with no delivered packet", flow, port_name(p)));
+        return;
+      end
+      from = order_q[flow][p].pop_front();
+      owed[from][flow]++;
+    endfunction
+
+    // receiver side
+    function int random_delay(int low, int high);
+      if (high <= low) return low;
+      return int'($urandom_range(high, low));
+    endfunction
+
+    function void packet_done(int p, int v, int id);
+      pending_t owed_release;
+      rx_pkt[p][v] = -1;
+      if (id < 0) return;
+      pkts[id].state = DELIVERED;
+      pkts[id].done_cycle = cycle;
+      if (!pkts[id].is_status) open_packets--;
+      owed_release.packet = 32'(id);
+      owed_release.value = 32'(pkts[id].flow);
+      owed_release.due = 64'(cycle + random_delay(release_delay_min[p], release_delay_max[p]));
+      release_pend[p].push_back(owed_release);
+    endfunction
+
+    function void check_route(int id);
+      logic [23:0] legal;
+      logic [23:0] taken;
+      int flow;
+      flow = pkts[id].flow;
+      taken = output_bit(pkts[id].out_port, pkts[id].out_vc);
+      legal = table_outputs(id);
+      if (pkts[id].src_vc != ESCAPE_VC) begin
+        foreach (pin_hist[flow][k]) begin
+          int other;
+          other = pin_hist[flow][k];
+          if (pkts[other].release_cycle < 0 || pkts[other].release_cycle >= pkts[id].rx_cycle)
+            legal |= output_bit(pkts[other].out_port, pkts[other].out_vc);
+        end
+      end
+      if ((legal & taken) == '0)
+        fail($sformatf("%s left on %s/vc%0d, legal outputs:%s", packet_text(id), port_name(pkts[id].out_port),
+                       pkts[id].out_vc, outputs_text(legal)));
+      if (pkts[id].expect_outputs != '0 && (pkts[id].expect_outputs & taken) == '0)
+        fail($sformatf("%s left on %s/vc%0d, this run expects:%s", packet_text(id), port_name(pkts[id].out_port),
+                       pkts[id].out_vc, outputs_text(pkts[id].expect_outputs)));
+    endfunction
+
+    // two packets of a flow that are in flight together must share one output VC
+    function void check_pin(int id);
+      int flow;
+      flow = pkts[id].flow;
+      while (pin_hist[flow].size() > 0) begin
+        int oldest;
+        oldest = pin_hist[flow][0];
+        if (pkts[oldest].release_cycle < 0 || pkts[oldest].release_cycle > cycle - 4000) break;
+        void'(pin_hist[flow].pop_front());
+      end
+      if (event_flow[flow]) return;
+      foreach (pin_hist[flow][k]) begin
+        int other;
+        other = pin_hist[flow][k];
+        if (pkts[other].release_cycle >= 0 && pkts[other].release_cycle < cycle) continue;
+        if (pkts[other].out_port != pkts[id].out_port || pkts[other].out_vc != pkts[id].out_vc)
+          fail($sformatf("flow %0d left on %s/vc%0d while its packet %0d on %s/vc%0d was unreleased: %s", flow,
+                         port_name(pkts[id].out_port), pkts[id].out_vc, other, port_name(pkts[other].out_port),
+                         pkts[other].out_vc, packet_text(id)));
+      end
+    endfunction
+
+    // packets of a flow that arrive on one VC of one input leave in their arrival order
+    function void check_order(int id);
+      int src;
+      int vc;
+      int flow;
+      src = pkts[id].src;
+      vc = pkts[id].src_vc;
+      flow = pkts[id].flow;
+      if (!event_flow[flow] && pkts[id].vc_seq != expect_vc_seq[src][vc][flow])
+        fail($sformatf("flow %0d from %s/vc%0d out of order: %s arrived as number %0d on its VC, expected number %0d",
+                       flow, port_name(src), vc, packet_text(id), pkts[id].vc_seq, expect_vc_seq[src][vc][flow]));
+      if (pkts[id].vc_seq + 1 > expect_vc_seq[src][vc][flow]) expect_vc_seq[src][vc][flow] = pkts[id].vc_seq + 1;
+    endfunction
+
+    function void receive_status(int p, int v, logic [127:0] flit);
+      int flow;
+      int id;
+      logic [127:0] request;
+      flow = int'(flit[13:7]);
+      id = status_request[flow];
+      request = flits[id][0];
+      status_request[flow] = -1;
+      if ((pkts[id].src_vc == ESCAPE_VC) != (v == ESCAPE_VC))
+        fail($sformatf("status response to a request on vc%0d left on vc%0d", pkts[id].src_vc, v));
+      if (flit[18:0] !== {1'b1, 4'd1, request[13:0]})
+        fail($sformatf("status response head fields %h, expected %h", flit[18:0], {1'b1, 4'd1, request[13:0]}));
+      if (flit[22:19] !== 4'd5 || flit[47:23] !== '0 || flit[127:123] !== '0)
+        fail($sformatf("status response has a wrong opcode or nonzero reserved bits: %h", flit));
+      pkts[id].response_seen = 1'b1;
+      pkts[id].response = flit;
+      pkts[id].tx_cycle = cycle;
+      pkts[id].out_port = p;
+      pkts[id].out_vc = v;
+      order_q[flow][p].push_back(HOST);
+      packet_done(p, v, id);
+    endfunction
+
+    function void receive_head(int p, int v, logic [127:0] flit);
+      int id;
+      int flow;
+      flow = int'(flit[13:7]);
+      if (p == HOST && flit[18] && flow >= FIRST_CONFIG_FLOW && status_request[flow] >= 0 && flit[22:19] == 4'd5) begin
+        receive_status(p, v, flit);
+        return;
+      end
+      id = int'(flit[127:112]);
+      if (id >= packet_count || pkts[id].is_config || pkts[id].state != IN_ROUTER) begin
+        fail($sformatf("unexpected head on %s/vc%0d: %h (no such packet in the router, or delivered twice)",
+                       port_name(p), v, flit));
+        rx_pkt[p][v] = -2;
+        rx_left[p][v] = length_flits(flit[17:14]) - 1;
+        if (rx_left[p][v] == 0) rx_pkt[p][v] = -1;
+        return;
+      end
+      if (flit !== flits[id][0])
+        fail($sformatf("%s head corrupted on %s/vc%0d: %h, sent %h", packet_text(id), port_name(p), v, flit,
+                       flits[id][0]));
+      pkts[id].state = DELIVERING;
+      pkts[id].tx_cycle = cycle;
+      pkts[id].out_port = p;
+      pkts[id].out_vc = v;
+      check_route(id);
+      check_pin(id);
+      check_order(id);
+      pin_hist[flow].push_back(id);
+      order_q[flow][p].push_back(pkts[id].src);
+      if (measure_latency) begin
+        int latency;
+        latency = int'(cycle - pkts[id].rx_cycle);
+        if (latency > max_latency) max_latency = latency;
+        if (pkts[id].src < HOST && p < HOST && latency > max_link_latency) max_link_latency = latency;
+      end
+      rx_pkt[p][v] = id;
+      rx_next[p][v] = 1;
+      rx_left[p][v] = pkts[id].flits - 1;
+      if (rx_left[p][v] == 0) packet_done(p, v, id);
+    endfunction
+
+    function void receive_flit(int p, int v, logic [127:0] flit);
+      pending_t credit;
+      occupancy[p][v]++;
+      if (occupancy[p][v] > BUFFER_FLITS)
+        fail($sformatf("%s/vc%0d receiver overflow: %0d flits held, the router sent without a credit", port_name(p), v,
+                       occupancy[p][v]));
+      if (withhold_left[p] > 0 && withheld[p][v] < withhold_vc_cap[p]) begin
+        withheld[p][v]++;
+        withhold_left[p]--;
+      end else begin
+        credit.packet = '0;
+        credit.value = 32'(v);
+        credit.due = 64'(cycle + random_delay(credit_delay_min[p], credit_delay_max[p]));
+        credit_pend[p].push_back(credit);
+      end
+      total_flits++;
+      if (measuring) measured_flits++;
+      if (rx_pkt[p][v] == -1) begin
+        receive_head(p, v, flit);
+      end else if (rx_pkt[p][v] == -2) begin
+        rx_left[p][v]--;
+        if (rx_left[p][v] == 0) rx_pkt[p][v] = -1;
+      end else begin
+        int id;
+        id = rx_pkt[p][v];
+        if (flit !== flits[id][rx_next[p][v]])
+          fail($sformatf("%s flit %0d on %s/vc%0d is %h, sent %h (interleaved or corrupted)", packet_text(id),
+                         rx_next[p][v], port_name(p), v, flit, flits[id][rx_next[p][v]]));
+        rx_next[p][v]++;
+        rx_left[p][v]--;
+        if (rx_left[p][v] == 0) packet_done(p, v, id);
+      end
+    endfunction
+
+    function void observe_output(int p);
+      if (stalled[p] && (!bus.tx_valid[p] || bus.tx_vc[p] !== stalled_vc[p] || bus.tx_flit[p] !== stalled_flit[p]))
+        fail($sformatf("%s_tx changed while tx_ready was low: vc%0d %h became valid %0d vc%0d %h", port_name(p),
+                       stalled_vc[p], stalled_flit[p], bus.tx_valid[p], bus.tx_vc[p], bus.tx_flit[p]));
+      stalled[p] = bus.tx_valid[p] && !drive_tx_ready[p];
+      stalled_vc[p] = bus.tx_vc[p];
+      stalled_flit[p] = bus.tx_flit[p];
+      if (stalled[p] && rx_pkt[p][bus.tx_vc[p]] >= 0) midpacket_stalls[p]++;
+      if (bus.tx_valid[p] && drive_tx_ready[p]) receive_flit(p, int'(bus.tx_vc[p]), bus.tx_flit[p]);
+    endfunction
+
+    function void drive_receiver(int p);
+      int pick;
+      drive_tx_credit_valid[p] = 1'b0;
+      drive_tx_release_valid[p] = 1'b0;
+      drive_tx_ready[p] = (ready_low_percent[p] == 0) || (int'($urandom_range(99, 0)) >= ready_low_percent[p]);
+
+      pick = -1;
+      foreach (credit_pend[p][k]) begin
+        if (longint'(credit_pend[p][k].due) <= cycle) begin
+          pick = k;
+          break;
+        end
+      end
+      if (pick >= 0) begin
+        int v;
+        v = int'(credit_pend[p][pick].value);
+        credit_pend[p].delete(pick);
+        occupancy[p][v]--;
+        drive_tx_credit_valid[p] = 1'b1;
+        drive_tx_credit_vc[p] = 2'(v);
+        drive_tx_credit_congested[p] = receiver_congested[p];
+      end
+
+      pick = -1;
+      if (!hold_release[p]) begin
+        foreach (release_pend[p][k]) begin
+          if (longint'(release_pend[p][k].due) <= cycle) begin
+            pick = k;
+            break;
+          end
+        end
+      end
+      if (pick >= 0) begin
+        int id;
+        id = int'(release_pend[p][pick].packet);
+        drive_tx_release_valid[p] = 1'b1;
+        drive_tx_release_flow[p] = 7'(release_pend[p][pick].value);
+        release_pend[p].delete(pick);
+        if (id >= 0) receiver_released(p, id);
+      end
+    endfunction
+
+    // core reset of the router and of every partner
+    function void reset_partners();
+      for (int id = 0; id < packet_count; id++) begin
+        if (pkts[id].state inside {QUEUED, IN_ROUTER, DELIVERING} ||
+            (pkts[id].is_status && pkts[id].state != EXECUTED && pkts[id].state != LOST)) begin
+          pkts[id].state = LOST;
+          open_packets--;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        drive_rx_valid[p] = 1'b0;
+        drive_tx_ready[p] = 1'b0;
+        drive_tx_credit_valid[p] = 1'b0;
+        drive_tx_release_valid[p] = 1'b0;
+        credit_pend[p].delete();
+        release_pend[p].delete();
+        withhold_left[p] = 0;
+        stalled[p] = 1'b0;
+        for (int v = 0; v < VCS; v++) begin
+          send_q[p][v].delete();
+          cur_pkt[p][v] = -1;
+          cur_flit[p][v] = 0;
+          credits[p][v] = BUFFER_FLITS;
+          router_holds[p][v] = 0;
+          occupancy[p][v] = 0;
+          rx_pkt[p][v] = -1;
+          withheld[p][v] = 0;
+        end
+        for (int f = 0; f < FLOWS; f++) begin
+          for (int v = 0; v < VCS; v++) expect_vc_seq[p][v][f] = next_vc_seq[p][v][f];
+          recv_count[p][f] = 0;
+          router_rel[p][f] = 0;
+          owed[p][f] = 0;
+        end
+      end
+      for (int f = 0; f < FLOWS; f++) begin
+        receiver_rel_total[f] = 0;
+        router_rel_total[f] = 0;
+        pin_hist[f].delete();
+        for (int p = 0; p < PORTS; p++) order_q[f][p].delete();
+        config_owner[f] = -1;
+        config_busy[f] = 1'b0;
+        status_request[f] = -1;
+      end
+      total_recv = 0;
+      total_router_rel = 0;
+      config_open = 0;
+      reset_tables();
+      exp_pin_timeouts = 0;
+      exp_escape_moves = 0;
+      exp_release_error = 1'b0;
+      exp_length_error = 1'b0;
+      exp_opcode_error = 1'b0;
+      exp_interval = 8;
+      exp_pin_wait = 512;
+      enable_value = 6'b010000;
+      enable_pending = 0;
+    endfunction
+
+    function void check_quiet_outputs(string why);
+      for (int p = 0; p < PORTS; p++) begin
+        if (bus.rx_ready[p]) fail($sformatf("%s_rx_ready high %s", port_name(p), why));
+        if (bus.tx_valid[p]) fail($sformatf("%s_tx_valid high %s", port_name(p), why));
+        if (bus.rx_credit_valid[p]) fail($sformatf("%s_rx_credit_valid high %s", port_name(p), why));
+        if (bus.rx_release_valid[p]) fail($sformatf("%s_rx_release_valid high %s", port_name(p), why));
+      end
+    endfunction
+
+    function void check_ready();
+      for (int p = 0; p < PORTS; p++) begin
+        bit expected;
+        if (enable_pending > 0) continue;
+        expected = (p == HOST) || enable_value[p];
+        if (bus.rx_ready[p] != expected)
+          fail($sformatf("%s_rx_ready is %0d, the port enables say %0d", port_name(p), bus.rx_ready[p], expected));
+      end
+    endfunction
+
+    // sample the router's outputs as they were before the edge, then drive the partners
+    function void clock_edge();
+      cycle = cycle + 1;
+      if (!bus.rst_n) begin
+        reset_edges = 0;
+        if (cycle > 2) check_quiet_outputs("while rst_n is low");
+        reset_partners();
+      end else begin
+        if (reset_edges < 1000) reset_edges = reset_edges + 1;
+        if (reset_edges == 1) reset_release_cycle = cycle;
+        if (reset_edges <= 2) check_quiet_outputs("before the core leaves reset");
+        else check_ready();
+        for (int p = 0; p < PORTS; p++) begin
+          if (bus.rx_credit_valid[p]) observe_credit(p);
+          if (bus.rx_release_valid[p]) observe_release(p);
+          if (drive_rx_valid[p] && bus.rx_ready[p]) sender_accept(p);
+          observe_output(p);
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          drive_sender(p);
+          drive_receiver(p);
+        end
+      end
+      if (cycle > watchdog_cycles) begin
+        $display("ERROR cycle %0d [%s]: watchdog, the run did not finish in %0d cycles", cycle, test_name,
+                 watchdog_cycles);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    // traffic generator
+    function int queued_packets(int p);
+      int n;
+      n = 0;
+      for (int v = 0; v < VCS; v++) n += send_q[p][v].size();
+      return n;
+    endfunction
+
+    function int mixed_dest();
+      int pick;
+      pick = int'($urandom_range(99, 0));
+      if (pick < 75) return int'($urandom_range(47, 0));
+      if (pick < 92) return int'($urandom_range(58, 48));
+      return int'($urandom_range(127, 59));
+    endfunction
+
+    function void generate_packet(int p, int backlog_vc);
+      int dest;
+      int vc;
+      int flit_count;
+      int flow;
+      bit kind;
+      kind = 1'b0;
+      case (gen_mode)
+        GEN_WORKLOAD: begin
+          dest = int'($urandom_range(35, 0));
+          vc = backlog_vc;
+          flit_count = ($urandom_range(1, 0) == 1) ? 5 : 1;
+        end
+        GEN_SINGLE: begin
+          dest = int'($urandom_range(35, 0));
+          vc = backlog_vc;
+          flit_count = 1;
+        end
+        default: begin
+          dest = mixed_dest();
+          vc = (int'($urandom_range(99, 0)) < gen_vc3_percent) ? ESCAPE_VC : int'($urandom_range(2, 0));
+          flit_count = int'($urandom_range(MAX_FLITS, 1));
+          kind = (p != HOST) && (int'($urandom_range(99, 0)) < gen_kind1_percent);
+        end
+      endcase
+      if (gen_mode == GEN_MIXED) flow = standard_flow(p, dest, vc);
+      else flow = 36 * int'($urandom_range(2, 0)) + 6 * p + dest % PORTS;
+      void'(create_packet(p, vc, dest, flow, flit_count, kind));
+    endfunction
+
+    function void generate_traffic();
+      if (gen_on && bus.rst_n) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (!gen_ports[p]) continue;
+          if (gen_backlog) begin
+            for (int v = 0; v < ESCAPE_VC; v++) begin
+              while (send_q[p][v].size() < 3) generate_packet(p, v);
+            end
+          end else if (queued_packets(p) < 8 && int'($urandom_range(99, 0)) < gen_rate) begin
+            generate_packet(p, -1);
+          end
+        end
+      end
+    endfunction
+
+    // test helpers
+    task tick(int n = 1);
+      repeat (n) @(negedge bus.clk);
+    endtask
+
+    function void set_receivers(int credit_min, int credit_max, int release_min, int release_max,
+                                int ready_low = 0);
+      for (int p = 0; p < PORTS; p++) begin
+        credit_delay_min[p] = credit_min;
+        credit_delay_max[p] = credit_max;
+        release_delay_min[p] = release_min;
+        release_delay_max[p] = release_max;
+        ready_low_percent[p] = ready_low;
+      end
+    endfunction
+
+    task allocate_config_flow(output int flow);
+      longint start;
+      start = cycle;
+      forever begin
+        for (int k = 0; k < FLOWS - FIRST_CONFIG_FLOW; k++) begin
+          int f;
+          f = FIRST_CONFIG_FLOW + (config_flow_next + k) % (FLOWS - FIRST_CONFIG_FLOW);
+          if (!config_busy[f]) begin
+            config_busy[f] = 1'b1;
+            config_flow_next = f + 1 - FIRST_CONFIG_FLOW;
+            flow = f;
+            return;
+          end
+        end
+        if (cycle - start > 5000) finish_fail("no configuration flow came free in 5000 cycles");
+        tick();
+      end
+    endtask
+
+    task send_config(output int id, input logic [127:0] fields, input int vc = 0, input int flit_count = 1);
+      int flow;
+      allocate_config_flow(flow);
+      id = create_packet(HOST, vc, int'(fields[6:0]), flow, flit_count, 1'b1);
+      flits[id][0][63:19] = fields[63:19];
+      config_open++;
+    endtask
+
+    function logic [127:0] entry_fields(int input_port, bit all, int entry, bit valid, logic [5:0] mask,
+                                                  logic [2:0] escape);
+      logic [127:0] fields;
+      fields = random_flit();
+      fields[22:19] = 4'(OP_ENTRY);
+      fields[25:23] = 3'(input_port);
+      fields[26] = all;
+      fields[33:27] = 7'(entry);
+      fields[34] = valid;
+      fields[40:35] = mask;
+      fields[43:41] = escape;
+      return fields;
+    endfunction
+
+    function logic [127:0] register_fields(int opcode, int value);
+      logic [127:0] fields;
+      fields = random_flit();
+      fields[22:19] = 4'(opcode);
+      fields[63:48] = 16'(value);
+      return fields;
+    endfunction
+
+    task write_entry(int input_port, bit all, int entry, bit valid, logic [5:0] mask, logic [2:0] escape,
+                               int vc = 0, int flit_count = 1);
+      int id;
+      send_config(id, entry_fields(input_port, all, entry, valid, mask, escape), vc, flit_count);
+    endtask
+
+    task write_register(int opcode, int value, int vc = 0, int flit_count = 1);
+      int id;
+      send_config(id, register_fields(opcode, value), vc, flit_count);
+    endtask
+
+    task wait_config_idle(longint limit = 6000);
+      longint start;
+      start = cycle;
+      while (config_open > 0) begin
+        if (cycle - start > limit) finish_fail($sformatf("%0d configuration packets not executed in %0d cycles",
+                                                         config_open, limit));
+        tick();
+      end
+    endtask
+
+    task read_status(output status_t s, input int vc = 0);
+      int id;
+      longint start;
+      wait_config_idle();
+      send_config(id, register_fields(OP_STATUS, 0), vc);
+      start = cycle;
+      while (!pkts[id].response_seen) begin
+        if (cycle - start > 4000) finish_fail("no status response in 4000 cycles");
+        tick();
+      end
+      s = decode_status(pkts[id].response);
+    endtask
+
+    function void check_status(status_t s, string label, logic [5:0] congested = '0,
+                                         logic [3:0] remote = '0, bit check_flags = 1'b1);
+      string text;
+      text = "";
+      if (s.pin_timeouts != exp_pin_timeouts)
+        text = {text, $sformatf(" pin_timeouts %0d (expected %0d)", s.pin_timeouts, exp_pin_timeouts)};
+      if (s.escape_moves != exp_escape_moves)
+        text = {text, $sformatf(" escape_moves %0d (expected %0d)", s.escape_moves, exp_escape_moves)};
+      if (s.release_error != exp_release_error)
+        text = {text, $sformatf(" release_error %0d (expected %0d)", s.release_error, exp_release_error)};
+      if (s.length_error != exp_length_error)
+        text = {text, $sformatf(" config_length_error %0d (expected %0d)", s.length_error, exp_length_error)};
+      if (s.opcode_error != exp_opcode_error)
+        text = {text, $sformatf(" config_opcode_error %0d (expected %0d)", s.opcode_error, exp_opcode_error)};
+      if ((s.enables & 6'b101111) != (enable_value & 6'b101111))
+        text = {text, $sformatf(" enables %b (expected %b, bit 4 not compared)", s.enables, enable_value)};
+      if (s.interval != exp_interval)
+        text = {text, $sformatf(" interval %0d (expected %0d)", s.interval, exp_interval)};
+      if (s.pin_wait != exp_pin_wait)
+        text = {text, $sformatf(" PIN_WAIT %0d (expected %0d)", s.pin_wait, exp_pin_wait)};
+      if (check_flags && s.congested != congested)
+        text = {text, $sformatf(" congested %b (expected %b)", s.congested, congested)};
+      if (check_flags && s.remote != remote)
+        text = {text, $sformatf(" remote %b (expected %b)", s.remote, remote)};
+      if (text != "") fail({"status read (", label, "):", text});
+      else $display("status (%s): pin_timeouts %0d escape_moves %0d sticky %0d%0d%0d congested %b remote %b", label,
+                    s.pin_timeouts, s.escape_moves, s.release_error, s.length_error, s.opcode_error, s.congested,
+                    s.remote);
+    endfunction
+
+    task expect_status(string label, logic [5:0] congested = '0, logic [3:0] remote = '0,
+                                 bit check_flags = 1'b1, int vc = 0);
+      status_t s;
+      read_status(s, vc);
+      check_status(s, label, congested, remote, check_flags);
+    endtask
+
+    function bit drained(bit allow_withheld = 1'b0);
+      if (open_packets != 0 || total_router_rel != total_recv) return 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (drive_rx_valid[p] || credit_pend[p].size() != 0 || release_pend[p].size() != 0) return 1'b0;
+        for (int v = 0; v < VCS; v++) begin
+          if (send_q[p][v].size() != 0 || cur_pkt[p][v] >= 0 || credits[p][v] != BUFFER_FLITS) return 1'b0;
+          if ((withheld[p][v] != 0 && !allow_withheld) || rx_pkt[p][v] != -1) return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function void report_outstanding();
+      int shown;
+      shown = 0;
+      $display("outstanding: %0d packets open, %0d of %0d releases returned upstream", open_packets, total_router_rel,
+               total_recv);
+      for (int id = 0; id < packet_count && shown < 8; id++) begin
+        if (pkts[id].state inside {QUEUED, IN_ROUTER, DELIVERING} || (pkts[id].is_config && pkts[id].state != EXECUTED
+                                                                       && pkts[id].state != LOST)) begin
+          $display("  %s state %s accepted at cycle %0d", packet_text(id), pkts[id].state.name(), pkts[id].rx_cycle);
+          shown++;
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        for (int v = 0; v < VCS; v++) begin
+          if (credits[p][v] != BUFFER_FLITS)
+            $display("  %s/vc%0d sender holds %0d credits", port_name(p), v, credits[p][v]);
+          if (withheld[p][v] != 0) $display("  %s/vc%0d receiver withholds %0d credits", port_name(p), v, withheld[p][v]);
+        end
+        for (int f = 0; f < FLOWS; f++) begin
+          if (router_rel[p][f] != recv_count[p][f])
+            $display("  %s flow %0d: %0d packets taken, %0d released upstream", port_name(p), f, recv_count[p][f],
+                     router_rel[p][f]);
+        end
+      end
+    endfunction
+
+    task wait_drained(string label, longint limit = 20000, bit allow_withheld = 1'b0);
+      longint start;
+      start = cycle;
+      while (!drained(allow_withheld)) begin
+        if (cycle - start > limit) begin
+          report_outstanding();
+          finish_fail($sformatf("%s: traffic not drained in %0d cycles", label, limit));
+        end
+        tick();
+      end
+    endtask
+
+    task wait_delivered(int id, longint limit = 3000);
+      longint start;
+      start = cycle;
+      while (pkts[id].state == QUEUED || pkts[id].state == IN_ROUTER || pkts[id].state == DELIVERING) begin
+        if (cycle - start > limit) finish_fail($sformatf("%s not delivered in %0d cycles", packet_text(id), limit));
+        tick();
+      end
+    endtask
+
+    task release_withheld(int p);
+      withhold_left[p] = 0;
+      for (int v = 0; v < VCS; v++) begin
+        repeat (withheld[p][v]) begin
+          pending_t credit;
+          credit.packet = '0;
+          credit.value = 32'(v);
+          credit.due = 64'(cycle);
+          credit_pend[p].push_back(credit);
+        end
+        withheld[p][v] = 0;
+      end
+    endtask
+
+    function int withheld_total(int p);
+      int n;
+      n = 0;
+      for (int v = 0; v < VCS; v++) n += withheld[p][v];
+      return n;
+    endfunction
+
+    // reset and standard configuration
+    task program_tables(int vc = 0);
+      for (int d = 0; d < 48; d++) write_entry(0, 1'b1, d, 1'b1, 6'(1 << (d % 6)), 3'(d % 6), vc);
+      for (int d = 48; d < 57; d++)
+        write_entry(0, 1'b1, d, 1'b1, 6'((1 << (d % 6)) | (1 << ((d + 3) % 6))), 3'(d % 6), vc);
+      write_entry(0, 1'b1, 57, 1'b1, 6'b000000, 3'd3, vc);
+      write_entry(0, 1'b1, 58, 1'b1, 6'b000010, 3'd7, vc);
+    endtask
+
+    task start_router();
+      bus.rst_n = 1'b0;
+      bus.ref_rst_n = 1'b0;
+      tick(30);
+      #(period_ns * 0.23) bus.ref_rst_n = 1'b1;
+      tick(3);
+      #(period_ns * 0.31) bus.rst_n = 1'b1;
+      while (reset_edges < 3) tick();
+      program_tables();
+      write_register(OP_ENABLES, 'b111111);
+      wait_config_idle();
+    endtask
+
+    task finish_run();
+      status_t s;
+      wait_drained("end of run");
+      read_status(s);
+      check_status(s, "end of run");
+      wait_drained("end of run, status read");
+      for (int id = 0; id < packet_count; id++) begin
+        if (!(pkts[id].state inside {DELIVERED, EXECUTED, LOST}))
+          fail($sformatf("%s ended in state %s", packet_text(id), pkts[id].state.name()));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        for (int f = 0; f < FLOWS; f++) begin
+          if (router_rel[p][f] != recv_count[p][f])
+            fail($sformatf("%s flow %0d: %0d packets taken, %0d released upstream", port_name(p), f, recv_count[p][f],
+                           router_rel[p][f]));
+        end
+        for (int v = 0; v < VCS; v++) begin
+          if (credits[p][v] != BUFFER_FLITS || router_holds[p][v] != 0)
+            fail($sformatf("%s/vc%0d: %0d credits back at the sender", port_name(p), v, credits[p][v]));
+          if (occupancy[p][v] != 0)
+            fail($sformatf("%s/vc%0d: receiver still holds %0d flits", port_name(p), v, occupancy[p][v]));
+        end
+      end
+      for (int f = 0; f < FLOWS; f++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (order_q[f][p].size() != 0)
+            fail($sformatf("flow %0d: %0d packets delivered on %s never released", f, order_q[f][p].size(),
+                           port_name(p)));
+        end
+      end
+      end_checks_done = 1'b1;
+      $display("%0d packets, %0d flits delivered, %0d cycles", packet_count, total_flits, cycle);
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0 && end_checks_done) $display("BENCH PASS");
+      else $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    // runs
+    task test_throughput(bit single);
+      longint window;
+      longint start;
+      real throughput;
+      start_router();
+      set_receivers(0, 0, 0, 0);
+      gen_mode = single ? GEN_SINGLE : GEN_WORKLOAD;
+      gen_backlog = 1'b1;
+      gen_ports = '1;
+      gen_on = 1'b1;
+      tick(1500);
+      window = 6000;
+      start = cycle;
+      measured_flits = 0;
+      measuring = 1'b1;
+      $display("FIGURE steady_start_ns %0.1f", $realtime);
+      tick(int'(window));
+      measuring = 1'b0;
+      $display("FIGURE steady_end_ns %0.1f", $realtime);
+      gen_on = 1'b0;
+      throughput = real'(measured_flits) / (real'(PORTS) * real'(cycle - start));
+      if (single) begin
+        $display("FIGURE single_flit_throughput %0.3f", throughput);
+      end else begin
+        $display("FIGURE throughput %0.3f", throughput);
+        if (throughput < 0.70) fail($sformatf("throughput %0.3f flits per port per cycle, below 0.70", throughput));
+      end
+      finish_run();
+    endtask
+
+    task test_latency();
+      int id;
+      start_router();
+      set_receivers(0, 0, 0, 0);
+      measure_latency = 1'b1;
+      for (int src = 0; src < PORTS; src++) begin
+        for (int dest = 0; dest < PORTS; dest++) begin
+          for (int k = 0; k < 2; k++) begin
+            int vc;
+            vc = (k == 0) ? (src + dest) % 3 : ESCAPE_VC;
+            id = data_packet(src, vc, dest, (k == 0) ? 1 : 5);
+            pkts[id].expect_outputs = (k == 0) ? adaptive_outputs(6'(1 << dest)) : output_bit(dest, ESCAPE_VC);
+            wait_drained("latency pair", 200);
+            tick(2);
+          end
+        end
+      end
+      measure_latency = 1'b0;
+      $display("link to link latency %0d cycles", max_link_latency);
+      $display("FIGURE passthrough_latency_cycles %0d", max_latency);
+      if (max_latency > 8) fail($sformatf("pass-through latency %0d cycles, above 8", max_latency));
+      finish_run();
+    endtask
+
+    task congest(int port, int target);
+      int src;
+      longint start;
+      withhold_vc_cap[port] = 24;
+      withhold_left[port] = target - withheld_total(port);
+      src = 0;
+      start = cycle;
+      while (withheld_total(port) < target) begin
+        if (cycle - start > 4000) finish_fail($sformatf("could not hold %0d credits on %s", target, port_name(port)));
+        if (queued_packets(src) < 2) void'(data_packet(src, int'($urandom_range(2, 0)), port, 3));
+        src = (src + 1) % PORTS;
+        tick();
+      end
+      withhold_left[port] = 0;
+    endtask
+
+    task own_state_window(int expected);
+      int id;
+      own_state_checked = 0;
+      tick(20);
+      expect_own_state = expected;
+      for (int k = 0; k < 30; k++) begin
+        id = data_packet(3, k % 3, 3, 2);
+        id = data_packet(1, k % 3, 1, 2);
+        tick(6);
+      end
+      tick(30);
+      expect_own_state = -1;
+      if (own_state_checked < 20) fail($sformatf("only %0d returned credits carried a checked state", own_state_checked));
+    endtask
+
+    task expect_route(int src, int dest, logic [23:0] outputs, int count, int vc = 0);
+      int id;
+      for (int k = 0; k < count; k++) begin
+        id = data_packet(src, vc, dest, 1 + k % 3);
+        pkts[id].expect_outputs = outputs;
+        wait_delivered(id);
+        tick(3);
+      end
+    endtask
+
+    task settle_flags(int wait_cycles);
+      wait_drained("settle", 4000, 1'b1);
+      tick(wait_cycles);
+    endtask
+
+    task test_congestion();
+      int interval_wait;
+      start_router();
+      set_receivers(0, 0, 0, 0);
+      write_register(OP_INTERVAL, 2);
+      write_entry(0, 1'b1, 60, 1'b1, 6'b000011, 3'd3);
+      write_entry(0, 1'b1, 61, 1'b1, 6'b100001, 3'd3);
+      write_entry(0, 1'b1, 62, 1'b1, 6'b000101, 3'd3);
+      wait_config_idle();
+      interval_wait = 3 * int'(2 * 80.0 / period_ns) + 20;
+
+      // local congestion: 65 of 128 credits out is congested, 64 is not
+      congest(0, 65);
+      congest(2, 64);
+      congest(5, 70);
+      settle_flags(20);
+      expect_status("ports 0 and 5 congested", 6'b100001, 4'b0000);
+      own_state_window(0);
+      congest(2, 65);
+      settle_flags(20);
+      expect_status("ports 0, 2 and 5 congested", 6'b100101, 4'b0000);
+      own_state_window(1);
+
+      // preference for the port that is not congested, then the escape take-over
+      expect_route(3, 60, adaptive_outputs(6'b000010), 6);
+      expect_route(HOST, 60, adaptive_outputs(6'b000010), 3, 1);
+      expect_route(1, 61, output_bit(3, ESCAPE_VC), 6);
+      expect_route(HOST, 57, output_bit(3, ESCAPE_VC), 2, 2);
+      release_withheld(0);
+      release_withheld(2);
+      release_withheld(5);
+      settle_flags(20);
+      expect_status("credits returned");
+
+      // remote flags from the receivers' states, averaged per group
+      receiver_congested[0] = 1'b1;
+      receiver_congested[1] = 1'b1;
+      void'(data_packet(3, 0, 0, 1));
+      void'(data_packet(3, 1, 1, 1));
+      settle_flags(interval_wait);
+      expect_status("west receivers congested", 6'b000000, 4'b0001);
+      expect_route(3, 62, adaptive_outputs(6'b000100), 6);
+      expect_route(5, 62, adaptive_outputs(6'b000100), 3, 2);
+
+      // one member set in every cycle is exactly half of the west group's cycles
+      receiver_congested[1] = 1'b0;
+      void'(data_packet(3, 1, 1, 1));
+      settle_flags(interval_wait);
+      expect_status("link0 alone congested", 6'b000000, 4'b0001);
+      receiver_congested[0] = 1'b0;
+      void'(data_packet(3, 1, 0, 1));
+      settle_flags(interval_wait);
+      expect_status("west receivers clear", 6'b000000, 4'b0000);
+
+      receiver_congested[HOST] = 1'b1;
+      receiver_congested[MEMORY] = 1'b1;
+      void'(data_packet(2, 0, MEMORY, 1));
+      void'(data_packet(2, 0, HOST, 1));
+      settle_flags(interval_wait);
+      expect_status("host and memory receivers congested", 6'b000000, 4'b1100);
+      receiver_congested[HOST] = 1'b0;
+      receiver_congested[MEMORY] = 1'b0;
+      void'(data_packet(2, 0, MEMORY, 1));
+      void'(data_packet(2, 0, HOST, 1));
+      settle_flags(interval_wait);
+      tick(interval_wait);
+      finish_run();
+    endtask
+
+    task background(int rate, logic [PORTS-1:0] ports, int vc3_percent = 10, int kind1_percent = 5);
+      gen_mode = GEN_MIXED;
+      gen_backlog = 1'b0;
+      gen_rate = rate;
+      gen_ports = ports;
+      gen_vc3_percent = vc3_percent;
+      gen_kind1_percent = kind1_percent;
+      gen_on = 1'b1;
+    endtask
+
+    task test_flow_order();
+      int id;
+      int first;
+      int blocked;
+      int escaped;
+      start_router();
+      set_receivers(0, 4, 150, 300);
+
+      // several heads of one flow at once on several VCs and ports, slow releases
+      for (int k = 0; k < 4; k++) begin
+        for (int vc = 0; vc < 3; vc++) void'(data_packet(HOST, vc, 50, 1 + (k + vc) % 4, 90));
+        void'(data_packet(1, 0, 50, 3, 90));
+        void'(data_packet(2, 1, 53, 2, 90));
+        void'(data_packet(0, 2, 48, 4, 91));
+        void'(data_packet(5, 0, 51, 1, 91));
+      end
+      background(20, 6'b001111, 0, 0);
+      tick(600);
+      gen_on = 1'b0;
+      wait_drained("several heads of one flow", 6000);
+
+      // one flow on three inputs, whose tables point to different ports
+      write_entry(0, 1'b0, 59, 1'b1, 6'b000010, 3'd1);
+      write_entry(3, 1'b0, 59, 1'b1, 6'b000100, 3'd2);
+      write_entry(5, 1'b0, 59, 1'b1, 6'b001000, 3'd3);
+      wait_config_idle();
+      for (int k = 0; k < 5; k++) begin
+        void'(data_packet(0, k % 3, 59, 1 + k, 92));
+        void'(data_packet(3, (k + 1) % 3, 59, 2 + k, 92));
+        void'(data_packet(5, (k + 2) % 3, 59, 3, 92));
+        void'(data_packet(0, 0, 2, 2, 93));
+        void'(data_packet(3, 1, 2, 3, 93));
+      end
+      wait_drained("one flow on three inputs", 6000);
+
+      // a pinned VC that never frees: the head takes the escape port after PIN_WAIT
+      set_receivers(0, 0, 400, 400);
+      write_register(OP_PIN_WAIT, 40);
+      write_entry(0, 1'b0, 60, 1'b1, 6'b001000, 3'd1);
+      wait_config_idle();
+      event_flow[94] = 1'b1;
+      withhold_vc_cap[3] = BUFFER_FLITS;
+      withhold_left[3] = 4 * BUFFER_FLITS;
+      for (int k = 0; k < 4; k++) first = data_packet(0, 0, 60, 9, 94);
+      while (withheld_total(3) < BUFFER_FLITS) tick();
+      tick(10);
+      blocked = data_packet(0, 1, 60, 3, 94);
+      pkts[blocked].expect_outputs = output_bit(1, ESCAPE_VC);
+      exp_pin_timeouts++;
+      wait_delivered(blocked, 500);
+      escaped = data_packet(0, 2, 60, 2, 94);
+      pkts[escaped].expect_outputs = output_bit(1, ESCAPE_VC);
+      wait_delivered(escaped, 500);
+      expect_status("after a pin timeout", 6'b000000, 4'b0000, 1'b0);
+      release_withheld(3);
+      write_register(OP_PIN_WAIT, 512);
+      wait_drained("pin timeout", 4000);
+
+      // a VC 3 head of a pinned flow moves the pin to its escape port
+      set_receivers(0, 0, 0, 0);
+      write_entry(2, 1'b0, 61, 1'b1, 6'b100000, 3'd0);
+      wait_config_idle();
+      event_flow[95] = 1'b1;
+      hold_release[MEMORY] = 1'b1;
+      hold_release[0] = 1'b1;
+      id = data_packet(2, 0, 61, 4, 95);
+      pkts[id].expect_outputs = adaptive_outputs(6'b100000);
+      wait_delivered(id);
+      id = data_packet(2, ESCAPE_VC, 61, 2, 95);
+      pkts[id].expect_outputs = output_bit(0, ESCAPE_VC);
+      exp_escape_moves++;
+      wait_delivered(id);
+      id = data_packet(2, 1, 61, 3, 95);
+      pkts[id].expect_outputs = output_bit(0, ESCAPE_VC);
+      wait_delivered(id);
+      expect_status("after an escape move", 6'b000000, 4'b0000, 1'b0);
+      hold_release[MEMORY] = 1'b0;
+      hold_release[0] = 1'b0;
+      wait_drained("escape move", 4000);
+
+      set_receivers(0, 3, 20, 120);
+      background(30, '1);
+      tick(1500);
+      gen_on = 1'b0;
+      finish_run();
+    endtask
+
+    task test_config();
+      int id;
+      set_receivers(0, 3, 0, 20);
+      start_router();
+      background(35, '1, 0, 5);
+      tick(300);
+
+      // a whole table on one host VC while traffic runs
+      for (int d = 0; d < DEST_ENTRIES; d++)
+        write_entry(3, 1'b0, d, (d % 7) != 6, 6'((1 << ((d + 1) % 6)) | (1 << (d % 6))), 3'((d + 2) % 6), 2);
+      tick(400);
+
+      // writes that must change nothing
+      write_entry(7, 1'b0, 10, 1'b1, 6'b001000, 3'd3, 1);
+      write_entry(0, 1'b1, 100, 1'b1, 6'b000010, 3'd1, 1);
+      write_entry(0, 1'b1, 64 + 40, 1'b1, 6'b100000, 3'd5, 0);
+
+      // a write racing lookups of the same entry
+      for (int k = 0; k < 6; k++) begin
+        write_entry(0, 1'b1, 30, 1'b1, 6'(1 << k), 3'((k + 1) % 6), 1);
+        for (int src = 0; src < PORTS; src++) void'(data_packet(src, 0, 30, 1));
+        tick(7);
+      end
+      tick(300);
+
+      // long packet, unknown opcodes, zero operands, and a disabled port
+      write_register(OP_PIN_WAIT, 300, 1, 4);
+      write_register(0, 17, 0);
+      write_register(9, 17, 2);
+      wait_config_idle();
+      expect_status("long packet and unknown opcodes", 6'b000000, 4'b0000, 1'b0);
+
+      // PIN_WAIT of one cycle would time out ordinary pinned heads, so traffic stops for it
+      gen_on = 1'b0;
+      wait_drained("before zero operands", 6000);
+      write_register(OP_INTERVAL, 0, 0);
+      write_register(OP_PIN_WAIT, 0, 1);
+      wait_config_idle();
+      expect_status("zero operands", 6'b000000, 4'b0000, 1'b0);
+      write_register(OP_PIN_WAIT, 512, 2);
+      write_register(OP_INTERVAL, 8);
+      wait_config_idle();
+      background(35, '1, 0, 5);
+      write_register(OP_ENABLES, 'b111101);
+      tick(400);
+      write_register(OP_ENABLES, 'b101111);
+      tick(200);
+      write_register(OP_ENABLES, 'b111111);
+      tick(300);
+      expect_status("status read on VC 3", 6'b000000, 4'b0000, 1'b0, ESCAPE_VC);
+      gen_on = 1'b0;
+      finish_run();
+    endtask
+
+    task test_core_reset();
+      status_t s;
+      int first;
+      int probe;
+      logic [PORTS-1:0] offered;
+      start_router();
+      write_register(OP_INTERVAL, 5);
+      write_register(OP_PIN_WAIT, 100);
+      write_register(11, 0);
+      wait_config_idle();
+      expect_status("before the reset");
+      set_receivers(0, 8, 0, 50);
+      background(70, '1);
+      tick(1500);
+
+      // assert the core reset between two edges while flits move
+      @(posedge bus.clk);
+      #(period_ns * 0.37);
+      offered = drive_rx_valid;
+      bus.rst_n = 1'b0;
+      #0.02;
+      check_quiet_outputs("just after rst_n fell");
+      if (offered == '0) fail("no flit was offered when rst_n fell");
+      gen_on = 1'b0;
+      tick(6);
+      #(period_ns * 0.29);
+      bus.rst_n = 1'b1;
+
+      // partners leave reset at the next edge and offer at once
+      first = data_packet(HOST, 0, 3, 2);
+      pkts[first].expect_outputs = output_bit(HOST, ESCAPE_VC);
+      probe = data_packet(1, 0, 3, 1);
+      read_status(s);
+      if (pkts[first].rx_cycle != reset_release_cycle + 2)
+        fail($sformatf("first host flit after reset taken at cycle %0d, expected %0d", pkts[first].rx_cycle,
+                       reset_release_cycle + 2));
+      check_status(s, "after the reset");
+      if (pkts[probe].state != QUEUED) fail("link1 took a flit before it was enabled");
+      program_tables();
+      write_register(OP_ENABLES, 'b111111);
+      wait_config_idle();
+      background(50, '1);
+      tick(1500);
+      gen_on = 1'b0;
+      finish_run();
+    endtask
+
+    task test_ref_reset();
+      int id;
+      int interval_wait;
+      real ref_edge;
+      start_router();
+      set_receivers(0, 2, 0, 20);
+      write_register(OP_INTERVAL, 2);
+      wait_config_idle();
+      interval_wait = 3 * int'(2 * 80.0 / period_ns) + 20;
+      receiver_congested[2] = 1'b1;
+      receiver_congested[3] = 1'b1;
+      background(40, 6'b101111, 0, 0);
+      tick(interval_wait);
+      expect_status("east receivers congested", 6'b000000, 4'b0010);
+
+      // reference reset in mid-traffic: the flags hold
+      #(period_ns * 0.41);
+      bus.ref_rst_n = 1'b0;
+      receiver_congested[2] = 1'b0;
+      receiver_congested[3] = 1'b0;
+      tick(3 * interval_wait);
+      expect_status("during the reference reset", 6'b000000, 4'b0010);
+
+      // a status read in the first core cycle after the reference domain leaves reset
+      sender_pause[HOST] = 1'b1;
+      send_config(id, register_fields(OP_STATUS, 0), 0);
+      #(0.77);
+      bus.ref_rst_n = 1'b1;
+      @(posedge bus.ref_clk);
+      ref_edge = $realtime + 10.0;
+      #(10.0 - 1.5 * period_ns);
+      @(negedge bus.clk);
+      sender_pause[HOST] = 1'b0;
+      while (!pkts[id].response_seen) tick();
+      $display("status read taken %0.3f ns after the reference domain left reset", pkts[id].rx_time - ref_edge);
+      if (pkts[id].rx_time <= ref_edge || pkts[id].rx_time > ref_edge + period_ns)
+        fail($sformatf("status read taken at %0.3f ns, not in the first core cycle after %0.3f ns", pkts[id].rx_time,
+                       ref_edge));
+      check_status(decode_status(pkts[id].response), "first cycle after the reference reset", 6'b000000, 4'b0010);
+      tick(interval_wait);
+      expect_status("intervals resumed", 6'b000000, 4'b0000);
+
+      // a stopped reference clock holds the flags too
+      receiver_congested[2] = 1'b1;
+      receiver_congested[3] = 1'b1;
+      tick(interval_wait);
+      expect_status("east receivers congested again", 6'b000000, 4'b0010);
+      ref_clk_running = 1'b0;
+      receiver_congested[2] = 1'b0;
+      receiver_congested[3] = 1'b0;
+      tick(2 * interval_wait);
+      expect_status("reference clock stopped", 6'b000000, 4'b0010);
+      ref_clk_running = 1'b1;
+      tick(interval_wait);
+      expect_status("reference clock running", 6'b000000, 4'b0000);
+      gen_on = 1'b0;
+      finish_run();
+    endtask
+
+    task test_ready_toggle();
+      start_router();
+      set_receivers(0, 6, 0, 30, 35);
+      background(60, '1);
+      tick(5000);
+      gen_on = 1'b0;
+      wait_drained("ready toggle", 20000);
+      for (int p = 0; p < PORTS; p++) begin
+        $display("%s: %0d cycles with tx_ready low in mid-packet", port_name(p), midpacket_stalls[p]);
+        if (midpacket_stalls[p] < 20) fail($sformatf("%s saw only %0d mid-packet stalls", port_name(p),
+                                                     midpacket_stalls[p]));
+      end
+      set_receivers(0, 0, 0, 0);
+      finish_run();
+    endtask
+
+    task test_protocol_errors();
+      int id;
+      pending_t bad;
+      logic [127:0] fields;
+      start_router();
+      set_receivers(0, 2, 0, 10);
+      expect_status("clean start");
+      background(25, 6'b001111);
+
+      // releases of flows with nothing in flight
+      bad.packet = '1;
+      bad.value = 32'd100;
+      bad.due = 64'(cycle);
+      release_pend[2].push_back(bad);
+      bad.value = 32'd101;
+      release_pend[MEMORY].push_back(bad);
+      exp_release_error = 1'b1;
+      tick(100);
+      expect_status("release error", 6'b000000, 4'b0000, 1'b0);
+
+      // length 0 is one flit
+      for (int k = 0; k < 4; k++) begin
+        id = create_packet(k, 0, 2 + k, standard_flow(k, 2 + k, 0), 1, 1'b0, 0);
+        wait_delivered(id);
+      end
+
+      // configuration packets on a link are data
+      fields = register_fields(OP_ENABLES, 0);
+      id = create_packet(0, 1, 3, standard_flow(0, 3, 1), 1, 1'b1);
+      flits[id][0][63:19] = fields[63:19];
+      fields = entry_fields(0, 1'b1, 3, 1'b1, 6'b000001, 3'd0);
+      id = create_packet(2, 0, 9, standard_flow(2, 9, 0), 2, 1'b1);
+      flits[id][0][63:19] = fields[63:19];
+      tick(100);
+      expect_status("configuration on a link", 6'b000000, 4'b0000, 1'b0);
+
+      // the other sticky bits stay set
+      write_register(0, 0, 1);
+      write_register(OP_PIN_WAIT, 700, 2, 3);
+      tick(400);
+      expect_status("all sticky bits", 6'b000000, 4'b0000, 1'b0, ESCAPE_VC);
+      tick(400);
+      gen_on = 1'b0;
+      finish_run();
+    endtask
+
+    // a flow pinned away by PIN_WAIT comes back on VC 3, and its releases return by output
+    task test_release_return_path();
+      int first;
+      int moved;
+      int returned;
+      longint start;
+      start_router();
+      set_receivers(0, 0, 0, 0);
+      write_entry(0, 1'b1, 10, 1'b1, 6'b000100, 3'd0);
+      write_register(OP_PIN_WAIT, 16);
+      wait_config_idle();
+      event_flow[5] = 1'b1;
+
+      withhold_vc_cap[2] = BUFFER_FLITS;
+      withhold_left[2] = 4 * BUFFER_FLITS;
+      hold_release[2] = 1'b1;
+      hold_release[0] = 1'b1;
+      for (int k = 0; k < BUFFER_FLITS; k++) begin
+        int id;
+        id = data_packet(HOST, 0, 10, 1, 5);
+        pkts[id].expect_outputs = adaptive_outputs(6'b000100);
+        if (k == 0) first = id;
+      end
+      while (withheld_total(2) < BUFFER_FLITS) tick();
+      for (int k = 1; k < BUFFER_FLITS; k++) begin
+        if (pkts[first + k].out_vc != pkts[first].out_vc)
+          fail($sformatf("flow 5 left link2 on vc%0d and vc%0d", pkts[first].out_vc, pkts[first + k].out_vc));
+      end
+
+      moved = data_packet(HOST, 0, 10, 1, 5);
+      pkts[moved].expect_outputs = output_bit(0, ESCAPE_VC);
+      exp_pin_timeouts++;
+      wait_delivered(moved, 300);
+      returned = data_packet(2, ESCAPE_VC, 10, 1, 5);
+      pkts[returned].expect_outputs = output_bit(0, ESCAPE_VC);
+      wait_delivered(returned, 300);
+      tick(5);
+
+      hold_release[0] = 1'b0;
+      start = cycle;
+      while (router_rel[HOST][5] < 1 || router_rel[2][5] < 1) begin
+        if (cycle - start > 40) begin
+          fail($sformatf("after two releases on link0, flow 5 released %0d times on host and %0d on link2, expected one each",
+                         router_rel[HOST][5], router_rel[2][5]));
+          break;
+        end
+        tick();
+      end
+      tick(10);
+      if (router_rel[HOST][5] != 1 || router_rel[2][5] != 1)
+        fail($sformatf("flow 5 released %0d times on host and %0d on link2 before link2's releases, expected one each",
+                       router_rel[HOST][5], router_rel[2][5]));
+      expect_status("after the return pass", 6'b000000, 4'b0000, 1'b0);
+
+      hold_release[2] = 1'b0;
+      release_withheld(2);
+      wait_drained("release return path", 3000);
+      if (router_rel[HOST][5] != BUFFER_FLITS + 1 || router_rel[2][5] != 1)
+        fail($sformatf("flow 5 released %0d times on host and %0d on link2, expected %0d and 1", router_rel[HOST][5],
+                       router_rel[2][5], BUFFER_FLITS + 1));
+      finish_run();
+    endtask
+
+    // a head looked up before another head of its flow was granted follows the new pin
+    task test_pin_after_late_grant();
+      int first;
+      int second;
+      int gap;
+      start_router();
+      set_receivers(0, 0, 0, 0);
+      write_entry(0, 1'b1, 12, 1'b1, 6'b001100, 3'd0);
+      wait_config_idle();
+      for (int round = 0; round < 4; round++) begin
+        int src;
+        int flow;
+        src = (round % 2 == 0) ? HOST : 1;
+        flow = 7 + round;
+        hold_release[2] = 1'b1;
+        hold_release[3] = 1'b1;
+        sender_rr[src] = 0;
+        first = data_packet(src, 1, 12, 1, flow);
+        second = data_packet(src, 0, 12, 1, flow);
+        wait_delivered(first, 300);
+        wait_delivered(second, 300);
+        if (pkts[second].rx_cycle != pkts[first].rx_cycle + 1)
+          fail($sformatf("heads of flow %0d taken at cycles %0d and %0d, not one cycle apart", flow,
+                         pkts[first].rx_cycle, pkts[second].rx_cycle));
+        gap = int'(pkts[second].tx_cycle - pkts[first].tx_cycle);
+        if (gap < 0) gap = -gap;
+        if (pkts[second].out_port != pkts[first].out_port || pkts[second].out_vc != pkts[first].out_vc || gap > 2)
+          fail($sformatf("heads of flow %0d left on %s/vc%0d and %s/vc%0d, %0d cycles apart", flow,
+                         port_name(pkts[first].out_port), pkts[first].out_vc, port_name(pkts[second].out_port),
+                         pkts[second].out_vc, gap));
+        hold_release[2] = 1'b0;
+        hold_release[3] = 1'b0;
+        wait_drained("late grant", 2000);
+      end
+      finish_run();
+    endtask
+
+    // initial state and run selection
+    function new(virtual wenchi_rtr_bus bus_handle);
+      bus = bus_handle;
+      period_ns = 1.2987;
+      ref_clk_running = 1'b1;
+      void'($value$plusargs("period_ns=%f", period_ns));
+      cycle = 0;
+      reset_edges = 0;
+      reset_release_cycle = 0;
+      errors = 0;
+      end_checks_done = 1'b0;
+      packet_count = 0;
+      open_packets = 0;
+      measuring = 1'b0;
+      measured_flits = 0;
+      total_flits = 0;
+      measure_latency = 1'b0;
+      max_latency = 0;
+      max_link_latency = 0;
+      gen_on = 1'b0;
+      gen_mode = GEN_MIXED;
+      gen_backlog = 1'b0;
+      gen_rate = 0;
+      gen_ports = '0;
+      gen_vc3_percent = 0;
+      gen_kind1_percent = 0;
+      config_flow_next = 0;
+      expect_own_state = -1;
+      own_state_checked = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        drive_rx_valid[p] = 1'b0;
+        drive_rx_vc[p] = '0;
+        drive_rx_flit[p] = '0;
+        drive_tx_ready[p] = 1'b0;
+        drive_tx_credit_valid[p] = 1'b0;
+        drive_tx_credit_vc[p] = '0;
+        drive_tx_credit_congested[p] = 1'b0;
+        drive_tx_release_valid[p] = 1'b0;
+        drive_tx_release_flow[p] = '0;
+        offer_vc[p] = 0;
+        sender_rr[p] = 0;
+        sender_pause[p] = 1'b0;
+        withhold_vc_cap[p] = 24;
+        hold_release[p] = 1'b0;
+        receiver_congested[p] = 1'b0;
+        midpacket_stalls[p] = 0;
+        for (int f = 0; f < FLOWS; f++) begin
+          for (int v = 0; v < VCS; v++) next_vc_seq[p][v][f] = 0;
+        end
+      end
+      for (int f = 0; f < FLOWS; f++) event_flow[f] = 1'b0;
+      set_receivers(0, 0, 0, 0);
+      reset_partners();
+    endfunction
+
+    task run();
+      test_name = "workload";
+      void'($value$plusargs("test=%s", test_name));
+      trace = $test$plusargs("trace");
+      watchdog_cycles = 60000;
+      void'($value$plusargs("watchdog=%d", watchdog_cycles));
+      $display("run %s, clk period %0.4f ns", test_name, period_ns);
+      case (test_name)
+        "workload": test_throughput(1'b0);
+        "single_flit": test_throughput(1'b1);
+        "latency": test_latency();
+        "congestion": test_congestion();
+        "flow_order": test_flow_order();
+        "config": test_config();
+        "core_reset": test_core_reset();
+        "ref_reset": test_ref_reset();
+        "ready_toggle": test_ready_toggle();
+        "protocol_errors": test_protocol_errors();
+        "release_return_path": test_release_return_path();
+        "pin_after_late_grant": test_pin_after_late_grant();
+        default: finish_fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+  endclass
+
+endpackage
