@@ -160,7 +160,7 @@ Each of the six ports has the same signals, under its own prefix. The port index
      - 17
      - scan chain outputs, low in the RTL until the chains are stitched
 
-The block has one parameter, ``DEST_ENTRIES`` (default 64, legal 32 to 96), the number of entries of each input's destination table.
+The block has one parameter, ``DEST_ENTRIES`` (default 32, legal 32 to 96), the number of entries of each input's destination table.
 
 Flit channels
 -------------
@@ -209,23 +209,23 @@ Routing
 
 Each input has its own destination table of ``DEST_ENTRIES`` entries. An entry holds a valid bit, a 6-bit candidate mask (bit *p* for port *p*) and a 3-bit escape port. Only the valid bits are reset.
 
-VCs 0 to 2 are adaptive and VC 3 is the escape channel. The table entry ``E`` read for a head on input *i* with destination *d* gives the legal outputs:
+VCs 0 to 2 are adaptive and VC 3 is the escape channel. The table entry ``E`` read for a head on input *i* with destination *d* gives the legal outputs. The first row that applies decides:
 
 .. list-table::
    :header-rows: 1
 
    * - head
      - legal output port and VC
+   * - pinned flow (see below), head not on VC 3
+     - the pinned port and VC only, whatever ``E`` holds
    * - adaptive VC, ``E`` valid
      - any port in the candidate mask on any of VCs 0 to 2, or the escape port on VC 3
    * - VC 3, ``E`` valid
      - the escape port on VC 3
    * - ``d`` at or beyond ``DEST_ENTRIES``, ``E`` not valid, or an escape port above 5
      - the host port (4) on VC 3
-   * - pinned flow (see below), head not on VC 3
-     - the pinned port and VC only
 
-An output VC is free when no packet holds it. A head takes a free output VC, holds it until its last flit has been sent, and sends each flit only with a credit. The allocator grants at most one head to each output port in a cycle.
+An output VC is free when no packet holds it. A head is granted only a free output VC that holds at least one credit, so that a head whose pinned VC stays full keeps waiting and ``PIN_WAIT`` can move it. It holds the VC until its last flit has been sent, and sends each flit only with a credit. The allocator grants at most one head to each output port in a cycle.
 
 Among the candidate ports of an adaptive head the router takes, in this order of preference, a port that is not congested, then a port whose group is not remotely congested, then the next port after the input's rotating pointer. The pointer moves past the port of each grant on VCs 0 to 2. Which free adaptive VC of the chosen port a head takes is left free. A head whose candidates are all congested, or whose mask is empty, takes the escape port on VC 3 when that VC is free and holds a credit. The choice is recomputed every cycle until the head is granted, so a credit returned in cycle *t* is reflected in the choice made in cycle *t* + 1.
 
