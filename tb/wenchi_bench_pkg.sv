@@ -438,16 +438,16 @@ package wenchi_bench_pkg;
     // a release from output o is owed to the input of the oldest unreleased packet of the flow granted on o
     function void receiver_released(int p, int id);
       int flow;
-      int from;
+      int oldest;
       flow = pkts[id].flow;
-      pkts[id].release_cycle = cycle;
       receiver_rel_total[flow]++;
       if (order_q[flow][p].size() == 0) begin
         fail($sformatf("bench released flow %0d on %s with no delivered packet", flow, port_name(p)));
         return;
       end
-      from = order_q[flow][p].pop_front();
-      owed[from][flow]++;
+      oldest = order_q[flow][p].pop_front();
+      pkts[oldest].release_cycle = cycle;
+      owed[pkts[oldest].src][flow]++;
     endfunction
 
     // receiver side
@@ -547,7 +547,7 @@ package wenchi_bench_pkg;
       pkts[id].tx_cycle = cycle;
       pkts[id].out_port = p;
       pkts[id].out_vc = v;
-      order_q[flow][p].push_back(HOST);
+      order_q[flow][p].push_back(id);
       packet_done(p, v, id);
     endfunction
 
@@ -579,7 +579,7 @@ package wenchi_bench_pkg;
       check_pin(id);
       check_order(id);
       pin_hist[flow].push_back(id);
-      order_q[flow][p].push_back(pkts[id].src);
+      order_q[flow][p].push_back(id);
       if (measure_latency) begin
         int latency;
         latency = int'(cycle - pkts[id].rx_cycle);
@@ -799,9 +799,9 @@ package wenchi_bench_pkg;
     function int mixed_dest();
       int pick;
       pick = int'($urandom_range(99, 0));
-      if (pick < 75) return int'($urandom_range(47, 0));
-      if (pick < 92) return int'($urandom_range(58, 48));
-      return int'($urandom_range(127, 59));
+      if (pick < 75) return int'($urandom_range(17, 0));
+      if (pick < 92) return int'($urandom_range(25, 18));
+      return int'($urandom_range(127, 26));
     endfunction
 
     function void generate_packet(int p, int backlog_vc);
@@ -813,12 +813,12 @@ package wenchi_bench_pkg;
       kind = 1'b0;
       case (gen_mode)
         GEN_WORKLOAD: begin
-          dest = int'($urandom_range(35, 0));
+          dest = int'($urandom_range(17, 0));
           vc = backlog_vc;
           flit_count = ($urandom_range(1, 0) == 1) ? 5 : 1;
         end
         GEN_SINGLE: begin
-          dest = int'($urandom_range(35, 0));
+          dest = int'($urandom_range(17, 0));
           vc = backlog_vc;
           flit_count = 1;
         end
@@ -884,10 +884,11 @@ package wenchi_bench_pkg;
       end
     endtask
 
-    task send_config(output int id, input logic [127:0] fields, input int vc = 0, input int flit_count = 1);
+    task send_config(output int id, input logic [127:0] fields, input int vc = 0, input int flit_count = 1,
+                     input int length_field = -1);
       int flow;
       allocate_config_flow(flow);
-      id = create_packet(HOST, vc, int'(fields[6:0]), flow, flit_count, 1'b1);
+      id = create_packet(HOST, vc, int'(fields[6:0]), flow, flit_count, 1'b1, length_field);
       flits[id][0][63:19] = fields[63:19];
       config_open++;
     endtask
@@ -1066,12 +1067,14 @@ package wenchi_bench_pkg;
     endfunction
 
     // reset and standard configuration
+    // every entry is written, with 26 to 31 cleared, so that 33 packets go on one host VC in every run
     task program_tables(int vc = 0);
-      for (int d = 0; d < 48; d++) write_entry(0, 1'b1, d, 1'b1, 6'(1 << (d % 6)), 3'(d % 6), vc);
-      for (int d = 48; d < 57; d++)
+      for (int d = 0; d < 18; d++) write_entry(0, 1'b1, d, 1'b1, 6'(1 << (d % 6)), 3'(d % 6), vc);
+      for (int d = 18; d < 24; d++)
         write_entry(0, 1'b1, d, 1'b1, 6'((1 << (d % 6)) | (1 << ((d + 3) % 6))), 3'(d % 6), vc);
-      write_entry(0, 1'b1, 57, 1'b1, 6'b000000, 3'd3, vc);
-      write_entry(0, 1'b1, 58, 1'b1, 6'b000010, 3'd7, vc);
+      write_entry(0, 1'b1, 24, 1'b1, 6'b000000, 3'd3, vc);
+      write_entry(0, 1'b1, 25, 1'b1, 6'b000010, 3'd7, vc);
+      for (int d = 26; d < DEST_ENTRIES; d++) write_entry(0, 1'b1, d, 1'b0, 6'(d), 3'(d % 6), vc);
     endtask
 
     task start_router();
@@ -1137,7 +1140,9 @@ package wenchi_bench_pkg;
       gen_ports = '1;
       gen_on = 1'b1;
       tick(1500);
-      window = 6000;
+
+      // the mix figure moves by about 0.005 between seeds over 5,000 cycles, so it is measured over 36,000
+      window = single ? 6000 : 36000;
       start = cycle;
       measured_flits = 0;
       measuring = 1'b1;
@@ -1147,10 +1152,14 @@ package wenchi_bench_pkg;
       $display("FIGURE steady_end_ns %0.1f", $realtime);
       gen_on = 1'b0;
       throughput = real'(measured_flits) / (real'(PORTS) * real'(cycle - start));
+      $display("throughput %0.4f from %0d flits delivered in %0d cycles on %0d ports", throughput, measured_flits,
+               cycle - start, PORTS);
       if (single) begin
         $display("FIGURE single_flit_throughput %0.3f", throughput);
       end else begin
         $display("FIGURE throughput %0.3f", throughput);
+        $display("FIGURE throughput_window_flits %0d", measured_flits);
+        $display("FIGURE throughput_window_cycles %0d", cycle - start);
         if (throughput < 0.70) fail($sformatf("throughput %0.3f flits per port per cycle, below 0.70", throughput));
       end
       finish_run();
@@ -1231,9 +1240,9 @@ package wenchi_bench_pkg;
       start_router();
       set_receivers(0, 0, 0, 0);
       write_register(OP_INTERVAL, 2);
-      write_entry(0, 1'b1, 60, 1'b1, 6'b000011, 3'd3);
-      write_entry(0, 1'b1, 61, 1'b1, 6'b100001, 3'd3);
-      write_entry(0, 1'b1, 62, 1'b1, 6'b000101, 3'd3);
+      write_entry(0, 1'b1, 26, 1'b1, 6'b000011, 3'd3);
+      write_entry(0, 1'b1, 27, 1'b1, 6'b100001, 3'd3);
+      write_entry(0, 1'b1, 28, 1'b1, 6'b000101, 3'd3);
       wait_config_idle();
       interval_wait = 3 * int'(2 * 80.0 / period_ns) + 20;
 
@@ -1250,10 +1259,10 @@ package wenchi_bench_pkg;
       own_state_window(1);
 
       // preference for the port that is not congested, then the escape take-over
-      expect_route(3, 60, adaptive_outputs(6'b000010), 6);
-      expect_route(HOST, 60, adaptive_outputs(6'b000010), 3, 1);
-      expect_route(1, 61, output_bit(3, ESCAPE_VC), 6);
-      expect_route(HOST, 57, output_bit(3, ESCAPE_VC), 2, 2);
+      expect_route(3, 26, adaptive_outputs(6'b000010), 6);
+      expect_route(HOST, 26, adaptive_outputs(6'b000010), 3, 1);
+      expect_route(1, 27, output_bit(3, ESCAPE_VC), 6);
+      expect_route(HOST, 24, output_bit(3, ESCAPE_VC), 2, 2);
       release_withheld(0);
       release_withheld(2);
       release_withheld(5);
@@ -1267,8 +1276,8 @@ package wenchi_bench_pkg;
       void'(data_packet(3, 1, 1, 1));
       settle_flags(interval_wait);
       expect_status("west receivers congested", 6'b000000, 4'b0001);
-      expect_route(3, 62, adaptive_outputs(6'b000100), 6);
-      expect_route(5, 62, adaptive_outputs(6'b000100), 3, 2);
+      expect_route(3, 28, adaptive_outputs(6'b000100), 6);
+      expect_route(5, 28, adaptive_outputs(6'b000100), 3, 2);
 
       // one member set in every cycle is exactly half of the west group's cycles
       receiver_congested[1] = 1'b0;
@@ -1315,11 +1324,11 @@ package wenchi_bench_pkg;
 
       // several heads of one flow at once on several VCs and ports, slow releases
       for (int k = 0; k < 4; k++) begin
-        for (int vc = 0; vc < 3; vc++) void'(data_packet(HOST, vc, 50, 1 + (k + vc) % 4, 90));
-        void'(data_packet(1, 0, 50, 3, 90));
-        void'(data_packet(2, 1, 53, 2, 90));
-        void'(data_packet(0, 2, 48, 4, 91));
-        void'(data_packet(5, 0, 51, 1, 91));
+        for (int vc = 0; vc < 3; vc++) void'(data_packet(HOST, vc, 20, 1 + (k + vc) % 4, 90));
+        void'(data_packet(1, 0, 20, 3, 90));
+        void'(data_packet(2, 1, 23, 2, 90));
+        void'(data_packet(0, 2, 18, 4, 91));
+        void'(data_packet(5, 0, 21, 1, 91));
       end
       background(20, 6'b001111, 0, 0);
       tick(600);
@@ -1327,14 +1336,14 @@ package wenchi_bench_pkg;
       wait_drained("several heads of one flow", 6000);
 
       // one flow on three inputs, whose tables point to different ports
-      write_entry(0, 1'b0, 59, 1'b1, 6'b000010, 3'd1);
-      write_entry(3, 1'b0, 59, 1'b1, 6'b000100, 3'd2);
-      write_entry(5, 1'b0, 59, 1'b1, 6'b001000, 3'd3);
+      write_entry(0, 1'b0, 26, 1'b1, 6'b000010, 3'd1);
+      write_entry(3, 1'b0, 26, 1'b1, 6'b000100, 3'd2);
+      write_entry(5, 1'b0, 26, 1'b1, 6'b001000, 3'd3);
       wait_config_idle();
       for (int k = 0; k < 5; k++) begin
-        void'(data_packet(0, k % 3, 59, 1 + k, 92));
-        void'(data_packet(3, (k + 1) % 3, 59, 2 + k, 92));
-        void'(data_packet(5, (k + 2) % 3, 59, 3, 92));
+        void'(data_packet(0, k % 3, 26, 1 + k, 92));
+        void'(data_packet(3, (k + 1) % 3, 26, 2 + k, 92));
+        void'(data_packet(5, (k + 2) % 3, 26, 3, 92));
         void'(data_packet(0, 0, 2, 2, 93));
         void'(data_packet(3, 1, 2, 3, 93));
       end
@@ -1343,19 +1352,19 @@ package wenchi_bench_pkg;
       // a pinned VC that never frees: the head takes the escape port after PIN_WAIT
       set_receivers(0, 0, 400, 400);
       write_register(OP_PIN_WAIT, 40);
-      write_entry(0, 1'b0, 60, 1'b1, 6'b001000, 3'd1);
+      write_entry(0, 1'b0, 27, 1'b1, 6'b001000, 3'd1);
       wait_config_idle();
       event_flow[94] = 1'b1;
       withhold_vc_cap[3] = BUFFER_FLITS;
       withhold_left[3] = 4 * BUFFER_FLITS;
-      for (int k = 0; k < 4; k++) first = data_packet(0, 0, 60, 9, 94);
+      for (int k = 0; k < 4; k++) first = data_packet(0, 0, 27, 9, 94);
       while (withheld_total(3) < BUFFER_FLITS) tick();
       tick(10);
-      blocked = data_packet(0, 1, 60, 3, 94);
+      blocked = data_packet(0, 1, 27, 3, 94);
       pkts[blocked].expect_outputs = output_bit(1, ESCAPE_VC);
       exp_pin_timeouts++;
       wait_delivered(blocked, 500);
-      escaped = data_packet(0, 2, 60, 2, 94);
+      escaped = data_packet(0, 2, 27, 2, 94);
       pkts[escaped].expect_outputs = output_bit(1, ESCAPE_VC);
       wait_delivered(escaped, 500);
       expect_status("after a pin timeout", 6'b000000, 4'b0000, 1'b0);
@@ -1365,25 +1374,61 @@ package wenchi_bench_pkg;
 
       // a VC 3 head of a pinned flow moves the pin to its escape port
       set_receivers(0, 0, 0, 0);
-      write_entry(2, 1'b0, 61, 1'b1, 6'b100000, 3'd0);
+      write_entry(2, 1'b0, 28, 1'b1, 6'b100000, 3'd0);
       wait_config_idle();
       event_flow[95] = 1'b1;
       hold_release[MEMORY] = 1'b1;
       hold_release[0] = 1'b1;
-      id = data_packet(2, 0, 61, 4, 95);
+      id = data_packet(2, 0, 28, 4, 95);
       pkts[id].expect_outputs = adaptive_outputs(6'b100000);
       wait_delivered(id);
-      id = data_packet(2, ESCAPE_VC, 61, 2, 95);
+      id = data_packet(2, ESCAPE_VC, 28, 2, 95);
       pkts[id].expect_outputs = output_bit(0, ESCAPE_VC);
       exp_escape_moves++;
       wait_delivered(id);
-      id = data_packet(2, 1, 61, 3, 95);
+      id = data_packet(2, 1, 28, 3, 95);
       pkts[id].expect_outputs = output_bit(0, ESCAPE_VC);
       wait_delivered(id);
       expect_status("after an escape move", 6'b000000, 4'b0000, 1'b0);
       hold_release[MEMORY] = 1'b0;
       hold_release[0] = 1'b0;
       wait_drained("escape move", 4000);
+
+      // the pin decides ahead of a changed entry, an invalid entry and a destination beyond the table
+      hold_release[2] = 1'b1;
+      first = data_packet(1, 0, 2, 2, 96);
+      pkts[first].expect_outputs = adaptive_outputs(6'b000100);
+      wait_delivered(first);
+      write_entry(1, 1'b0, 2, 1'b1, 6'b100000, 3'd5);
+      wait_config_idle();
+      id = data_packet(1, 1, 2, 3, 96);
+      pkts[id].expect_outputs = output_bit(pkts[first].out_port, pkts[first].out_vc);
+      wait_delivered(id);
+      write_entry(1, 1'b0, 2, 1'b0, 6'b000100, 3'd2);
+      wait_config_idle();
+      id = data_packet(1, 2, 2, 1, 96);
+      pkts[id].expect_outputs = output_bit(pkts[first].out_port, pkts[first].out_vc);
+      wait_delivered(id);
+      id = data_packet(1, 0, DEST_ENTRIES + 9, 2, 96);
+      pkts[id].expect_outputs = output_bit(pkts[first].out_port, pkts[first].out_vc);
+      wait_delivered(id);
+      hold_release[2] = 1'b0;
+      write_entry(1, 1'b0, 2, 1'b1, 6'b000100, 3'd2);
+      wait_drained("pin ahead of the entry", 4000);
+
+      // 255 packets in flight is the limit, and the next head waits for a release
+      hold_release[MEMORY] = 1'b1;
+      for (int k = 0; k < 256; k++) begin
+        id = data_packet(0, 0, 5, 1, 97);
+        if (k == 0) first = id;
+      end
+      wait_delivered(first + 254, 1000);
+      tick(60);
+      if (pkts[id].state != IN_ROUTER)
+        fail($sformatf("packet 256 of flow 97 left with 255 in flight: %s", packet_text(id)));
+      hold_release[MEMORY] = 1'b0;
+      wait_delivered(id, 400);
+      wait_drained("in-flight limit", 2000);
 
       set_receivers(0, 3, 20, 120);
       background(30, '1);
@@ -1406,8 +1451,8 @@ package wenchi_bench_pkg;
 
       // writes that must change nothing
       write_entry(7, 1'b0, 10, 1'b1, 6'b001000, 3'd3, 1);
-      write_entry(0, 1'b1, 100, 1'b1, 6'b000010, 3'd1, 1);
-      write_entry(0, 1'b1, 64 + 40, 1'b1, 6'b100000, 3'd5, 0);
+      write_entry(0, 1'b1, DEST_ENTRIES, 1'b1, 6'b000010, 3'd1, 1);
+      write_entry(0, 1'b1, DEST_ENTRIES + 40, 1'b1, 6'b100000, 3'd5, 0);
 
       // a write racing lookups of the same entry
       for (int k = 0; k < 6; k++) begin
@@ -1427,6 +1472,13 @@ package wenchi_bench_pkg;
       // PIN_WAIT of one cycle would time out ordinary pinned heads, so traffic stops for it
       gen_on = 1'b0;
       wait_drained("before zero operands", 6000);
+
+      // destinations at and beyond the table size leave on host VC 3, after the writes above
+      for (int src = 0; src < PORTS; src++) begin
+        id = data_packet(src, src % 3, DEST_ENTRIES + 8 * (src % 2), 2);
+        pkts[id].expect_outputs = output_bit(HOST, ESCAPE_VC);
+      end
+      wait_drained("beyond the table", 2000);
       write_register(OP_INTERVAL, 0, 0);
       write_register(OP_PIN_WAIT, 0, 1);
       wait_config_idle();
@@ -1594,6 +1646,10 @@ package wenchi_bench_pkg;
         wait_delivered(id);
       end
 
+      // a configuration packet of length 0 is one flit and sets no length error
+      send_config(id, register_fields(OP_PIN_WAIT, 600), 0, 1, 0);
+      wait_config_idle();
+
       // configuration packets on a link are data
       fields = register_fields(OP_ENABLES, 0);
       id = create_packet(0, 1, 3, standard_flow(0, 3, 1), 1, 1'b1);
@@ -1617,6 +1673,7 @@ package wenchi_bench_pkg;
     // a flow pinned away by PIN_WAIT comes back on VC 3, and its releases return by output
     task test_release_return_path();
       int first;
+      int other;
       int moved;
       int returned;
       longint start;
@@ -1642,6 +1699,11 @@ package wenchi_bench_pkg;
         if (pkts[first + k].out_vc != pkts[first].out_vc)
           fail($sformatf("flow 5 left link2 on vc%0d and vc%0d", pkts[first].out_vc, pkts[first + k].out_vc));
       end
+
+      // an unpinned head must take a link2 VC that still holds a credit, not the empty one
+      other = data_packet(1, 0, 10, 2, 6);
+      pkts[other].expect_outputs = adaptive_outputs(6'b000100) & ~output_bit(2, pkts[first].out_vc);
+      wait_delivered(other, 40);
 
       moved = data_packet(HOST, 0, 10, 1, 5);
       pkts[moved].expect_outputs = output_bit(0, ESCAPE_VC);

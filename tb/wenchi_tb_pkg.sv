@@ -10,12 +10,13 @@ package wenchi_tb_pkg;
   localparam int VCS = 4;
   localparam int ESCAPE_VC = 3;
   localparam int FLOWS = 128;
-  localparam int DEST_ENTRIES = 64;
+  localparam int DEST_ENTRIES = 32;
   localparam int BUFFER_FLITS = 32;
   localparam int HOST = 4;
   localparam int MEMORY = 5;
   localparam int MAX_FLITS = 9;
-  localparam int MAX_PACKETS = 40000;
+  // packet numbers travel in 16 bits of every flit
+  localparam int MAX_PACKETS = 65536;
 
   // data flows 18 per source port, configuration flows above them
   localparam int FLOWS_PER_SOURCE = 18;
