@@ -15,6 +15,7 @@ module rtr_flow_table
   input  logic [FLOW_BITS-1:0] release_flow [PORTS],
 
   input  logic [FLOW_BITS-1:0] head_flow [HEADS],
+  input  logic [FLOW_BITS-1:0] next_flow [HEADS],
 
   input  logic [PORTS-1:0]     read_valid,
   input  logic [VCS-1:0]       read_vc [PORTS],
@@ -315,7 +316,9 @@ module rtr_flow_table
     end
   end
 
-  // heads of one flow, for one grant of a flow in a cycle
+  // heads of one flow, for one grant of a flow in a cycle. The pairs are
+  // compared on the flits that the front registers take at the edge, so
+  // that a head is paired with the others in its first cycle there
   localparam int PAIRS = HEADS * (HEADS - 1) / 2;
 
   logic [PAIRS-1:0] same_pair;
@@ -323,7 +326,7 @@ module rtr_flow_table
   always_ff @(posedge clk) begin
     for (int h = 1; h < HEADS; h++) begin
       for (int g = 0; g < h; g++) begin
-        same_pair[h * (h - 1) / 2 + g] <= (head_flow[h] == head_flow[g]);
+        same_pair[h * (h - 1) / 2 + g] <= (next_flow[h] == next_flow[g]);
       end
     end
   end

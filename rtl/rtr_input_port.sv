@@ -33,6 +33,7 @@ module rtr_input_port
 
   output logic [VCS*FLIT_BITS-1:0] front_flits,
   output flit_t                arrival_flit,
+  output logic [VCS*FLOW_BITS-1:0] next_flows,
   output logic [VCS-1:0]       head_waiting,
   output logic [VCS-1:0]       bypass_head,
   output logic [VCS-1:0]       landing_head,
@@ -283,6 +284,19 @@ module rtr_input_port
   end
 
   assign landing_fields = ram_data[13:0];
+
+  // flow of the flit that each front register holds from the next edge on
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      if (refill[v]) begin
+        next_flows[v * FLOW_BITS +: FLOW_BITS] = ram_data[FLOW_LSB +: FLOW_BITS];
+      end else if (bypass[v]) begin
+        next_flows[v * FLOW_BITS +: FLOW_BITS] = arrival_flit[FLOW_LSB +: FLOW_BITS];
+      end else begin
+        next_flows[v * FLOW_BITS +: FLOW_BITS] = front_flit[v][FLOW_LSB +: FLOW_BITS];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < VCS; v++) begin

@@ -210,13 +210,14 @@ module rtr_route_unit
 
   always_comb begin
     logic [PORTS-1:0] free_adaptive;
+    logic [31:0] escape_ready_vcs;
     for (int o = 0; o < PORTS; o++) begin
-      free_adaptive[o] = (owned[o * VCS +: 3] != 3'b111);
+      free_adaptive[o] = ((~owned[o * VCS +: 3] & credit_available[o * VCS +: 3]) != '0);
     end
+    escape_ready_vcs = {8'd0, ~owned & credit_available};
 
     for (int v = 0; v < VCS; v++) begin
       logic [2:0] escape;
-      logic escape_free;
       logic escape_ready;
       logic timed_out;
       logic [PORTS-1:0] candidates;
@@ -225,12 +226,11 @@ module rtr_route_unit
       logic [2:0] port;
 
       escape = route_escape[v];
-      escape_free = !owned[{escape, 2'(ESCAPE_VC)}];
-      escape_ready = escape_free && credit_available[{escape, 2'(ESCAPE_VC)}];
+      escape_ready = escape_ready_vcs[{escape, 2'(ESCAPE_VC)}];
       timed_out = (wait_count[v] >= pin_wait);
 
-      // a port with a free VC if there is one, else the best port, whose
-      // VC is assigned at the grant
+      // a port with a free VC that holds a credit if there is one, else the
+      // best port, whose VC is assigned at the grant
       if ((route_mask[v] & free_adaptive) != '0) begin
         candidates = route_mask[v] & free_adaptive;
       end else begin
@@ -251,12 +251,12 @@ module rtr_route_unit
       select_escape[v] = 1'b0;
       select_adaptive[v] = 1'b0;
       if ((v == ESCAPE_VC) || (view_pinned[v] && timed_out)) begin
-        select_valid[v] = escape_free;
+        select_valid[v] = 1'b1;
         select_port[v] = escape;
         select_vc[v] = 2'(ESCAPE_VC);
         select_escape[v] = 1'b1;
       end else if (view_pinned[v]) begin
-        select_valid[v] = !owned[{view_port[v], view_vc[v]}];
+        select_valid[v] = 1'b1;
         select_port[v] = view_port[v];
         select_vc[v] = view_vc[v];
       end else if (((route_mask[v] & ~congested_now) == '0) && escape_ready) begin

@@ -38,31 +38,30 @@ module rtr_vc_alloc
   logic [HEADS-1:0] request;
   logic [1:0]       assigned [HEADS];
 
-  // the adaptive VC of each port handed out at a grant: a free one with a
-  // credit first, so that it depends on registers and the input credits only
-  logic [PORTS-1:0] port_free;
-  logic [1:0]       port_vc [PORTS];
+  // the adaptive VC of each port handed out at a grant: a free one that
+  // holds a credit, so that it depends on registers and the input credits only
+  logic [7:0] port_free;
+  logic [1:0] port_vc [8];
+  logic [31:0] vc_ready;
 
   always_comb begin
+    port_free = '0;
+    for (int o = 0; o < 8; o++) begin
+      port_vc[o] = '0;
+    end
     for (int o = 0; o < PORTS; o++) begin
-      logic [2:0] free_vcs;
       logic [2:0] credited;
       logic [2:0] chosen;
-      free_vcs = ~owned[o * VCS +: 3];
-      credited = free_vcs & credit_available[o * VCS +: 3];
-      if (credited != '0) begin
-        chosen = credited & (~credited + 1'b1);
-      end else begin
-        chosen = free_vcs & (~free_vcs + 1'b1);
-      end
-      port_free[o] = (free_vcs != '0);
-      port_vc[o] = '0;
+      credited = ~owned[o * VCS +: 3] & credit_available[o * VCS +: 3];
+      chosen = credited & (~credited + 1'b1);
+      port_free[o] = (credited != '0);
       for (int c = 0; c < 3; c++) begin
         if (chosen[c]) begin
           port_vc[o] = port_vc[o] | 2'(c);
         end
       end
     end
+    vc_ready = {8'd0, ~owned & credit_available};
   end
 
   // pin check against the table as updated by every earlier grant
@@ -75,7 +74,7 @@ module rtr_vc_alloc
         vc_free = port_free[choice_port[h]];
       end else begin
         assigned[h] = choice_vc[h];
-        vc_free = !owned[{choice_port[h], choice_vc[h]}];
+        vc_free = vc_ready[{choice_port[h], choice_vc[h]}];
       end
       head_vc[h * 2 +: 2] = assigned[h];
       on_pin = (view_port[h] == choice_port[h]) && (view_vc[h] == assigned[h]);

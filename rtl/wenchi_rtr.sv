@@ -201,6 +201,7 @@ module wenchi_rtr
   logic [PORTS*FLOW_BITS-1:0]     send_flow;
   logic [HEADS*FLIT_BITS-1:0]     front_flits;
   logic [PORTS*FLIT_BITS-1:0]     arrival_flits;
+  logic [HEADS*FLOW_BITS-1:0]     next_flows;
   logic [HEADS-1:0]               head_waiting;
   logic [HEADS-1:0]               bypass_head;
   logic [HEADS-1:0]               landing_head;
@@ -255,6 +256,7 @@ module wenchi_rtr
     .send_flow           (send_flow),
     .front_flits         (front_flits),
     .arrival_flit        (arrival_flits),
+    .next_flows          (next_flows),
     .head_waiting        (head_waiting),
     .bypass_head         (bypass_head),
     .landing_head        (landing_head),
@@ -281,11 +283,13 @@ module wenchi_rtr
   logic [HEADS*14-1:0]     front_heads;
   logic [PORTS*14-1:0]     arrival_heads;
   logic [FLOW_BITS-1:0]    head_flow [HEADS];
+  logic [FLOW_BITS-1:0]    next_flow [HEADS];
 
   always_comb begin
     for (int h = 0; h < HEADS; h++) begin
       front_heads[h * 14 +: 14] = front_flits[h * FLIT_BITS +: 14];
       head_flow[h] = front_flits[h * FLIT_BITS + FLOW_LSB +: FLOW_BITS];
+      next_flow[h] = next_flows[h * FLOW_BITS +: FLOW_BITS];
     end
     for (int p = 0; p < PORTS; p++) begin
       arrival_heads[p * 14 +: 14] = arrival_flits[p * FLIT_BITS +: 14];
@@ -411,6 +415,7 @@ module wenchi_rtr
     .release_valid     (release_valid),
     .release_flow      (release_flows),
     .head_flow         (head_flow),
+    .next_flow         (next_flow),
     .read_valid        (read_valid),
     .read_vc           (read_vc),
     .read_flow         (read_flow),
