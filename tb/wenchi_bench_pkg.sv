@@ -447,6 +447,7 @@ package wenchi_bench_pkg;
       end
       oldest = order_q[flow][p].pop_front();
       pkts[oldest].release_cycle = cycle;
+      if (trace) $display("trace %0d: %s_tx_release flow %0d, matched to packet %0d", cycle, port_name(p), flow, oldest);
       owed[pkts[oldest].src][flow]++;
     endfunction
 
@@ -476,11 +477,13 @@ package wenchi_bench_pkg;
       flow = pkts[id].flow;
       taken = output_bit(pkts[id].out_port, pkts[id].out_vc);
       legal = table_outputs(id);
+      // a release driven in the cycle before the head's transfer reaches the input register at the same edge as
+      // the head, so the head's lookup may still see the flow pinned
       if (pkts[id].src_vc != ESCAPE_VC) begin
         foreach (pin_hist[flow][k]) begin
           int other;
           other = pin_hist[flow][k];
-          if (pkts[other].release_cycle < 0 || pkts[other].release_cycle >= pkts[id].rx_cycle)
+          if (pkts[other].release_cycle < 0 || pkts[other].release_cycle + 1 >= pkts[id].rx_cycle)
             legal |= output_bit(pkts[other].out_port, pkts[other].out_vc);
         end
       end
@@ -571,6 +574,7 @@ package wenchi_bench_pkg;
       if (flit !== flits[id][0])
         fail($sformatf("%s head corrupted on %s/vc%0d: %h, sent %h", packet_text(id), port_name(p), v, flit,
                        flits[id][0]));
+      if (trace) $display("trace %0d: %s/vc%0d sends %s", cycle, port_name(p), v, packet_text(id));
       pkts[id].state = DELIVERING;
       pkts[id].tx_cycle = cycle;
       pkts[id].out_port = p;
