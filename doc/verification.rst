@@ -33,7 +33,7 @@ A receiver offers 32 flits of buffer for each VC and fails the run if the router
 
 The partners share the core reset. They drop their outputs at the first edge at which ``rst_n`` is low, forget every packet in flight and restore their credits.
 
-Every run first writes the destination tables of all inputs on host VC 0 (59 writes, so DR-7's 33rd write on one VC occurs in every run) and then enables all ports.
+Every run first writes all 32 entries of every input's destination table on host VC 0 and then enables all ports. These are 33 configuration packets on one VC, one more than the sender's credits, so DR-7's 33rd write occurs in every run.
 
 .. list-table:: Destination table written at the start of every run
    :header-rows: 1
@@ -42,47 +42,53 @@ Every run first writes the destination tables of all inputs on host VC 0 (59 wri
      - valid
      - candidate mask
      - escape port
-   * - 0 to 47
+   * - 0 to 17
      - 1
      - port *d* mod 6
      - *d* mod 6
-   * - 48 to 56
+   * - 18 to 23
      - 1
      - ports *d* mod 6 and (*d* + 3) mod 6
      - *d* mod 6
-   * - 57
+   * - 24
      - 1
      - empty
      - 3
-   * - 58
+   * - 25
      - 1
      - port 1
      - 7, so the host port on VC 3
-   * - 59 to 63
+   * - 26 to 31
      - 0
-     - left from reset
+     - any
      -
 
-Random traffic draws destinations mostly from the valid entries and sometimes beyond them. Flow IDs 0 to 107 are data flows, 18 for each source port. A source uses two flows for each primary port of a destination on VCs 0 to 2, and one flow for each escape port on VC 3, so that a flow on VC 3 always has the same escape port and moves no pin. Flows 108 to 127 are configuration flows, and each is held by one configuration packet until the router releases it.
+Entries 26 to 28 are rewritten by the runs that need a particular mask. Destination IDs 32 to 127 lie beyond the table and go to the host port on VC 3.
+
+Random traffic draws 75% of its destinations from entries 0 to 17, 17% from entries 18 to 25 and 8% from IDs 26 to 127, most of which lie beyond the table. Flow IDs 0 to 107 are data flows, 18 for each source port. A source uses two flows for each primary port of a destination on VCs 0 to 2, and one flow for each escape port on VC 3, so that a flow on VC 3 always has the same escape port and moves no pin. Flows 108 to 127 are configuration flows, and each is held by one configuration packet until the router releases it.
 
 Scoreboard
 ----------
 
-Each packet carries its record number in bits 127:112 of every flit, and its body flits carry their index. The checks are:
+Each packet carries its record number in bits 127:112 of every flit, and its body flits carry their index. A run can create at most 65,536 packets. The checks are:
 
 * Integrity. Every flit arrives exactly as sent, every packet exactly once, and body flits follow their head on the same output VC with no other flit between them.
-* Route. The output port and VC are legal for the table entry by the routing table of the Interface chapter. Where configuration writes to the entry are in flight, every version that can have been in force between the head's arrival and its departure is accepted. A write is taken to be in force no earlier than its acceptance on ``host_rx`` and no later than its release on ``host_rx_release``. Writes racing lookups go on one host VC, whose writes execute in order. Some runs also state the one output they expect.
-* Pin. Two packets of a flow whose times from departure of the head to release by the receiver overlap must use the same output port and VC. Both are then in flight at the router together. A head that is not on VC 3 may also take the output of a packet of its flow that was unreleased when it arrived.
+* Route. The output port and VC are legal by the routing table of the Interface chapter, taking its rows in order. A head that is not on VC 3 may take the output of any packet of its flow that was unreleased when the head arrived, whatever the entry holds. Otherwise the entry decides. Where configuration writes to the entry are in flight, every version that can have been in force between the head's arrival and its departure is accepted. A write is taken to be in force no earlier than its acceptance on ``host_rx`` and no later than its release on ``host_rx_release``. Writes racing lookups go on one host VC, whose writes execute in order. Some runs also state the one output they expect.
+* Pin. Two packets of a flow whose times from departure of the head to release by the receiver overlap must use the same output port and VC. Both are then in flight at the router together.
 * Order. Packets of a flow that arrive on one VC of one input leave in their arrival order. Flows that a run exposes to a counted pin move are exempt from the pin and order checks.
-* Credits. A credit on ``P_rx_credit_*`` must match a flit that the router holds on that VC. At the end every sender holds 32 credits on every VC.
-* Releases. A release on ``P_rx_release_*`` for a flow must not exceed the packets of that flow taken on that port. For a flow without a counted event it must also not exceed the releases owed there. The owed releases are found by matching each receiver release on output *o* to the oldest delivered packet of the flow on *o*. At the end the releases on each port equal the packets taken there, for every flow, configuration packets included.
+* Credits. A credit on ``P_rx_credit_*`` must match a flit that the router holds on that VC. A receiver fails the run if the router sends a flit on a VC for which it holds no credit. At the end every sender holds 32 credits on every VC.
+* Releases. Each receiver release on output *o* is matched to the oldest unreleased packet of that flow whose head left on *o*, and is owed to that packet's input port. While no event is counted for a flow, its packets on one output share the pinned VC, so this is the order in which they were granted. A release on ``P_rx_release_*`` must not exceed the packets of that flow taken on that port. For a flow without a counted event it must also not exceed the releases owed there. At the end the releases on each port equal the packets taken there, for every flow, configuration packets included.
 * Ready. ``P_rx_ready`` is low at the first two edges after ``rst_n`` rises and follows the port enables after that, with the host port always enabled. While ``rst_n`` is low, ``P_rx_ready``, ``P_tx_valid``, ``P_rx_credit_valid`` and ``P_rx_release_valid`` must be low.
 * Status. A status read is decoded by the Status response table and compared with the counters, sticky bits, enables (bit 4 is not compared), interval and ``PIN_WAIT`` that the bench expects, and, where the run asks, with the congested and remote flags. Its head fields, reserved bits and output VC are checked too.
 
-Every failed check prints a line that starts with ``ERROR`` and gives the cycle, the time and the packet. A run that fails ends with ``BENCH FAIL``. It also stops at the 25th error or when its watchdog expires (60,000 cycles by default, or ``+watchdog=N``). Every run ends by waiting until all packets are delivered and all credits and releases have returned. It then reads the status and checks every packet, credit and release count. Only then does it print ``BENCH PASS``, and only if no check failed. ``+trace`` prints every accepted head and every release.
+The Interface chapter does not give the delay from a release on ``P_tx_release_*`` to the lower in-flight count. The bench takes a release to count from the edge after the one that captures it. A release driven in the cycle before a head's transfer therefore reaches the input registers at the same edge as the head, and the head may still follow the pin that the release ends.
+
+Every failed check prints a line that starts with ``ERROR`` and gives the cycle, the time and the packet. A run that fails ends with ``BENCH FAIL``. It also stops at the 25th error or when its watchdog expires (60,000 cycles by default, or ``+watchdog=N``). Every run ends by waiting until all packets are delivered and all credits and releases have returned. It then reads the status and checks every packet, credit and release count. Only then does it print ``BENCH PASS``, and only if no check failed. ``+trace`` prints every accepted head, every departure, every release and the packet that each receiver release is matched to.
 
 Runs
 ----
+
+The protocol model chapter's findings are named PM-1 to PM-4.
 
 .. list-table::
    :header-rows: 1
@@ -93,11 +99,11 @@ Runs
      - covers
      - figures
    * - ``workload``
-     - Uniform random destinations over the six ports, single-flit and five-flit packets in equal numbers, three packets always queued on each of VCs 0 to 2 at every source, credits and releases returned in the next cycle. The flow of a packet is 36 *r* + 6 *input* + *destination* with *r* drawn from 0 to 2. Delivered flits per port per cycle are counted over 6,000 cycles after 1,500 of warm-up, and the run fails below 0.70. This run gives the activity for power.
+     - Uniform random destinations (entries 0 to 17, three for each port), single-flit and five-flit packets with equal probability, three packets always queued on each of VCs 0 to 2 at every source, credits and releases returned in the next cycle. The flow of a packet is 36 *r* + 6 *input* + *destination* mod 6 with *r* drawn from 0 to 2. Delivered flits per port per cycle are counted over 36,000 cycles after 1,500 of warm-up, and the run fails below 0.70. This run gives the activity for power.
      - DR-6
-     - ``throughput``, ``steady_start_ns``, ``steady_end_ns``
+     - ``throughput``, ``throughput_window_flits``, ``throughput_window_cycles``, ``steady_start_ns``, ``steady_end_ns``
    * - ``single_flit``
-     - The same workload with single-flit packets only.
+     - The same workload with single-flit packets only, counted over 6,000 cycles.
      - DR-6
      - ``single_flit_throughput``
    * - ``latency``
@@ -109,11 +115,11 @@ Runs
      -
      -
    * - ``flow_order``
-     - Heads of one flow at once on host VCs 0 to 2 and on two links, with releases delayed 150 to 300 cycles. One flow from three inputs whose tables point to different ports. A pinned VC held by a packet that has run out of credits, with ``PIN_WAIT`` at 40, must move the next head to its escape port on VC 3 and count one ``pin_timeouts``. A head on VC 3 of a pinned flow must move the pin and count one ``escape_moves``.
+     - Heads of one flow at once on host VCs 0 to 2 and on two links, with releases delayed 150 to 300 cycles. One flow from three inputs whose tables point to different ports. A pinned VC held by a packet that has run out of credits, with ``PIN_WAIT`` at 40, must move the next head to its escape port on VC 3 and count one ``pin_timeouts``. A head on VC 3 of a pinned flow must move the pin and count one ``escape_moves``. A pinned flow must keep its output when its entry is rewritten to another port, when the entry is made invalid and when the head's destination lies beyond the table. 255 packets of one flow go out with their releases held, and the 256th must wait until a release returns.
      - DR-2, DR-3, DR-4, DR-5
      -
    * - ``config``
-     - Under traffic: a whole table of one input written on host VC 2, writes that must change nothing (input 7, entries 100 and 104), six writes of one entry racing lookups of it from every input, a four-flit configuration packet, opcodes 0 and 9, zero operands (with traffic stopped, since a ``PIN_WAIT`` of one cycle would time out ordinary heads), link 1 disabled and the host enable bit cleared, and a status read on VC 3.
+     - Under traffic: a whole table of one input written on host VC 2, writes that must change nothing (input 7, entries 32 and 72), six writes of one entry racing lookups of it from every input, a four-flit configuration packet, opcodes 0 and 9, zero operands (with traffic stopped, since a ``PIN_WAIT`` of one cycle would time out ordinary heads), link 1 disabled and the host enable bit cleared, and a status read on VC 3. With traffic stopped, a head from every input to destinations 32 and 40 must leave on the host port on VC 3.
      - DR-7
      -
    * - ``core_reset``
@@ -129,19 +135,24 @@ Runs
      - DR-8
      -
    * - ``protocol_errors``
-     - Releases of two flows with nothing in flight must be ignored and set ``release_error``. Length 0 must be one flit. Configuration packets on links must be forwarded as data and change nothing. An unknown opcode and a long configuration packet must set their sticky bits, and all three bits must stay set to the end.
+     - Releases of two flows with nothing in flight must be ignored and set ``release_error``. Length 0 must be one flit, for data and for a configuration packet, which must set no ``config_length_error``. Configuration packets on links must be forwarded as data and change nothing. An unknown opcode and a long configuration packet must set their sticky bits, and all three bits must stay set to the end.
      -
      -
    * - ``release_return_path``
-     - The protocol model chapter's scenario for PM-1, PM-2 and PM-4 on flow 5. 32 packets fill link 2's VC, the next one must move to link 0 on VC 3 after ``PIN_WAIT`` of 16, and the first packet returns on link 2 VC 3. Two releases on link 0 must give one release on ``host_rx_release`` and one on ``link2_rx_release``.
-     - DR-2
+     - The protocol model chapter's scenario for flow 5. 32 packets fill link 2's VC *v* and use up its credits. A packet of another flow to the same port must then take a link 2 VC other than *v* within 40 cycles, since *v* holds no credit. The next packet of flow 5 must move to link 0 on VC 3 after ``PIN_WAIT`` of 16, and the first packet returns on link 2 VC 3. Two releases on link 0 must give one release on ``host_rx_release`` and one on ``link2_rx_release``.
+     - DR-2, PM-1, PM-2, PM-4
      -
    * - ``pin_after_late_grant``
-     - The protocol model chapter's scenario for PM-3, four times. Two heads of one flow one cycle apart on VCs 1 and 0 of one input, with two candidates, must leave on the same port and VC at most two cycles apart.
-     - DR-5
+     - The protocol model chapter's scenario, four times. Two heads of one flow one cycle apart on VCs 1 and 0 of one input, with two candidates, must leave on the same port and VC at most two cycles apart.
+     - DR-5, PM-3
      -
 
-The runs take about 12 seconds together on the RTL.
+The runs take about 12 seconds together on the RTL, 5 of them in ``workload``.
+
+Throughput figure
+-----------------
+
+Over windows of 5,000 cycles the mix figure of 16 seeds has a standard deviation of about 0.005 (RTL of commit 668be41), so the earlier 6,000-cycle window could move it by more than the margin to 0.70. Over 36,000 cycles the standard deviation of 16 seeds is 0.0023 on the RTL of commit 0b9f7be, with figures from 0.708 to 0.717 and a mean of 0.712. The figure rests on about 154,000 delivered flits, and the run prints both counts.
 
 Four-state check
 ----------------
@@ -151,35 +162,67 @@ Four-state check
 Results
 -------
 
-.. list-table:: Runs of ``signoff run --only lock,design,bench`` on the RTL of commit 668be41 (Verilator 5.046, seed 1)
+The sign-off command runs every bench run with the simulator seed 1, whatever its own ``--seed``, so three seeds of ``signoff run --only lock,design,bench`` give one result three times. The bench was also run with ``+verilator+seed+2`` and ``+verilator+seed+3``.
+
+.. list-table:: Bench runs on the RTL of commit 0b9f7be (Verilator 5.046), seeds 1, 2 and 3
    :header-rows: 1
 
    * - run
      - result
-     - figure
+     - time
+     - figure or first failure
    * - ``workload``
-     - pass
-     - throughput 0.716
+     - pass, pass, pass
+     - 4.4 to 5.5 s
+     - throughput 0.712, 0.714, 0.710 (153,900 flits in 36,000 cycles on seed 1)
    * - ``single_flit``
-     - pass
-     - 0.621
+     - pass, pass, pass
+     - 1.1 to 1.7 s
+     - 0.651, 0.651, 0.656
    * - ``latency``
-     - pass
+     - pass, pass, pass
+     - 0.2 s
      - 5 cycles
-   * - ``congestion``, ``config``, ``ready_toggle``, ``protocol_errors``
-     - pass
+   * - ``congestion``, ``flow_order``, ``ref_reset``, ``protocol_errors``, ``pin_after_late_grant``
+     - pass, pass, pass
+     - 0.1 to 0.8 s each
      -
-   * - ``flow_order``, ``core_reset``, ``ref_reset``
-     - fail
-     - heads of one flow granted on two outputs while both are in flight, then lost releases and ``release_error``
+   * - ``config``
+     - fail, fail, fail
+     - 0.5 to 1.2 s
+     - a head for destination 32 leaves on link 1 after the write to entry 32, which must change nothing
+   * - ``core_reset``
+     - fail, pass, fail
+     - 0.5 s
+     - a head of a pinned flow whose entry gives the default route (escape port 7, or an invalid entry) leaves on the host port on VC 3 while its flow is in flight on a host adaptive VC
+   * - ``ready_toggle``
+     - fail, fail, fail
+     - 0.8 to 0.9 s
+     - the same as ``core_reset``, for destinations beyond the table
    * - ``release_return_path``
-     - fail
-     - no pin move after ``PIN_WAIT`` while the pinned VC has no credit
-   * - ``pin_after_late_grant``
-     - fail
-     - second head three cycles after the first
-   * - four-state check
-     - fail
-     - ``P_tx_vc`` unknown on all six ports after reset
+     - fail, fail, fail
+     - 0.1 s
+     - after two releases on link 0, flow 5 is released twice on ``host_rx_release`` and never on ``link2_rx_release``
 
-With the simulator's default seed ``config`` and ``ready_toggle`` fail on the same two-output grants, and the workload gives 0.708. The throughput clears the target by a small margin, so another random draw can fall below it.
+``tests/xcheck.sh`` fails on the same RTL. ``P_tx_vc`` is unknown on all six ports after reset while ``P_tx_valid`` is low, which breaks the requirement that no control output is unknown after reset.
+
+Every failure is on the side of the RTL. The design still defaults ``DEST_ENTRIES`` to 64, does not always give the pinned row precedence over the default route, and matches releases to inputs rather than by output. The runs took 11.8 s together in the sign-off command.
+
+Coverage and mutants
+--------------------
+
+Both checks need every run to pass, so neither has been judged yet. The coverage data that the command wrote for the failing runs on the RTL of commit 668be41 reach 99.5% of lines and 95.4% of branches when merged. The branches left are the zero operands of the interval and ``PIN_WAIT`` writes (``config`` stopped before them), the saturation of the cycle count of an averaging interval, the saturation of ``pin_timeouts`` and ``escape_moves``, the in-flight limit of 255 and a configuration head of length 0 (both added to the bench since), and ``test_mode`` in the reset synchronizer.
+
+Weak and missing checks
+-----------------------
+
+* The bench holds ``test_mode`` and ``scan_en`` low, so the bypass of the reset synchronizers is not simulated here.
+* ``pin_timeouts`` and ``escape_moves`` are never driven to their saturation at 65,535, and the reference clock is stopped for about 800 ns only, far less than the longest averaging interval. Intervals of 1, 2, 5 and 8 ticks are used, and 255 is not.
+* The route check accepts any entry version that may have been in force between a head's arrival and its departure, and any output of its flow that was still unreleased at its arrival. A lookup that reads the table one write early or late inside that window passes.
+* The pin check compares packets whose times from head departure to release overlap at the pins. Two packets of a flow that are both in flight inside the router only between a release and the next departure are not compared.
+* The rotating order among equal candidates, and which free adaptive VC a head takes, are left free by the Interface chapter and are not checked. The credit rule for VC grants is checked directly in ``release_return_path`` only, and otherwise through the receivers' buffer check.
+* The one-cycle credit-to-choice loop is not checked cycle by cycle. The congestion run checks the choices that follow congestion, with several cycles of settling.
+* The order in which owed releases leave, and in which heads of one flow on different VCs are granted, is free, and only the counts are checked.
+* Random runs expect no ``pin_timeouts``. A head that waits ``PIN_WAIT`` cycles under random load would fail the end-of-run status check although the Interface chapter allows the event.
+* The third run of a flow in the flow table, which must wait, occurs only by chance in ``flow_order`` and is not checked as a wait.
+* Outputs are not checked while their valid bit is low, since the Interface chapter does not define them then.
