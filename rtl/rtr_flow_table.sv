@@ -27,6 +27,7 @@ module rtr_flow_table
 
   output logic [HEADS-1:0]     view_pinned,
   output logic [HEADS-1:0]     view_eligible,
+  output logic [HEADS-1:0]     view_any,
   output logic [2:0]           view_port [HEADS],
   output logic [1:0]           view_vc [HEADS],
   output logic [HEADS-1:0]     same_flow [HEADS],
@@ -42,30 +43,23 @@ module rtr_flow_table
 
   localparam int GROUPS = FLOWS / 8;
 
-  // entries
-  logic [7:0] in_flight [FLOWS];
-  logic [7:0] unreleased [FLOWS];
-  logic [7:0] newer_count [FLOWS];
-  logic [2:0] older_port [FLOWS];
-  logic [2:0] newer_port [FLOWS];
-  logic [2:0] pin_port [FLOWS];
+  // entries: two runs of unreleased packets, each from one input to one
+  // output. The older run is held in the first fields, and the newer run's
+  // ports are those of the last grant, so its output is the pin
+  logic [2:0] older_input [FLOWS];
+  logic [2:0] older_output [FLOWS];
+  logic [7:0] older_flight [FLOWS];
+  logic [7:0] older_unreleased [FLOWS];
+  logic [2:0] newer_input [FLOWS];
+  logic [2:0] newer_output [FLOWS];
+  logic [7:0] newer_flight [FLOWS];
+  logic [7:0] newer_unreleased [FLOWS];
   logic [1:0] pin_vc [FLOWS];
-
-  // per-entry terms of the update
-  logic [FLOWS-1:0] granted;
-  logic [2:0]       granted_input [FLOWS];
-  logic [2:0]       granted_port [FLOWS];
-  logic [1:0]       granted_vc [FLOWS];
-  logic [2:0]       taken [FLOWS];
-  logic [FLOWS-1:0] release_short;
-  logic [FLOWS-1:0] idle;
-  logic [FLOWS-1:0] two_runs;
-  logic [FLOWS-1:0] retire;
-  logic             release_excess;
 
   // shared decoders
   logic [FLOWS-1:0] grant_hit [PORTS];
   logic [FLOWS-1:0] release_hit [PORTS];
+  logic [FLOWS-1:0] send_hit [PORTS];
 
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
@@ -74,9 +68,22 @@ module rtr_flow_table
     end
   end
 
+  logic [FLOWS-1:0] older_live;
+  logic [FLOWS-1:0] newer_live;
+  logic [FLOWS-1:0] older_owes;
+  logic [FLOWS-1:0] newer_owes;
+
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      older_live[f] = (older_unreleased[f] != '0);
+      newer_live[f] = (newer_unreleased[f] != '0);
+      older_owes[f] = (older_unreleased[f] != older_flight[f]);
+      newer_owes[f] = (newer_unreleased[f] != newer_flight[f]);
+    end
+  end
+
   // owed releases, one group of eight flows per port and cycle
   logic [FLOWS-1:0] owes [PORTS];
-  logic [FLOWS-1:0] sent;
   logic [GROUPS-1:0] group_owes [PORTS];
   logic [GROUPS-1:0] last_group [PORTS];
   logic [GROUPS-1:0] group_pick [PORTS];
@@ -84,17 +91,16 @@ module rtr_flow_table
 
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin
-      logic owing;
-      logic [PORTS-1:0] older;
-      owing = (unreleased[f] != in_flight[f]) && !retire[f];
-      older = onehot_6(older_port[f]);
+      logic [PORTS-1:0] older_to;
+      logic [PORTS-1:0] newer_to;
+      older_to = onehot_6(older_input[f]) & {PORTS{older_owes[f]}};
+      newer_to = onehot_6(newer_input[f]) & {PORTS{newer_owes[f]}};
       for (int p = 0; p < PORTS; p++) begin
-        owes[p][f] = owing && older[p];
+        owes[p][f] = older_to[p] || newer_to[p];
       end
     end
     owes[HOST_PORT] = owes[HOST_PORT] & {FLOWS{!host_busy}};
 
-    sent = '0;
     for (int p = 0; p < PORTS; p++) begin
       logic [7:0] members;
       group_pick[p] = rotate_16(group_owes[p], last_group[p]);
@@ -104,7 +110,7 @@ module rtr_flow_table
       end
       member_pick[p] = first_8(members);
       for (int g = 0; g < GROUPS; g++) begin
-        sent[g * 8 +: 8] = sent[g * 8 +: 8] | (member_pick[p] & {8{group_pick[p][g]}});
+        send_hit[p][g * 8 +: 8] = member_pick[p] & {8{group_pick[p][g]}};
       end
       send_valid[p] = (member_pick[p] != '0);
       send_flow[p] = {encode_16(group_pick[p]), encode_8(member_pick[p])};
@@ -129,54 +135,99 @@ module rtr_flow_table
     end
   end
 
-  // entry update
+  // entry update. A grant joins the newer run when it has the same ports,
+  // else the older run while that is the only one, else it starts a run.
+  // A release from output o is taken by the older run on o while that has
+  // packets in flight, else by the newer run on o
+  logic [FLOWS-1:0] granted;
+  logic [2:0]       granted_input [FLOWS];
+  logic [2:0]       granted_output [FLOWS];
+  logic [1:0]       granted_vc [FLOWS];
+  logic [FLOWS-1:0] older_add;
+  logic [FLOWS-1:0] newer_add;
+  logic [FLOWS-1:0] older_take;
+  logic [FLOWS-1:0] newer_take;
+  logic [FLOWS-1:0] older_sent;
+  logic [FLOWS-1:0] newer_sent;
+  logic [FLOWS-1:0] shift;
+  logic [FLOWS-1:0] unmatched;
+  logic [7:0]       older_flight_next [FLOWS];
+  logic [7:0]       older_unreleased_next [FLOWS];
+  logic [7:0]       newer_flight_next [FLOWS];
+  logic [7:0]       newer_unreleased_next [FLOWS];
+
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin
-      logic [2:0] released;
-      granted[f] = 1'b0;
-      granted_input[f] = '0;
-      granted_port[f] = '0;
-      granted_vc[f] = '0;
-      released = '0;
+      logic [PORTS-1:0] grants;
+      logic [PORTS-1:0] releases;
+      logic [PORTS-1:0] sends;
+      logic [PORTS-1:0] older_on;
+      logic [PORTS-1:0] newer_on;
+      logic same_output;
+      logic join_older;
       for (int o = 0; o < PORTS; o++) begin
-        granted[f] = granted[f] | grant_hit[o][f];
-        granted_input[f] = granted_input[f] | (grant_input[o] & {3{grant_hit[o][f]}});
-        granted_port[f] = granted_port[f] | (3'(o) & {3{grant_hit[o][f]}});
-        granted_vc[f] = granted_vc[f] | (grant_vc[o] & {2{grant_hit[o][f]}});
-        released = released + 3'(release_hit[o][f]);
+        grants[o] = grant_hit[o][f];
+        releases[o] = release_hit[o][f];
+        sends[o] = send_hit[o][f];
       end
 
-      // releases beyond the in-flight count are dropped
-      release_short[f] = (in_flight[f][7:3] == '0) && (in_flight[f][2:0] < released);
-      taken[f] = release_short[f] ? in_flight[f][2:0] : released;
+      granted[f] = (grants != '0);
+      granted_input[f] = '0;
+      granted_output[f] = '0;
+      granted_vc[f] = '0;
+      for (int o = 0; o < PORTS; o++) begin
+        granted_input[f] = granted_input[f] | (grant_input[o] & {3{grants[o]}});
+        granted_output[f] = granted_output[f] | (3'(o) & {3{grants[o]}});
+        granted_vc[f] = granted_vc[f] | (grant_vc[o] & {2{grants[o]}});
+      end
+      join_older = older_live[f] && !newer_live[f]
+                && (granted_input[f] == older_input[f]) && (granted_output[f] == older_output[f]);
+      older_add[f] = granted[f] && (join_older || !older_live[f]);
+      newer_add[f] = granted[f] && !older_add[f];
 
-      idle[f] = (unreleased[f] == '0);
-      two_runs[f] = (newer_count[f] != '0);
-      retire[f] = two_runs[f] && (unreleased[f] == newer_count[f]);
+      older_on = onehot_6(older_output[f]);
+      newer_on = onehot_6(newer_output[f]);
+      same_output = (older_output[f] == newer_output[f]);
+      older_take[f] = ((releases & older_on) != '0) && (older_flight[f] != '0);
+      newer_take[f] = ((releases & newer_on) != '0) && (newer_flight[f] != '0)
+                   && !(older_take[f] && same_output);
+      unmatched[f] = (releases & ~(older_on & {PORTS{older_take[f]}})
+                               & ~(newer_on & {PORTS{newer_take[f]}})) != '0;
+
+      older_sent[f] = older_owes[f] && ((sends & onehot_6(older_input[f])) != '0);
+      newer_sent[f] = newer_owes[f] && ((sends & onehot_6(newer_input[f])) != '0)
+                   && !(older_sent[f] && (older_input[f] == newer_input[f]));
+
+      older_flight_next[f] = older_flight[f] + 8'(older_add[f]) - 8'(older_take[f]);
+      older_unreleased_next[f] = older_unreleased[f] + 8'(older_add[f]) - 8'(older_sent[f]);
+      newer_flight_next[f] = newer_flight[f] + 8'(newer_add[f]) - 8'(newer_take[f]);
+      newer_unreleased_next[f] = newer_unreleased[f] + 8'(newer_add[f]) - 8'(newer_sent[f]);
+
+      // the newer run becomes the older when the older is all released upstream
+      shift[f] = (older_unreleased_next[f] == '0) && (newer_unreleased_next[f] != '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int f = 0; f < FLOWS; f++) begin
-        in_flight[f] <= '0;
-        unreleased[f] <= '0;
-        newer_count[f] <= '0;
+        older_flight[f] <= '0;
+        older_unreleased[f] <= '0;
+        newer_flight[f] <= '0;
+        newer_unreleased[f] <= '0;
       end
     end else begin
       for (int f = 0; f < FLOWS; f++) begin
-        in_flight[f] <= in_flight[f] + 8'(granted[f]) - 8'(taken[f]);
-        case ({granted[f], sent[f]})
-          2'b10: unreleased[f] <= unreleased[f] + 1'b1;
-          2'b01: unreleased[f] <= unreleased[f] - 1'b1;
-          default: unreleased[f] <= unreleased[f];
-        endcase
-        if (retire[f]) begin
-          newer_count[f] <= '0;
-        end else if (granted[f] && two_runs[f]) begin
-          newer_count[f] <= newer_count[f] + 1'b1;
-        end else if (granted[f] && !idle[f] && (granted_input[f] != older_port[f])) begin
-          newer_count[f] <= 8'd1;
+        if (shift[f]) begin
+          older_flight[f] <= newer_flight_next[f];
+          older_unreleased[f] <= newer_unreleased_next[f];
+          newer_flight[f] <= '0;
+          newer_unreleased[f] <= '0;
+        end else begin
+          older_flight[f] <= older_flight_next[f];
+          older_unreleased[f] <= older_unreleased_next[f];
+          newer_flight[f] <= newer_flight_next[f];
+          newer_unreleased[f] <= newer_unreleased_next[f];
         end
       end
     end
@@ -185,43 +236,63 @@ module rtr_flow_table
   // ports and pins are read only while their counts are not zero
   always_ff @(posedge clk) begin
     for (int f = 0; f < FLOWS; f++) begin
-      if (retire[f]) begin
-        older_port[f] <= newer_port[f];
-      end else if (granted[f] && idle[f]) begin
-        older_port[f] <= granted_input[f];
-      end
-      if (granted[f] && !two_runs[f]) begin
-        newer_port[f] <= granted_input[f];
+      if (shift[f] && granted[f]) begin
+        older_input[f] <= granted_input[f];
+        older_output[f] <= granted_output[f];
+      end else if (shift[f]) begin
+        older_input[f] <= newer_input[f];
+        older_output[f] <= newer_output[f];
+      end else if (granted[f] && !older_live[f]) begin
+        older_input[f] <= granted_input[f];
+        older_output[f] <= granted_output[f];
       end
       if (granted[f]) begin
-        pin_port[f] <= granted_port[f];
+        newer_input[f] <= granted_input[f];
+        newer_output[f] <= granted_output[f];
         pin_vc[f] <= granted_vc[f];
       end
     end
   end
 
+  // a release in the input register counts for the read, so that a head
+  // that arrives with the release of its flow's last packet is not pinned
+  logic [FLOWS-1:0] pinned_after;
+
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      logic older_stays;
+      logic newer_stays;
+      older_stays = (older_flight[f] != '0) && !((older_flight[f] == 8'd1) && older_take[f]);
+      newer_stays = (newer_flight[f] != '0) && !((newer_flight[f] == 8'd1) && newer_take[f]);
+      pinned_after[f] = older_stays || newer_stays;
+    end
+  end
+
   // read word of each entry: the pin (port 7 when not pinned), the one
-  // input allowed to add a packet (7 for any, 6 for none) and the room
-  // left below 255 unreleased packets, counted up to 3
+  // input allowed to add a packet at the pin (7 for any, 6 for none) and
+  // the room left below 255 unreleased packets in the newer run, counted
+  // up to 3. An input other than the newer run's needs a free run
   logic [FLOWS-1:0][9:0] words;
 
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin
       logic [2:0] allowed;
+      logic [7:0] newest;
       logic [1:0] room;
-      if (unreleased[f] == '1) begin
-        allowed = 3'd6;
-      end else if (two_runs[f]) begin
-        allowed = newer_port[f];
-      end else begin
+      if (!(older_live[f] && newer_live[f])) begin
         allowed = 3'd7;
+      end else if (pinned_after[f]) begin
+        allowed = newer_input[f];
+      end else begin
+        allowed = 3'd6;
       end
-      if (unreleased[f][7:2] == '1) begin
-        room = ~unreleased[f][1:0];
+      newest = newer_live[f] ? newer_unreleased[f] : older_unreleased[f];
+      if (newest[7:2] == '1) begin
+        room = ~newest[1:0];
       end else begin
         room = 2'd3;
       end
-      words[f] = {room, allowed, pin_vc[f], (in_flight[f] != '0) ? pin_port[f] : 3'd7};
+      words[f] = {room, allowed, pin_vc[f], pinned_after[f] ? newer_output[f] : 3'd7};
     end
   end
 
@@ -238,9 +309,11 @@ module rtr_flow_table
   endfunction
 
   // a head's view follows the grants of its flow since the read: a grant
-  // from its own input spends one unit of room, and a grant from another
-  // input makes it ineligible until the route unit reads the entry again
+  // from its own input spends one unit of room and leaves it only the pin,
+  // and a grant from another input makes it ineligible until the route
+  // unit reads the entry again
   logic [PORTS-1:0] read_eligible;
+  logic [PORTS-1:0] read_any;
   logic [1:0]       read_room [PORTS];
 
   always_comb begin
@@ -253,13 +326,15 @@ module rtr_flow_table
       read_port[p] = word[2:0];
       read_pin_vc[p] = word[4:3];
       read_pinned[p] = (read_port[p] != 3'd7);
-      read_eligible[p] = (allowed == 3'd7) || (allowed == 3'(p));
+      read_any[p] = (allowed == 3'd7);
+      read_eligible[p] = read_any[p] || (allowed == 3'(p));
       for (int o = 0; o < PORTS; o++) begin
         if (grant_valid[o] && (grant_flow[o] == read_flow[p])) begin
           read_pinned[p] = 1'b1;
           read_port[p] = 3'(o);
           read_pin_vc[p] = grant_vc[o];
           read_room[p] = read_room[p] - 1'b1;
+          read_any[p] = 1'b0;
           if (grant_input[o] != 3'(p)) begin
             read_eligible[p] = 1'b0;
           end
@@ -270,6 +345,7 @@ module rtr_flow_table
 
   logic [HEADS-1:0] copy_pinned;
   logic [HEADS-1:0] copy_eligible;
+  logic [HEADS-1:0] copy_any;
   logic [2:0]       copy_port [HEADS];
   logic [1:0]       copy_vc [HEADS];
   logic [1:0]       copy_room [HEADS];
@@ -280,6 +356,7 @@ module rtr_flow_table
     for (int h = 0; h < HEADS; h++) begin
       view_pinned[h] = copy_pinned[h];
       view_allowed[h] = copy_eligible[h];
+      view_any[h] = copy_any[h];
       view_port[h] = copy_port[h];
       view_vc[h] = copy_vc[h];
       view_room[h] = copy_room[h];
@@ -289,6 +366,7 @@ module rtr_flow_table
           view_port[h] = 3'(o);
           view_vc[h] = grant_vc[o];
           view_room[h] = view_room[h] - 1'b1;
+          view_any[h] = 1'b0;
           if (grant_input[o] != 3'(h / VCS)) begin
             view_allowed[h] = 1'b0;
           end
@@ -303,12 +381,14 @@ module rtr_flow_table
       if (read_valid[h / VCS] && read_vc[h / VCS][h % VCS]) begin
         copy_pinned[h] <= read_pinned[h / VCS];
         copy_eligible[h] <= read_eligible[h / VCS] && (read_room[h / VCS] != '0);
+        copy_any[h] <= read_any[h / VCS];
         copy_port[h] <= read_port[h / VCS];
         copy_vc[h] <= read_pin_vc[h / VCS];
         copy_room[h] <= read_room[h / VCS];
       end else begin
         copy_pinned[h] <= view_pinned[h];
         copy_eligible[h] <= view_eligible[h];
+        copy_any[h] <= view_any[h];
         copy_port[h] <= view_port[h];
         copy_vc[h] <= view_vc[h];
         copy_room[h] <= view_room[h];
@@ -341,6 +421,7 @@ module rtr_flow_table
   end
 
   // event counters and sticky error
+  logic       release_excess;
   logic [2:0] timeout_count;
   logic [2:0] move_count;
 
@@ -357,7 +438,7 @@ module rtr_flow_table
     if (!rst_n) begin
       release_excess <= 1'b0;
     end else begin
-      release_excess <= (release_short != '0);
+      release_excess <= (unmatched != '0);
     end
   end
 

@@ -13,6 +13,7 @@ module rtr_vc_alloc
 
   input  logic [HEADS-1:0]     view_pinned,
   input  logic [HEADS-1:0]     view_eligible,
+  input  logic [HEADS-1:0]     view_any,
   input  logic [2:0]           view_port [HEADS],
   input  logic [1:0]           view_vc [HEADS],
   input  logic [HEADS-1:0]     same_flow [HEADS],
@@ -67,6 +68,7 @@ module rtr_vc_alloc
   // pin check against the table as updated by every earlier grant
   always_comb begin
     for (int h = 0; h < HEADS; h++) begin
+      logic on_port;
       logic on_pin;
       logic vc_free;
       if (choice_adaptive[h]) begin
@@ -77,8 +79,10 @@ module rtr_vc_alloc
         vc_free = vc_ready[{choice_port[h], choice_vc[h]}];
       end
       head_vc[h * 2 +: 2] = assigned[h];
-      on_pin = (view_port[h] == choice_port[h]) && (view_vc[h] == assigned[h]);
-      legal[h] = view_eligible[h] && (!view_pinned[h] || on_pin || choice_escape[h]);
+      on_port = (view_port[h] == choice_port[h]);
+      on_pin = on_port && (view_vc[h] == assigned[h]);
+      legal[h] = view_eligible[h] && (view_any[h] || on_port)
+              && (!view_pinned[h] || on_pin || choice_escape[h]);
       move[h] = view_pinned[h] && !on_pin && choice_escape[h];
       early[h] = choice_valid[h] && legal[h] && vc_free;
     end

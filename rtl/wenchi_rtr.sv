@@ -310,6 +310,7 @@ module wenchi_rtr
   logic [PORTS*2-1:0]         read_pin_vcs;
   logic [HEADS-1:0]           view_pinned;
   logic [HEADS-1:0]           view_eligible;
+  logic [HEADS-1:0]           view_any;
   logic [HEADS*3-1:0]         view_ports;
   logic [HEADS*2-1:0]         view_vcs;
   logic [PORTS-1:0]           congested_now;
@@ -424,6 +425,7 @@ module wenchi_rtr
     .read_pin_vc       (read_pin_vc),
     .view_pinned       (view_pinned),
     .view_eligible     (view_eligible),
+    .view_any          (view_any),
     .view_port         (view_port),
     .view_vc           (view_vc),
     .same_flow         (same_flow),
@@ -446,6 +448,7 @@ module wenchi_rtr
     .head_flow         (head_flow),
     .view_pinned       (view_pinned),
     .view_eligible     (view_eligible),
+    .view_any          (view_any),
     .view_port         (view_port),
     .view_vc           (view_vc),
     .same_flow         (same_flow),
