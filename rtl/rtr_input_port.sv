@@ -150,12 +150,18 @@ module rtr_input_port
   end
 
   // what the flit at the front of each VC asks for
+  logic [31:0] credit_padded;
+  logic [7:0]  space_padded;
+
+  assign credit_padded = {8'd0, credit_available};
+  assign space_padded = {2'd0, space};
+
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       logic config_kind;
       config_kind = host && front_flit[v][KIND_BIT] && !response[v];
       data_request[v] = allocated[v] && available[v]
-                     && credit_available[{out_port[v], out_vc[v]}] && space[out_port[v]];
+                     && credit_padded[{out_port[v], out_vc[v]}] && space_padded[out_port[v]];
       drop_request[v] = !allocated[v] && (drop[v] != '0) && !response[v] && available[v];
       config_request[v] = present[v] && !allocated[v] && (drop[v] == '0) && config_kind;
       head_waiting[v] = present[v] && !allocated[v] && (drop[v] == '0) && !config_kind;

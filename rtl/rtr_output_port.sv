@@ -66,14 +66,29 @@ module rtr_output_port
     end
   end
 
+  // the VC drives a control output, so it is reset, and the flits are not
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        vc[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (load[i]) begin
+          vc[i] <= push_vc;
+        end else if (pop && (i < 2)) begin
+          vc[i] <= vc[(i < 2) ? i + 1 : i];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (load[i]) begin
         flit[i] <= push_flit;
-        vc[i] <= push_vc;
       end else if (pop && (i < 2)) begin
         flit[i] <= flit[(i < 2) ? i + 1 : i];
-        vc[i] <= vc[(i < 2) ? i + 1 : i];
       end
     end
   end
