@@ -122,7 +122,9 @@ The interval's cycle counter and the six per-port counters of cycles with a set 
 Flow-ordering table and releases
 --------------------------------
 
-The table has 128 entries, indexed by the flow ID, of 35 bits each. Every entry is updated in place from shared one-hot decoders of the six registered grant flows and the six registered release flows, so no entry compares flow IDs itself. At most one grant reaches an entry in a cycle, and up to six releases can.
+The table has 128 entries, indexed by the flow ID, of 46 bits each. Every entry is updated in place from shared one-hot decoders of the six registered grant flows, the six registered release flows and the six flows picked for sending, so no entry compares flow IDs itself. At most one grant reaches an entry in a cycle, and up to six releases can.
+
+An entry holds up to two runs of unreleased packets. A run is a sequence of packets of the flow that arrived on one input port and were granted on one output port, so it has a single place to send its releases upstream and a single receiver that releases it.
 
 .. list-table::
    :header-rows: 1
@@ -130,30 +132,32 @@ The table has 128 entries, indexed by the flow ID, of 35 bits each. Every entry 
    * - field
      - bits
      - meaning
-   * - in-flight count
+   * - older run input and output port
+     - 3, 3
+     - ports of the older run
+   * - older run in-flight count
      - 8
-     - packets granted here and not yet released by the receiver, the flow is pinned while it is not zero
-   * - pinned port, pinned VC
-     - 3, 2
-     - output port and VC of the last grant
-   * - older arrival port
-     - 3
-     - input port of the oldest packets not yet released upstream
-   * - unreleased count
+     - packets of the older run not yet released by the receiver
+   * - older run unreleased count
      - 8
-     - packets granted here and not yet released upstream, from both arrival ports
-   * - newer arrival port
-     - 3
-     - a second input port, used only after a pin move upstream
-   * - newer count
-     - 8
-     - packets from the second port not yet released upstream, zero while the flow has one arrival port
+     - packets of the older run not yet released upstream, zero when the run is free
+   * - newer run input and output port
+     - 3, 3
+     - ports of the last grant, so the output port is the pinned port
+   * - newer run in-flight and unreleased counts
+     - 8, 8
+     - as for the older run
+   * - pinned VC
+     - 2
+     - output VC of the last grant
 
-Releases match packets in grant order, and the packets of the older port were all granted before those of the newer port. The releases owed upstream are therefore the unreleased count less the in-flight count, and they all go to the older arrival port. When the unreleased count falls to the newer count, the older port's packets are all released upstream, and at the next edge the newer port becomes the older and the newer count returns to zero. No release is sent in that cycle. A head from a third port, or from the older port while the newer count is not zero, waits until the older port's packets are all released, so every release leaves on the port of its own packet. A head whose flow's unreleased count is at 255 is not granted until a release lowers it, which also keeps the in-flight count within its 8 bits.
+The flow is pinned while either in-flight count is not zero. A grant joins the newer run when its input and output ports match it, or the older run when that is the only one and matches, and otherwise starts a run. Only the newer run's ports are allowed while both runs hold packets, because a packet added to the older run on a shared output would be released before the newer run's. A head that would need a third run waits until a run is all released upstream. When the older run's unreleased count falls to zero while the newer run still holds packets, the newer run moves into the older run's fields at the same edge.
+
+A release from the receiver on output *o* is taken by the older run when its output is *o* and it has packets in flight, and otherwise by the newer run on *o*. The run's in-flight count goes down, and the run then owes one release to its input port for each packet whose in-flight count has gone down and whose unreleased count has not. A release that no run on its output can take is ignored and sets ``release_error``. A head whose newer run holds 255 unreleased packets is not granted until a release lowers it, which also keeps both counts within their 8 bits.
 
 Each input port sends at most one owed release a cycle. A registered summary marks the groups of eight flows that owe it a release, a rotating pick takes one such group, and the first flow of that group that still owes a release is sent and counted down at the same edge. A group that was emptied at the last edge costs the port one cycle, which is acceptable because releases are only owed, and a release that has waited does not hold up any flit.
 
-The table is read at RC for a new head, one read a cycle for each input, through a tree of 2-to-1 multiplexers over a packed word of 10 bits per entry: the pin, the input allowed to add a packet, and the room left below 255 counted up to 3. Each of the 24 heads keeps a copy of its read, which the grants of its flow then follow. A grant from the head's own input moves the copy's pin and spends one unit of room, and a grant from another input makes the head ineligible until the route unit reads the entry again. Its refresh reads run in the cycles that no new head needs.
+The table is read at RC for a new head, one read a cycle for each input, through a tree of 2-to-1 multiplexers over a packed word of 10 bits per entry: the pin, the input allowed to add a packet (any input while a run is free, else the newer run's input at the pinned port), and the room left below 255 counted up to 3. A release in the input register already counts for the read, so that a head that arrives with the release of its flow's last packet is not pinned. Each of the 24 heads keeps a copy of its read, which the grants of its flow then follow. A grant from the head's own input moves the copy's pin, spends one unit of room and leaves the head only the pinned port, and a grant from another input makes the head ineligible until the route unit reads the entry again. Its refresh reads run in the cycles that no new head needs.
 
 .. list-table:: Release chain
    :header-rows: 1
@@ -162,13 +166,13 @@ The table is read at RC for a new head, one read a cycle for each input, through
      - table update
      - upstream
    * - a head is granted
-     - in-flight count and its arrival port's count go up, the pin is set
+     - the in-flight and unreleased counts of its run go up, the pin is set
      -
    * - a release arrives from the receiver of an output
-     - in-flight count goes down (at zero it is ignored and ``release_error`` is set)
-     - one release is owed
+     - the in-flight count of the oldest run on that output goes down (with none, it is ignored and ``release_error`` is set)
+     - one release is owed to that run's input port
    * - the owed port's release channel is free
-     - that port's unreleased count goes down
+     - that run's unreleased count goes down
      - ``P_rx_release_valid`` with the flow ID on that port
    * - a configuration packet other than a status read is executed
      -
@@ -177,7 +181,7 @@ The table is read at RC for a new head, one read a cycle for each input, through
      - its response is granted as a data head of the flow
      - the response's release, when it comes back, is sent as the request's
 
-The pin is checked in the VA cycle against the table as updated by every earlier grant, and at most one head of a flow is granted in a cycle (DR-5). VA grants at most one head per output port, so the table takes at most six updates from grants in a cycle (DR-10). A pinned head that has waited ``PIN_WAIT`` cycles takes its escape port on VC 3, and a head arriving on VC 3 always does (DR-2, DR-3). Each input VC has a 16-bit wait counter for this.
+The pin is checked in the VA cycle against the table as updated by every earlier grant, and at most one head of a flow is granted in a cycle (DR-5). The pairs of heads that hold one flow are compared on the flits that the front registers take at each edge, so that a head that lands is paired with the others in its first VA cycle. VA grants a head only a free output VC that holds a credit, so a pinned head whose VC stays full keeps waiting in VA, where ``PIN_WAIT`` can move it. Route selection takes the pin from the head's copy in every cycle and asks for it whether or not the VC is free, and VA checks the VC. VA grants at most one head per output port, so the table takes at most six updates from grants in a cycle (DR-10). A pinned head that has waited ``PIN_WAIT`` cycles takes its escape port on VC 3, and a head arriving on VC 3 always does (DR-2, DR-3). Each input VC has a 16-bit wait counter for this.
 
 Size
 ----
@@ -197,8 +201,8 @@ The register count follows from the units. The flops are ``SDFHx1`` scan flops o
      - table 64 × 10, per VC candidates, choice and wait counter 124, pointer 3
      - 4,602
    * - ``u_flow``
-     - 128 × 35
-     - 4,480
+     - 128 × 46
+     - 5,888
    * - ``u_out`` (6)
      - output register 131, skid buffer 262, credit and release outputs 12, VC ownership 24, ready 1
      - 2,580
@@ -210,13 +214,13 @@ The register count follows from the units. The flops are ``SDFHx1`` scan flops o
      - 132
    * - total
      -
-     - 16,618
+     - 18,026
 
-The flops take 16,618 × 0.3645 = 6,057 um2. With the logic, about 960 hold buffers at the macro inputs and the repair buffers, the cells come to about 11,400 um2, and with the 12 macros (12 × 8.36 × 33.6 = 3,371 um2) at the 46% starting utilization the core needs (11,400 + 3,371) / 0.46 = 32,110 um2. At an aspect of 1.4 that is about 212 um wide and 151 um tall. ``DEST_ENTRIES`` moves the count by 6 × 10 = 60 flops per entry. At 32 entries the estimate falls to 14,700 flops and about 204 by 146 um, and at 96 entries it rises to 18,540 flops and about 220 by 157 um.
+The flops take 18,026 × 0.3645 = 6,570 um2. With the logic, about 960 hold buffers at the macro inputs and the repair buffers, the cells come to about 11,900 um2, and with the 12 macros (12 × 8.36 × 33.6 = 3,371 um2) at the 46% starting utilization the core needs (11,900 + 3,371) / 0.46 = 33,200 um2. At an aspect of 1.4 that is about 216 um wide and 154 um tall. ``DEST_ENTRIES`` moves the count by 6 × 10 = 60 flops per entry. At 32 entries the estimate falls to 16,110 flops and about 208 by 149 um, and at 96 entries it rises to 19,950 flops and about 223 by 160 um.
 
 *The cell count and cell area of the first synthesis are entered here from the run.*
 
-*The value of* ``DEST_ENTRIES`` *chosen after the first synthesis is entered here.*
+``DEST_ENTRIES`` is 32, the smallest accepted size, because the first synthesis at 64 entries came to about 150,000 cells against the estimate of about 50,000.
 
 Clocks and resets
 -----------------
@@ -262,16 +266,16 @@ There are no other crossings. The core reset does not reach the reference domain
 
 ASAP7 has no scan flop with an asynchronous reset. Core control registers therefore take the synchronized reset as a synchronous input, and datapath registers have no reset. The two stages of each reset synchronizer are the kit's ``DFFASRHQNx1``, which asserts at once and has no scan input. These four flops stay out of the chains, and ``test_mode`` bypasses them. Because the core registers clear only at the first edge after the synchronizer output falls, ``P_rx_ready``, ``P_tx_valid``, ``P_rx_credit_valid`` and ``P_rx_release_valid`` are gated with ``rst_n`` at the pin side of their registers. These outputs fall with ``rst_n``, and when it rises the gates change nothing, because the registers behind them are still cleared.
 
-Scan uses 16 chains on ``clk`` and one on ``ref_clk``, stitched in placement order and shifted at 100 MHz. With the estimate above a ``clk`` chain holds about 16,618 / 16 = 1,040 flops, so a load takes about 10.4 us. The ``ref_clk`` chain holds the timer's four flops. The test enable of every ``rtr_clock_gate`` is tied to ``scan_en``, so every gated clock runs during shift. The wide registers that load rarely are gated per entry or per register: the destination-table entries, the front registers, the output and skid registers, and the flow-table entries.
+Scan uses 16 chains on ``clk`` and one on ``ref_clk``, stitched in placement order and shifted at 100 MHz. With the estimate above a ``clk`` chain holds about 18,026 / 16 = 1,127 flops, so a load takes about 11.3 us. The ``ref_clk`` chain holds the timer's four flops. The test enable of every ``rtr_clock_gate`` is tied to ``scan_en``, so every gated clock runs during shift. The wide registers that load rarely are gated per entry or per register: the destination-table entries, the front registers, the output and skid registers, and the flow-table entries.
 
 Floorplan
 ---------
 
-The outline is a rectangle about 1.4 times as wide as tall, sized from the synthesized netlist at the 46% starting utilization (212 by 151 um with the estimate above). It is frozen at RTL freeze.
+The outline is a rectangle about 1.4 times as wide as tall, sized from the synthesized netlist at the 46% starting utilization (216 by 154 um with the estimate above). It is frozen at RTL freeze.
 
 *The outline from the first synthesis is entered here.*
 
-The macro's 210 signal pins lie on one long edge, on M4, and M1 to M4 are blocked over it. Four macros stacked along a west or east edge would need 4 × 33.6 = 134.4 um, more than the 133 um edge of DR-9 and with no room for channels. With three 15 um channels they would need 179 um, more than the 146 to 157 um of any outline above. Each port's pair therefore stands two deep from its edge. The outer macro is flush with the core edge, a channel of at least 15 um follows, then the inner macro, both with the pin edge facing the block centre. A pair takes 33.6 um of edge and 8.36 + 15 + 8.36 = 31.7 um of depth, so each west and east edge carries two pairs in 67.2 um, and the smallest outline (146 um tall at 32 entries) still leaves 79 um between and around them. The host and memory pairs lie on their side along the south edge in the same way, clear of the link pairs by one channel. The channels carry soft placement blockages and keep room for the hold buffers at the macro pins.
+The macro's 210 signal pins lie on one long edge, on M4, and M1 to M4 are blocked over it. Four macros stacked along a west or east edge would need 4 × 33.6 = 134.4 um, more than the 133 um edge of DR-9 and with no room for channels. With three 15 um channels they would need 179 um, more than the 149 to 160 um of any outline above. Each port's pair therefore stands two deep from its edge. The outer macro is flush with the core edge, a channel of at least 15 um follows, then the inner macro, both with the pin edge facing the block centre. A pair takes 33.6 um of edge and 8.36 + 15 + 8.36 = 31.7 um of depth, so each west and east edge carries two pairs in 67.2 um, and the smallest outline (149 um tall at 32 entries) still leaves 82 um between and around them. The host and memory pairs lie on their side along the south edge in the same way, clear of the link pairs by one channel. The channels carry soft placement blockages and keep room for the hold buffers at the macro pins.
 
 The crossbar, the allocators, the congestion unit and the flow table take the centre. Each port's input register, front registers, route unit and output register sit between its macros and the centre, about 35 um from its pins.
 

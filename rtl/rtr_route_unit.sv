@@ -1,7 +1,7 @@
 module rtr_route_unit
   import rtr_pkg::*;
 #(
-  parameter int DEST_ENTRIES = 64
+  parameter int DEST_ENTRIES = 32
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
