@@ -78,6 +78,7 @@ package wenchi_bench_pkg;
     int total_recv;
     int total_router_rel;
     bit event_flow [FLOWS];
+    bit timeout_flow [FLOWS];
     int next_vc_seq [PORTS][VCS][FLOWS];
     int expect_vc_seq [PORTS][VCS][FLOWS];
     int pin_hist [FLOWS][$];
@@ -93,6 +94,7 @@ package wenchi_bench_pkg;
 
     // expected status
     int exp_pin_timeouts;
+    int possible_timeouts;
     int exp_escape_moves;
     bit exp_release_error;
     bit exp_length_error;
@@ -426,7 +428,7 @@ package wenchi_bench_pkg;
         if (p != HOST || router_rel[p][flow] > owed[p][flow])
           fail($sformatf("%s_rx_release for configuration flow %0d before it was owed", port_name(p), flow));
         else config_released(flow);
-      end else if (!event_flow[flow] && router_rel[p][flow] > owed[p][flow]) begin
+      end else if (!event_flow[flow] && !timeout_flow[flow] && router_rel[p][flow] > owed[p][flow]) begin
         fail($sformatf("%s_rx_release for flow %0d: %0d releases on that port, but only %0d owed there by the receivers' releases in grant order",
                        port_name(p), flow, router_rel[p][flow], owed[p][flow]));
       end else if (router_rel_total[flow] > receiver_rel_total[flow]) begin
@@ -505,7 +507,7 @@ package wenchi_bench_pkg;
         if (pkts[oldest].release_cycle < 0 || pkts[oldest].release_cycle > cycle - 4000) break;
         void'(pin_hist[flow].pop_front());
       end
-      if (event_flow[flow]) return;
+      if (event_flow[flow] || timeout_flow[flow]) return;
       foreach (pin_hist[flow][k]) begin
         int other;
         other = pin_hist[flow][k];
@@ -525,7 +527,7 @@ package wenchi_bench_pkg;
       src = pkts[id].src;
       vc = pkts[id].src_vc;
       flow = pkts[id].flow;
-      if (!event_flow[flow] && pkts[id].vc_seq != expect_vc_seq[src][vc][flow])
+      if (!event_flow[flow] && !timeout_flow[flow] && pkts[id].vc_seq != expect_vc_seq[src][vc][flow])
         fail($sformatf("flow %0d from %s/vc%0d out of order: %s arrived as number %0d on its VC, expected number %0d",
                        flow, port_name(src), vc, packet_text(id), pkts[id].vc_seq, expect_vc_seq[src][vc][flow]));
       if (pkts[id].vc_seq + 1 > expect_vc_seq[src][vc][flow]) expect_vc_seq[src][vc][flow] = pkts[id].vc_seq + 1;
@@ -579,6 +581,16 @@ package wenchi_bench_pkg;
       pkts[id].tx_cycle = cycle;
       pkts[id].out_port = p;
       pkts[id].out_vc = v;
+
+      // a head that spent PIN_WAIT cycles in the router may have timed out and moved its flow's pin
+      if (pkts[id].src_vc != ESCAPE_VC && !event_flow[flow] && cycle - pkts[id].rx_cycle > longint'(exp_pin_wait)) begin
+        possible_timeouts++;
+        if (!timeout_flow[flow])
+          $display("note cycle %0d: %s waited %0d cycles, so flow %0d may have timed out", cycle, packet_text(id),
+                   cycle - pkts[id].rx_cycle, flow);
+        timeout_flow[flow] = 1'b1;
+      end
+
       check_route(id);
       check_pin(id);
       check_order(id);
@@ -722,6 +734,7 @@ package wenchi_bench_pkg;
         receiver_rel_total[f] = 0;
         router_rel_total[f] = 0;
         pin_hist[f].delete();
+        timeout_flow[f] = 1'b0;
         for (int p = 0; p < PORTS; p++) order_q[f][p].delete();
         config_owner[f] = -1;
         config_busy[f] = 1'b0;
@@ -732,6 +745,7 @@ package wenchi_bench_pkg;
       config_open = 0;
       reset_tables();
       exp_pin_timeouts = 0;
+      possible_timeouts = 0;
       exp_escape_moves = 0;
       exp_release_error = 1'b0;
       exp_length_error = 1'b0;
@@ -957,8 +971,9 @@ package wenchi_bench_pkg;
                                          logic [3:0] remote = '0, bit check_flags = 1'b1);
       string text;
       text = "";
-      if (s.pin_timeouts != exp_pin_timeouts)
-        text = {text, $sformatf(" pin_timeouts %0d (expected %0d)", s.pin_timeouts, exp_pin_timeouts)};
+      if (s.pin_timeouts < exp_pin_timeouts || s.pin_timeouts > exp_pin_timeouts + possible_timeouts)
+        text = {text, $sformatf(" pin_timeouts %0d (expected %0d, and up to %0d more after long waits)", s.pin_timeouts,
+                                exp_pin_timeouts, possible_timeouts)};
       if (s.escape_moves != exp_escape_moves)
         text = {text, $sformatf(" escape_moves %0d (expected %0d)", s.escape_moves, exp_escape_moves)};
       if (s.release_error != exp_release_error)
@@ -1090,6 +1105,9 @@ package wenchi_bench_pkg;
       #(period_ns * 0.31) bus.rst_n = 1'b1;
       while (reset_edges < 3) tick();
       program_tables();
+
+      // heads wait up to about 1,000 cycles under random load, so PIN_WAIT is raised to keep every flow's pin fixed
+      write_register(OP_PIN_WAIT, 65535);
       write_register(OP_ENABLES, 'b111111);
       wait_config_idle();
     endtask
@@ -1373,7 +1391,7 @@ package wenchi_bench_pkg;
       wait_delivered(escaped, 500);
       expect_status("after a pin timeout", 6'b000000, 4'b0000, 1'b0);
       release_withheld(3);
-      write_register(OP_PIN_WAIT, 512);
+      write_register(OP_PIN_WAIT, 65535);
       wait_drained("pin timeout", 4000);
 
       // a VC 3 head of a pinned flow moves the pin to its escape port
@@ -1467,7 +1485,7 @@ package wenchi_bench_pkg;
       tick(300);
 
       // long packet, unknown opcodes, zero operands, and a disabled port
-      write_register(OP_PIN_WAIT, 300, 1, 4);
+      write_register(OP_PIN_WAIT, 30000, 1, 4);
       write_register(0, 17, 0);
       write_register(9, 17, 2);
       wait_config_idle();
@@ -1487,7 +1505,7 @@ package wenchi_bench_pkg;
       write_register(OP_PIN_WAIT, 0, 1);
       wait_config_idle();
       expect_status("zero operands", 6'b000000, 4'b0000, 1'b0);
-      write_register(OP_PIN_WAIT, 512, 2);
+      write_register(OP_PIN_WAIT, 65535, 2);
       write_register(OP_INTERVAL, 8);
       wait_config_idle();
       background(35, '1, 0, 5);
@@ -1509,7 +1527,7 @@ package wenchi_bench_pkg;
       logic [PORTS-1:0] offered;
       start_router();
       write_register(OP_INTERVAL, 5);
-      write_register(OP_PIN_WAIT, 100);
+      write_register(OP_PIN_WAIT, 40000);
       write_register(11, 0);
       wait_config_idle();
       expect_status("before the reset");
@@ -1541,6 +1559,7 @@ package wenchi_bench_pkg;
       check_status(s, "after the reset");
       if (pkts[probe].state != QUEUED) fail("link1 took a flit before it was enabled");
       program_tables();
+      write_register(OP_PIN_WAIT, 65535);
       write_register(OP_ENABLES, 'b111111);
       wait_config_idle();
       background(50, '1);
@@ -1610,6 +1629,7 @@ package wenchi_bench_pkg;
 
     task test_ready_toggle();
       start_router();
+
       set_receivers(0, 6, 0, 30, 35);
       background(60, '1);
       tick(5000);
@@ -1651,7 +1671,7 @@ package wenchi_bench_pkg;
       end
 
       // a configuration packet of length 0 is one flit and sets no length error
-      send_config(id, register_fields(OP_PIN_WAIT, 600), 0, 1, 0);
+      send_config(id, register_fields(OP_PIN_WAIT, 60000), 0, 1, 0);
       wait_config_idle();
 
       // configuration packets on a link are data
@@ -1666,7 +1686,7 @@ package wenchi_bench_pkg;
 
       // the other sticky bits stay set
       write_register(0, 0, 1);
-      write_register(OP_PIN_WAIT, 700, 2, 3);
+      write_register(OP_PIN_WAIT, 61000, 2, 3);
       tick(400);
       expect_status("all sticky bits", 6'b000000, 4'b0000, 1'b0, ESCAPE_VC);
       tick(400);
@@ -1678,6 +1698,8 @@ package wenchi_bench_pkg;
     task test_release_return_path();
       int first;
       int other;
+      int host_before;
+      int link2_before;
       int moved;
       int returned;
       longint start;
@@ -1715,23 +1737,31 @@ package wenchi_bench_pkg;
       wait_delivered(moved, 300);
       returned = data_packet(2, ESCAPE_VC, 10, 1, 5);
       pkts[returned].expect_outputs = output_bit(0, ESCAPE_VC);
-      wait_delivered(returned, 300);
+
+      // the return pass is a third run of flow 5 (host to link2, host to link0, link2 to link0), which the two-run
+      // rule holds until link2 releases, while the protocol model's path needs it to pass first
+      start = cycle;
+      while (pkts[returned].state inside {QUEUED, IN_ROUTER} && cycle - start <= 300) tick();
+      if (pkts[returned].state inside {QUEUED, IN_ROUTER}) begin
+        fail("the return pass of flow 5 waited 300 cycles for link2's releases, so the protocol model chapter's PM-1 path cannot complete");
+        hold_release[2] = 1'b0;
+        release_withheld(2);
+        wait_delivered(returned, 300);
+      end
       tick(5);
 
+      host_before = router_rel[HOST][5];
+      link2_before = router_rel[2][5];
       hold_release[0] = 1'b0;
       start = cycle;
-      while (router_rel[HOST][5] < 1 || router_rel[2][5] < 1) begin
-        if (cycle - start > 40) begin
-          fail($sformatf("after two releases on link0, flow 5 released %0d times on host and %0d on link2, expected one each",
-                         router_rel[HOST][5], router_rel[2][5]));
-          break;
-        end
+      while (router_rel[HOST][5] < host_before + 1 || router_rel[2][5] < link2_before + 1) begin
+        if (cycle - start > 40) break;
         tick();
       end
       tick(10);
-      if (router_rel[HOST][5] != 1 || router_rel[2][5] != 1)
-        fail($sformatf("flow 5 released %0d times on host and %0d on link2 before link2's releases, expected one each",
-                       router_rel[HOST][5], router_rel[2][5]));
+      if (router_rel[HOST][5] != host_before + 1 || router_rel[2][5] != link2_before + 1)
+        fail($sformatf("after two releases on link0, flow 5 released %0d more times on host and %0d on link2, expected one each",
+                       router_rel[HOST][5] - host_before, router_rel[2][5] - link2_before));
       expect_status("after the return pass", 6'b000000, 4'b0000, 1'b0);
 
       hold_release[2] = 1'b0;
