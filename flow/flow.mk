@@ -27,7 +27,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_ROOT)/flow/synth.mk $(FLOW_JSON) $(FLOW_RTL)
 FLOW_FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,floorplan.mk floorplan.py floorplan_step.tcl \
   pre_floorplan.tcl post_floorplan.tcl pdn.tcl post_pdn.tcl) $(wildcard $(FLOW_ROOT)/flow/scan_swap.tcl)
 FLOW_PLACE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,place.mk post_global_place_skip_io.tcl \
-  global_connect.tcl report_place.tcl ci_place.tcl) \
+  global_connect.tcl) \
   $(wildcard $(FLOW_ROOT)/flow/scan_stitch.tcl)
 
 # each stage keeps a hash of its inputs' content, and of the settings that this
@@ -41,7 +41,7 @@ define flow_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place ci-place check-floorplan check-floorplan-bad flow-image FLOW_FORCE
+.PHONY: synth floorplan place place-report ci-place check-floorplan check-floorplan-bad flow-image FLOW_FORCE
 .PHONY: floorplan-dest32 check-floorplan-dest32
 FLOW_FORCE:
 
@@ -75,6 +75,9 @@ $(FLOW_RESULTS)/place.inputs: $(FLOW_RESULTS)/2_floorplan.odb FLOW_FORCE
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/place.inputs
 	$(FLOW_ORFS) clean_place
 	$(FLOW_ORFS) do-place
+
+# placed timing at both corners, the worst paths and the failing paths by unit
+place-report: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
 # CI: through global placement, then the checks that stop a landing

@@ -36,3 +36,52 @@ report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 \
   -format end > $::env(REPORTS_DIR)/place_endpoints.rpt
 report_checks -path_delay min -group_path_count 10 -format end > $::env(REPORTS_DIR)/place_hold.rpt
 puts "place: paths in $report"
+
+# failing paths by unit: start and end unit, count, worst slack, and for the
+# worst path of each pair its cell count and the distance between its ends
+proc unit_of { name } {
+  regsub {\$.*$} $name {} name
+  regexp {^([a-z_]+(\[[0-9]+\])?)} $name -> name
+  return $name
+}
+
+proc centre_of { pin } {
+  set block [ord::get_db_block]
+  if { [catch { set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox] }] } {
+    set box [[lindex [[$block findBTerm [get_full_name $pin]] getBPins] 0] getBBox]
+  }
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+set pairs [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 3000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+  set pins [[$path_end path] pins]
+  set start_pin [get_property $path_end startpoint]
+  set end_pin [get_property $path_end endpoint]
+  set start [get_full_name $start_pin]
+  set end [get_full_name $end_pin]
+  set key "[unit_of $start] -> [unit_of $end]"
+  if { [dict exists $pairs $key] } {
+    dict set pairs $key count [expr { [dict get $pairs $key count] + 1 }]
+    continue
+  }
+  lassign [centre_of $start_pin] x0 y0
+  lassign [centre_of $end_pin] x1 y1
+  dict set pairs $key [dict create count 1 slack [sta::format_time [$path_end slack] 1] \
+    cells [expr { [llength $pins] / 2 - 1 }] \
+    distance [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) }] path "$start -> $end"]
+}
+set rows {}
+dict for {key entry} $pairs {
+  lappend rows [list [dict get $entry slack] $key]
+}
+set table [open $::env(REPORTS_DIR)/place_paths_by_unit.txt w]
+puts $table [format "%-32s %6s %8s %6s %8s  %s" "start -> end unit" paths "worst" cells "ends um" "worst path"]
+foreach row [lsort -real -index 0 $rows] {
+  set entry [dict get $pairs [lindex $row 1]]
+  puts $table [format "%-32s %6d %8s %6d %8.1f  %s" [lindex $row 1] [dict get $entry count] \
+    [dict get $entry slack] [dict get $entry cells] [dict get $entry distance] [dict get $entry path]]
+}
+close $table
+puts "place: failing paths by unit in $::env(REPORTS_DIR)/place_paths_by_unit.txt"
