@@ -33,7 +33,7 @@ A receiver offers 32 flits of buffer for each VC and fails the run if the router
 
 The partners share the core reset. They drop their outputs at the first edge at which ``rst_n`` is low, forget every packet in flight and restore their credits.
 
-Every run first writes all 32 entries of every input's destination table on host VC 0 and then enables all ports. These are 33 configuration packets on one VC, one more than the sender's credits, so DR-7's 33rd write occurs in every run.
+Every run first writes all 32 entries of every input's destination table on host VC 0, raises ``PIN_WAIT`` to 65,535 and enables all ports. These are 34 configuration packets on one VC, more than the sender's 32 credits, so DR-7's 33rd write occurs in every run. Heads wait up to about 1,000 cycles under random load, and a pinned head that waits ``PIN_WAIT`` cycles may move its pin, which would exempt its flow from the pin and order checks. The raised ``PIN_WAIT`` keeps every pin fixed, and the runs that test the timeout set 16 or 40.
 
 .. list-table:: Destination table written at the start of every run
    :header-rows: 1
@@ -80,6 +80,8 @@ Each packet carries its record number in bits 127:112 of every flit, and its bod
 * Releases. Each receiver release on output *o* is matched to the oldest unreleased packet of that flow whose head left on *o*, and is owed to that packet's input port. While no event is counted for a flow, its packets on one output share the pinned VC, so this is the order in which they were granted. A release on ``P_rx_release_*`` must not exceed the packets of that flow taken on that port. For a flow without a counted event it must also not exceed the releases owed there. At the end the releases on each port equal the packets taken there, for every flow, configuration packets included.
 * Ready. ``P_rx_ready`` is low at the first two edges after ``rst_n`` rises and follows the port enables after that, with the host port always enabled. While ``rst_n`` is low, ``P_rx_ready``, ``P_tx_valid``, ``P_rx_credit_valid`` and ``P_rx_release_valid`` must be low.
 * Status. A status read is decoded by the Status response table and compared with the counters, sticky bits, enables (bit 4 is not compared), interval and ``PIN_WAIT`` that the bench expects, and, where the run asks, with the congested and remote flags. Its head fields, reserved bits and output VC are checked too.
+
+A head that leaves more than ``PIN_WAIT`` cycles after its transfer on ``P_rx_flit`` may have timed out. The bench prints a note, exempts its flow from the pin, order and owed-release checks, and accepts one more ``pin_timeouts`` in the status. With the raised ``PIN_WAIT`` this happens only in ``core_reset`` after the reset, and not at all on the RTL of commit 20fb991.
 
 The Interface chapter does not give the delay from a release on ``P_tx_release_*`` to the lower in-flight count. The bench takes a release to count from the edge after the one that captures it. A release driven in the cycle before a head's transfer therefore reaches the input registers at the same edge as the head, and the head may still follow the pin that the release ends.
 
@@ -139,7 +141,7 @@ The protocol model chapter's findings are named PM-1 to PM-4.
      -
      -
    * - ``release_return_path``
-     - The protocol model chapter's scenario for flow 5. 32 packets fill link 2's VC *v* and use up its credits. A packet of another flow to the same port must then take a link 2 VC other than *v* within 40 cycles, since *v* holds no credit. The next packet of flow 5 must move to link 0 on VC 3 after ``PIN_WAIT`` of 16, and the first packet returns on link 2 VC 3. Two releases on link 0 must give one release on ``host_rx_release`` and one on ``link2_rx_release``.
+     - The protocol model chapter's scenario for flow 5. 32 packets fill link 2's VC *v* and use up its credits. A packet of another flow to the same port must then take a link 2 VC other than *v* within 40 cycles, since *v* holds no credit. The next packet of flow 5 must move to link 0 on VC 3 after ``PIN_WAIT`` of 16, and the first packet returns on link 2 VC 3. It must leave on link 0 VC 3 within 300 cycles while link 2's releases are held. If it does not, the run records one error and returns link 2's releases, after which it must leave. Two releases on link 0 must then give one release on ``host_rx_release`` and one on ``link2_rx_release``, and the end counts are 33 and 1.
      - DR-2, PM-1, PM-2, PM-4
      -
    * - ``pin_after_late_grant``
@@ -164,7 +166,7 @@ Results
 
 The sign-off command runs every bench run with the simulator seed 1, whatever its own ``--seed``, so three seeds of ``signoff run --only lock,design,bench`` give one result three times. The bench was also run with ``+verilator+seed+2`` and ``+verilator+seed+3``.
 
-.. list-table:: Bench runs on the RTL of commit 0b9f7be (Verilator 5.046), seeds 1, 2 and 3
+.. list-table:: Bench runs on the RTL of commit 20fb991 (Verilator 5.046), seeds 1, 2 and 3
    :header-rows: 1
 
    * - run
@@ -173,45 +175,54 @@ The sign-off command runs every bench run with the simulator seed 1, whatever it
      - figure or first failure
    * - ``workload``
      - pass, pass, pass
-     - 4.4 to 5.5 s
-     - throughput 0.712, 0.714, 0.710 (153,900 flits in 36,000 cycles on seed 1)
+     - 2.9 to 5.2 s
+     - throughput 0.712, 0.714, 0.710 (153,733 flits in 36,000 cycles on seed 1)
    * - ``single_flit``
      - pass, pass, pass
-     - 1.1 to 1.7 s
-     - 0.651, 0.651, 0.656
+     - 1.0 to 1.8 s
+     - 0.653, 0.656, 0.655
    * - ``latency``
      - pass, pass, pass
      - 0.2 s
      - 5 cycles
-   * - ``congestion``, ``flow_order``, ``ref_reset``, ``protocol_errors``, ``pin_after_late_grant``
+   * - ``congestion``, ``flow_order``, ``config``, ``core_reset``, ``ref_reset``, ``ready_toggle``, ``protocol_errors``, ``pin_after_late_grant``
      - pass, pass, pass
      - 0.1 to 0.8 s each
      -
-   * - ``config``
-     - fail, fail, fail
-     - 0.5 to 1.2 s
-     - a head for destination 32 leaves on link 1 after the write to entry 32, which must change nothing
-   * - ``core_reset``
-     - fail, pass, fail
-     - 0.5 s
-     - a head of a pinned flow whose entry gives the default route (escape port 7, or an invalid entry) leaves on the host port on VC 3 while its flow is in flight on a host adaptive VC
-   * - ``ready_toggle``
-     - fail, fail, fail
-     - 0.8 to 0.9 s
-     - the same as ``core_reset``, for destinations beyond the table
    * - ``release_return_path``
      - fail, fail, fail
      - 0.1 s
-     - after two releases on link 0, flow 5 is released twice on ``host_rx_release`` and never on ``link2_rx_release``
+     - the return pass of flow 5 waited 300 cycles for link2's releases, so the protocol model chapter's PM-1 path cannot complete
 
-``tests/xcheck.sh`` fails on the same RTL. ``P_tx_vc`` is unknown on all six ports after reset while ``P_tx_valid`` is low, which breaks the requirement that no control output is unknown after reset.
+The runs took 7.5 s together in the sign-off command, and 10 to 12 s when run four at a time.
 
-Every failure is on the side of the RTL. The design still defaults ``DEST_ENTRIES`` to 64, does not always give the pinned row precedence over the default route, and matches releases to inputs rather than by output. The runs took 11.8 s together in the sign-off command.
+The failure of ``release_return_path`` is not a fault of the RTL. Its return pass is a third run of flow 5 (host to link 2, host to link 0, link 2 to link 0), and the Interface chapter makes a head that needs a third run wait until the older run is released. In the three-router path of the protocol model chapter, the older run is the first pass toward the next router, whose release depends on the delivery of this same return pass, so the path deadlocks. The RTL follows the Interface chapter here. The rest of the run passes once link 2's releases are returned: the releases on link 0 go one to ``host_rx_release`` and one to ``link2_rx_release``, and the end counts are 33 and 1. The two-run rule and the protocol model's path must be reconciled in the specification, and the run stays failing until then.
+
+On the RTL of commit 0b9f7be, ``core_reset`` and ``ready_toggle`` also failed on pinned flows whose heads left by the default route. Those heads had waited longer than ``PIN_WAIT`` (100 in ``core_reset`` at that time, 512 elsewhere), so the moves were legal pin timeouts, and the bench was corrected as described above. ``config`` failed there because ``DEST_ENTRIES`` still defaulted to 64, which commit 20fb991 fixed.
+
+``tests/xcheck.sh`` passes on commit 20fb991, with 4,312 signal checks and none unknown. On commit 0b9f7be it failed with ``P_tx_vc`` unknown on all six ports after reset, which commit acb9da9 fixed by resetting the output VC registers. With ``-DXCHECK_FLOAT_RESET`` it still fails as intended.
 
 Coverage and mutants
 --------------------
 
-Both checks need every run to pass, so neither has been judged yet. The coverage data that the command wrote for the failing runs on the RTL of commit 668be41 reach 99.5% of lines and 95.4% of branches when merged. The branches left are the zero operands of the interval and ``PIN_WAIT`` writes (``config`` stopped before them), the saturation of the cycle count of an averaging interval, the saturation of ``pin_timeouts`` and ``escape_moves``, the in-flight limit of 255 and a configuration head of length 0 (both added to the bench since), and ``test_mode`` in the reset synchronizer.
+Both checks need every run to pass, so the sign-off command refuses them while ``release_return_path`` fails. They were run on a scratch copy of commit dc986b2 in which that run's one expectation prints instead of failing. The figures below are from that copy, and they are not a sign-off result.
+
+.. list-table:: Coverage over the twelve runs (scratch copy, RTL of commit 20fb991)
+   :header-rows: 1
+
+   * - measure
+     - reached
+     - required
+   * - lines
+     - 99.6% (939 of 943)
+     - 90%
+   * - branches
+     - 98.1% (209 of 213)
+     - 90%
+
+The points left are the saturation of ``pin_timeouts`` and ``escape_moves`` at 65,535, the saturation of the cycle count of an averaging interval, and ``test_mode`` in the reset synchronizer. The first would take 65,535 events, the second a reference clock stopped for much longer than any run, and the third a scan-mode run, so none is worth a run of its own. The in-flight limit of 255, the zero operands and a configuration head of length 0, which the failing runs had left uncovered before, are now reached.
+
+The mutant check on the same scratch copy is recorded below when it has finished.
 
 Weak and missing checks
 -----------------------
@@ -223,6 +234,6 @@ Weak and missing checks
 * The rotating order among equal candidates, and which free adaptive VC a head takes, are left free by the Interface chapter and are not checked. The credit rule for VC grants is checked directly in ``release_return_path`` only, and otherwise through the receivers' buffer check.
 * The one-cycle credit-to-choice loop is not checked cycle by cycle. The congestion run checks the choices that follow congestion, with several cycles of settling.
 * The order in which owed releases leave, and in which heads of one flow on different VCs are granted, is free, and only the counts are checked.
-* Random runs expect no ``pin_timeouts``. A head that waits ``PIN_WAIT`` cycles under random load would fail the end-of-run status check although the Interface chapter allows the event.
+* ``PIN_WAIT`` is 65,535 during random traffic, so timeouts under load are not exercised. The timeout is checked only in the directed cases with 16 and 40, and the default of 512 only in status reads.
 * The third run of a flow in the flow table, which must wait, occurs only by chance in ``flow_order`` and is not checked as a wait.
 * Outputs are not checked while their valid bit is low, since the Interface chapter does not define them then.
