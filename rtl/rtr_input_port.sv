@@ -143,7 +143,7 @@ module rtr_input_port
       empty = (count[v] == '0) && !refill[v] && vacant;
       bypass[v] = arrive[v] && empty;
       present[v] = front_valid[v] && !leaving[v];
-      available[v] = present[v] || refill[v] || bypass[v];
+      available[v] = present[v] || refill[v];
     end
     ram_write = (arrive & ~bypass) != '0;
     ram_write_address = {arrival_vc, write_pointer[arrival_vc]};
