@@ -23,13 +23,20 @@ module rtr_congestion
   localparam int COUNT_BITS = 15;
 
   // free credits of each output VC and their total for each port
-  logic [5:0] free_count [HEADS];
-  logic [7:0] total [PORTS];
+  logic [5:0]       free_count [HEADS];
+  logic [HEADS-1:0] free_some;
+  logic [7:0]       total [PORTS];
   logic [PORTS-1:0] total_high;
   logic [PORTS-1:0] total_edge;
 
-  logic [5:0] free_count_next [HEADS];
-  logic [7:0] total_next [PORTS];
+  // the flags for the next edge are worked out from the registers for a
+  // return, a use and no change, and the credit and grant of this cycle
+  // only pick one, which keeps the credit-to-choice loop short
+  logic [5:0]       free_count_next [HEADS];
+  logic [HEADS-1:0] free_some_next;
+  logic [7:0]       total_next [PORTS];
+  logic [PORTS-1:0] total_high_next;
+  logic [PORTS-1:0] total_edge_next;
 
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
@@ -38,9 +45,31 @@ module rtr_congestion
         logic used;
         returned = credit_valid[o] && (credit_vc[o] == 2'(c));
         used = consume_valid[o] && (consume_vc[o] == 2'(c));
-        free_count_next[o * VCS + c] = free_count[o * VCS + c] + 6'(returned) - 6'(used);
+        if (returned && !used) begin
+          free_count_next[o * VCS + c] = free_count[o * VCS + c] + 1'b1;
+          free_some_next[o * VCS + c] = 1'b1;
+        end else if (used && !returned) begin
+          free_count_next[o * VCS + c] = free_count[o * VCS + c] - 1'b1;
+          free_some_next[o * VCS + c] = (free_count[o * VCS + c] > 6'd1);
+        end else begin
+          free_count_next[o * VCS + c] = free_count[o * VCS + c];
+          free_some_next[o * VCS + c] = free_some[o * VCS + c];
+        end
       end
-      total_next[o] = total[o] + 8'(credit_valid[o]) - 8'(consume_valid[o]);
+
+      if (credit_valid[o] && !consume_valid[o]) begin
+        total_next[o] = total[o] + 1'b1;
+        total_high_next[o] = (total[o] >= 8'd63);
+        total_edge_next[o] = (total[o] == 8'd62);
+      end else if (consume_valid[o] && !credit_valid[o]) begin
+        total_next[o] = total[o] - 1'b1;
+        total_high_next[o] = (total[o] >= 8'd65);
+        total_edge_next[o] = (total[o] == 8'd64);
+      end else begin
+        total_next[o] = total[o];
+        total_high_next[o] = total_high[o];
+        total_edge_next[o] = total_edge[o];
+      end
     end
   end
 
@@ -48,7 +77,7 @@ module rtr_congestion
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
       for (int c = 0; c < VCS; c++) begin
-        credit_available[o * VCS + c] = (free_count[o * VCS + c] != '0)
+        credit_available[o * VCS + c] = free_some[o * VCS + c]
                                      || (credit_valid[o] && (credit_vc[o] == 2'(c)));
       end
     end
@@ -69,6 +98,7 @@ module rtr_congestion
       for (int o = 0; o < PORTS; o++) begin
         total[o] <= 8'(CREDITS * VCS);
       end
+      free_some <= '1;
       total_high <= '1;
       total_edge <= '0;
       congested <= '0;
@@ -78,10 +108,11 @@ module rtr_congestion
       end
       for (int o = 0; o < PORTS; o++) begin
         total[o] <= total_next[o];
-        total_high[o] <= (total_next[o] >= 8'd64);
-        total_edge[o] <= (total_next[o] == 8'd63);
-        congested[o] <= (total_next[o] < 8'd64);
       end
+      free_some <= free_some_next;
+      total_high <= total_high_next;
+      total_edge <= total_edge_next;
+      congested <= ~total_high_next;
     end
   end
 
