@@ -4,10 +4,6 @@ module rtr_output_port
   input  logic           clk,
   input  logic           rst_n,
 
-  input  logic [VCS-1:0] take,
-  input  logic [VCS-1:0] free,
-  output logic [VCS-1:0] owned,
-
   input  logic           push,
   input  logic [1:0]     push_vc,
   input  flit_t          push_flit,
@@ -18,15 +14,6 @@ module rtr_output_port
   output logic [1:0]     tx_vc,
   output flit_t          tx_flit
 );
-
-  // output VC ownership, from the head's grant to its tail's grant
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      owned <= '0;
-    end else begin
-      owned <= (owned | take) & ~free;
-    end
-  end
 
   // output register and two skid entries: a flit granted before the
   // receiver's ready fell is still on its way and must find room

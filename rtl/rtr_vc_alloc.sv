@@ -18,12 +18,12 @@ module rtr_vc_alloc
   input  logic [1:0]           view_vc [HEADS],
   input  logic [HEADS-1:0]     same_flow [HEADS],
 
-  input  logic [HEADS-1:0]     owned,
   input  logic [HEADS-1:0]     credit_available,
+  input  logic [HEADS-1:0]     free,
+  output logic [HEADS-1:0]     owned,
 
   output logic [HEADS-1:0]     head_grant,
   output logic [HEADS*2-1:0]   head_vc,
-  output logic [HEADS-1:0]     take,
 
   output logic [PORTS-1:0]     grant_valid,
   output logic [FLOW_BITS-1:0] grant_flow [PORTS],
@@ -37,6 +37,7 @@ module rtr_vc_alloc
   logic [HEADS-1:0] move;
   logic [HEADS-1:0] early;
   logic [HEADS-1:0] request;
+  logic [HEADS-1:0] take;
   logic [1:0]       assigned [HEADS];
 
   // the adaptive VC of each port handed out at a grant: a free one that
@@ -118,6 +119,17 @@ module rtr_vc_alloc
       if (winner[o] != '0) begin
         take[o * VCS + int'(vc)] = 1'b1;
       end
+    end
+  end
+
+  // output VC ownership, from the head's grant to its tail's grant. It is
+  // kept here rather than at the output ports, so that the grant does not
+  // cross the block in the cycle it is made
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owned <= '0;
+    end else begin
+      owned <= (owned | take) & ~free;
     end
   end
 

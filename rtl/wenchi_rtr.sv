@@ -375,7 +375,7 @@ module wenchi_rtr
   logic [FLOW_BITS-1:0] release_flows [PORTS];
   logic [PORTS-1:0]     table_send_valid;
   logic [FLOW_BITS-1:0] table_send_flow [PORTS];
-  logic [HEADS-1:0]     take;
+  logic [HEADS-1:0]     free;
   logic [PORTS-1:0]     grant_valid;
   logic [FLOW_BITS-1:0] grant_flow [PORTS];
   logic [2:0]           grant_input [PORTS];
@@ -452,11 +452,11 @@ module wenchi_rtr
     .view_port         (view_port),
     .view_vc           (view_vc),
     .same_flow         (same_flow),
-    .owned             (owned),
     .credit_available  (credit_available),
+    .free              (free),
+    .owned             (owned),
     .head_grant        (head_grant),
     .head_vc           (head_vcs),
-    .take              (take),
     .grant_valid       (grant_valid),
     .grant_flow        (grant_flow),
     .grant_input       (grant_input),
@@ -482,7 +482,6 @@ module wenchi_rtr
   logic [1:0]       request_vc [HEADS];
   logic [PORTS-1:0] consume_valid;
   logic [1:0]       consume_vc [PORTS];
-  logic [HEADS-1:0] free;
   logic [PORTS-1:0] select [PORTS];
   logic [PORTS-1:0] push;
   logic [1:0]       push_vc [PORTS];
@@ -529,9 +528,6 @@ module wenchi_rtr
   rtr_output_port u_out [PORTS-1:0] (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .take      (take),
-    .free      (free),
-    .owned     (owned),
     .push      (push),
     .push_vc   (push_vcs),
     .push_flit (push_flits),
