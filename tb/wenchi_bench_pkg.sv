@@ -1307,9 +1307,31 @@ package wenchi_bench_pkg;
       settle_flags(interval_wait);
       expect_status("link0 alone congested", 6'b000000, 4'b0001);
       receiver_congested[0] = 1'b0;
+      receiver_congested[1] = 1'b1;
       void'(data_packet(3, 1, 0, 1));
+      void'(data_packet(3, 2, 1, 1));
+      settle_flags(interval_wait);
+      expect_status("link1 alone congested", 6'b000000, 4'b0001);
+      receiver_congested[1] = 1'b0;
+      void'(data_packet(3, 2, 1, 1));
       settle_flags(interval_wait);
       expect_status("west receivers clear", 6'b000000, 4'b0000);
+
+      // each east member alone is exactly half of its group as well
+      receiver_congested[2] = 1'b1;
+      void'(data_packet(3, 1, 2, 1));
+      settle_flags(interval_wait);
+      expect_status("link2 alone congested", 6'b000000, 4'b0010);
+      receiver_congested[2] = 1'b0;
+      receiver_congested[3] = 1'b1;
+      void'(data_packet(1, 1, 2, 1));
+      void'(data_packet(1, 2, 3, 1));
+      settle_flags(interval_wait);
+      expect_status("link3 alone congested", 6'b000000, 4'b0010);
+      receiver_congested[3] = 1'b0;
+      void'(data_packet(1, 2, 3, 1));
+      settle_flags(interval_wait);
+      expect_status("east receivers clear", 6'b000000, 4'b0000);
 
       receiver_congested[HOST] = 1'b1;
       receiver_congested[MEMORY] = 1'b1;
