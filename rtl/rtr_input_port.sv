@@ -172,14 +172,21 @@ module rtr_input_port
     end
   end
 
-  // one switch slot a cycle: the local pick executes configuration or
-  // drops a flit, else every data VC bids and the allocator accepts one
-  logic local_slot;
+  // one switch slot a cycle. A VC that executes configuration or drops a
+  // flit takes it, except just after such a slot while a data VC is ready.
+  // The choice rests on registers only, so that the credits reach the
+  // switch allocator without passing through it
+  logic           local_slot;
+  logic           local_last;
+  logic [VCS-1:0] local_request;
+  logic [VCS-1:0] local_pick;
 
   always_comb begin
-    pick = rotate_4(data_request | drop_request | config_request, last_pick);
-    local_slot = (pick & ~allocated) != '0;
-    sa_preferred = pick;
+    local_request = drop_request | config_request;
+    local_pick = rotate_4(local_request, last_pick);
+    local_slot = (local_request != '0) && !(local_last && ((allocated & available) != '0));
+    pick = local_pick & {VCS{local_slot}};
+    sa_preferred = rotate_4(data_request, last_pick);
     for (int v = 0; v < VCS; v++) begin
       sa_request[v] = data_request[v] && !local_slot;
       sa_port[v * 3 +: 3] = out_port[v];
@@ -214,7 +221,10 @@ module rtr_input_port
     end
     lands = read_select;
     ram_read = (read_select != '0);
-    ram_read_address = {encode_4(read_select), read_pointer[encode_4(read_select)]};
+    ram_read_address = '0;
+    for (int v = 0; v < VCS; v++) begin
+      ram_read_address = ram_read_address | ({2'(v), read_pointer[v]} & {7{read_select[v]}});
+    end
   end
 
   rtr_flit_ram u_ram (
@@ -235,6 +245,7 @@ module rtr_input_port
       allocated <= '0;
       response <= '0;
       last_pick <= '0;
+      local_last <= 1'b0;
       for (int v = 0; v < VCS; v++) begin
         count[v] <= '0;
         write_pointer[v] <= '0;
@@ -246,6 +257,7 @@ module rtr_input_port
       front_valid <= refill | bypass | present;
       leaving <= departing;
       refill <= lands;
+      local_last <= local_slot;
       if (granted != '0) begin
         last_pick <= granted;
       end
