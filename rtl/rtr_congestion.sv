@@ -14,6 +14,7 @@ module rtr_congestion
   input  logic             interval_end,
 
   output logic [HEADS-1:0] credit_available,
+  output logic [HEADS-1:0] credit_held,
   output logic [PORTS-1:0] congested_now,
   output logic [PORTS-1:0] congested,
   output logic [3:0]       remote,
@@ -72,6 +73,8 @@ module rtr_congestion
       end
     end
   end
+
+  assign credit_held = free_some;
 
   // a credit in the input register can be used at once
   always_comb begin

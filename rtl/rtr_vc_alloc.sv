@@ -18,7 +18,9 @@ module rtr_vc_alloc
   input  logic [1:0]           view_vc [HEADS],
   input  logic [HEADS-1:0]     same_flow [HEADS],
 
-  input  logic [HEADS-1:0]     credit_available,
+  input  logic [PORTS-1:0]     credit_valid,
+  input  logic [1:0]           credit_vc [PORTS],
+  input  logic [HEADS-1:0]     credit_held,
   input  logic [HEADS-1:0]     free,
   output logic [HEADS-1:0]     owned,
 
@@ -39,31 +41,59 @@ module rtr_vc_alloc
   logic [HEADS-1:0] request;
   logic [HEADS-1:0] take;
   logic [1:0]       assigned [HEADS];
+  logic [31:0]      owned_padded;
+  logic [31:0]      held_padded;
 
-  // the adaptive VC of each port handed out at a grant: a free one that
-  // holds a credit, so that it depends on registers and the input credits only
+  function automatic logic [1:0] lowest_3(input logic [2:0] vcs);
+    if (vcs[0]) begin
+      return 2'd0;
+    end else if (vcs[1]) begin
+      return 2'd1;
+    end else if (vcs[2]) begin
+      return 2'd2;
+    end else begin
+      return 2'd0;
+    end
+  endfunction
+
+  function automatic logic [3:0] onehot_4(input logic [1:0] vc);
+    return 4'(1 << vc);
+  endfunction
+
+  assign owned_padded = {8'hff, owned};
+  assign held_padded = {8'd0, credit_held};
+
+  // the adaptive VC of each port handed out at a grant: the lowest free one
+  // that holds a credit. Both cases of the port's credit input are worked
+  // out from registers, and the credit itself only picks one
   logic [7:0] port_free;
+  logic [7:0] port_gain;
   logic [1:0] port_vc [8];
-  logic [31:0] vc_ready;
+  logic [1:0] port_vc_credit [8];
+  logic [7:0] returning;
+  logic [1:0] returning_vc [8];
 
   always_comb begin
     port_free = '0;
+    port_gain = '0;
+    returning = '0;
     for (int o = 0; o < 8; o++) begin
       port_vc[o] = '0;
+      port_vc_credit[o] = '0;
+      returning_vc[o] = '0;
     end
     for (int o = 0; o < PORTS; o++) begin
-      logic [2:0] credited;
-      logic [2:0] chosen;
-      credited = ~owned[o * VCS +: 3] & credit_available[o * VCS +: 3];
-      chosen = credited & (~credited + 1'b1);
-      port_free[o] = (credited != '0);
-      for (int c = 0; c < 3; c++) begin
-        if (chosen[c]) begin
-          port_vc[o] = port_vc[o] | 2'(c);
-        end
-      end
+      logic [2:0] held;
+      logic [2:0] gained;
+      held = ~owned[o * VCS +: 3] & credit_held[o * VCS +: 3];
+      gained = ~owned[o * VCS +: 3] & (held | 3'(onehot_4(credit_vc[o])));
+      port_free[o] = (held != '0);
+      port_gain[o] = (gained != '0);
+      port_vc[o] = lowest_3(held);
+      port_vc_credit[o] = lowest_3(gained);
+      returning[o] = credit_valid[o];
+      returning_vc[o] = credit_vc[o];
     end
-    vc_ready = {8'd0, ~owned & credit_available};
   end
 
   // pin check against the table as updated by every earlier grant
@@ -71,14 +101,23 @@ module rtr_vc_alloc
     for (int h = 0; h < HEADS; h++) begin
       logic on_port;
       logic on_pin;
+      logic free_now;
+      logic free_gain;
       logic vc_free;
+      logic credit;
+      logic [4:0] index;
+      credit = returning[choice_port[h]];
+      index = {choice_port[h], choice_vc[h]};
       if (choice_adaptive[h]) begin
-        assigned[h] = port_vc[choice_port[h]];
-        vc_free = port_free[choice_port[h]];
+        assigned[h] = credit ? port_vc_credit[choice_port[h]] : port_vc[choice_port[h]];
+        free_now = port_free[choice_port[h]];
+        free_gain = port_gain[choice_port[h]];
       end else begin
         assigned[h] = choice_vc[h];
-        vc_free = vc_ready[{choice_port[h], choice_vc[h]}];
+        free_now = !owned_padded[index] && held_padded[index];
+        free_gain = !owned_padded[index] && (returning_vc[choice_port[h]] == choice_vc[h]);
       end
+      vc_free = free_now || (free_gain && credit);
       head_vc[h * 2 +: 2] = assigned[h];
       on_port = (view_port[h] == choice_port[h]);
       on_pin = on_port && (view_vc[h] == assigned[h]);

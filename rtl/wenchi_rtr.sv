@@ -376,6 +376,8 @@ module wenchi_rtr
   logic [PORTS-1:0]     table_send_valid;
   logic [FLOW_BITS-1:0] table_send_flow [PORTS];
   logic [HEADS-1:0]     free;
+  logic [HEADS-1:0]     credit_held;
+  logic [1:0]           credit_vcs [PORTS];
   logic [PORTS-1:0]     grant_valid;
   logic [FLOW_BITS-1:0] grant_flow [PORTS];
   logic [2:0]           grant_input [PORTS];
@@ -452,7 +454,9 @@ module wenchi_rtr
     .view_port         (view_port),
     .view_vc           (view_vc),
     .same_flow         (same_flow),
-    .credit_available  (credit_available),
+    .credit_valid      (credit_valid),
+    .credit_vc         (credit_vcs),
+    .credit_held       (credit_held),
     .free              (free),
     .owned             (owned),
     .head_grant        (head_grant),
@@ -539,7 +543,6 @@ module wenchi_rtr
   );
 
   // congestion and the averaging interval
-  logic [1:0] credit_vcs [PORTS];
   logic       interval_end;
   logic [7:0] interval;
 
@@ -559,6 +562,7 @@ module wenchi_rtr
     .consume_vc       (consume_vc),
     .interval_end     (interval_end),
     .credit_available (credit_available),
+    .credit_held      (credit_held),
     .congested_now    (congested_now),
     .congested        (congested),
     .remote           (remote),
