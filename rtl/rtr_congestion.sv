@@ -23,6 +23,26 @@ module rtr_congestion
 
   localparam int COUNT_BITS = 15;
 
+  // counter steps as gates, so that synthesis does not fold the late
+  // select of the step into the carry chain
+  function automatic logic [7:0] step_up(input logic [7:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      step_up[i] = value[i] ^ carry;
+      carry = carry && value[i];
+    end
+  endfunction
+
+  function automatic logic [7:0] step_down(input logic [7:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      step_down[i] = value[i] ^ borrow;
+      borrow = borrow && !value[i];
+    end
+  endfunction
+
   // free credits of each output VC and their total for each port
   logic [5:0]       free_count [HEADS];
   logic [HEADS-1:0] free_some;
@@ -47,10 +67,10 @@ module rtr_congestion
         returned = credit_valid[o] && (credit_vc[o] == 2'(c));
         used = consume_valid[o] && (consume_vc[o] == 2'(c));
         if (returned && !used) begin
-          free_count_next[o * VCS + c] = free_count[o * VCS + c] + 1'b1;
+          free_count_next[o * VCS + c] = 6'(step_up(8'(free_count[o * VCS + c])));
           free_some_next[o * VCS + c] = 1'b1;
         end else if (used && !returned) begin
-          free_count_next[o * VCS + c] = free_count[o * VCS + c] - 1'b1;
+          free_count_next[o * VCS + c] = 6'(step_down(8'(free_count[o * VCS + c])));
           free_some_next[o * VCS + c] = (free_count[o * VCS + c] > 6'd1);
         end else begin
           free_count_next[o * VCS + c] = free_count[o * VCS + c];
@@ -59,11 +79,11 @@ module rtr_congestion
       end
 
       if (credit_valid[o] && !consume_valid[o]) begin
-        total_next[o] = total[o] + 1'b1;
+        total_next[o] = step_up(total[o]);
         total_high_next[o] = (total[o] >= 8'd63);
         total_edge_next[o] = (total[o] == 8'd62);
       end else if (consume_valid[o] && !credit_valid[o]) begin
-        total_next[o] = total[o] - 1'b1;
+        total_next[o] = step_down(total[o]);
         total_high_next[o] = (total[o] >= 8'd65);
         total_edge_next[o] = (total[o] == 8'd64);
       end else begin

@@ -61,6 +61,27 @@ module rtr_input_port
 
   flit_t front_flit [VCS];
 
+  // queue counter steps as gates, so that synthesis does not fold the late
+  // select of the step into the carry chain
+  function automatic logic [7:0] step_up(input logic [7:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      step_up[i] = value[i] ^ carry;
+      carry = carry && value[i];
+    end
+  endfunction
+
+  function automatic logic [7:0] step_down(input logic [7:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      step_down[i] = value[i] ^ borrow;
+      borrow = borrow && !value[i];
+    end
+  endfunction
+
+
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       front_flits[v * FLIT_BITS +: FLIT_BITS] = front_flit[v];
@@ -264,9 +285,15 @@ module rtr_input_port
       for (int v = 0; v < VCS; v++) begin
         logic written;
         written = arrive[v] && !bypass[v];
-        count[v] <= count[v] + 6'(written) - 6'(lands[v]);
+        if (written && !lands[v]) begin
+          count[v] <= 6'(step_up(8'(count[v])));
+        end else if (lands[v] && !written) begin
+          count[v] <= 6'(step_down(8'(count[v])));
+        end
         write_pointer[v] <= write_pointer[v] + 5'(written);
-        read_pointer[v] <= read_pointer[v] + 5'(lands[v]);
+        if (lands[v]) begin
+          read_pointer[v] <= 5'(step_up(8'(read_pointer[v])));
+        end
 
         if (va_grant[v]) begin
           allocated[v] <= 1'b1;

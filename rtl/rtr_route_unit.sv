@@ -179,12 +179,16 @@ module rtr_route_unit
       if (!lookup && (slot != '0)) begin
         last_refresh <= slot;
       end
+      // the wait counter runs on through the grant cycle, which keeps the
+      // grant off its enable, and the next lookup clears it
       for (int v = 0; v < VCS; v++) begin
         if (lookup && slot[v]) begin
           routed[v] <= 1'b1;
-          wait_count[v] <= '0;
         end else if (va_grant[v]) begin
           routed[v] <= 1'b0;
+        end
+        if (lookup && slot[v]) begin
+          wait_count[v] <= '0;
         end else if (routed[v] && (wait_count[v] != '1)) begin
           wait_count[v] <= wait_count[v] + 1'b1;
         end

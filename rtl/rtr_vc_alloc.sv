@@ -106,21 +106,30 @@ module rtr_vc_alloc
       logic vc_free;
       logic credit;
       logic [4:0] index;
+      logic [1:0] held_vc;
+      logic [1:0] gained_vc;
       credit = returning[choice_port[h]];
       index = {choice_port[h], choice_vc[h]};
       if (choice_adaptive[h]) begin
-        assigned[h] = credit ? port_vc_credit[choice_port[h]] : port_vc[choice_port[h]];
+        held_vc = port_vc[choice_port[h]];
+        gained_vc = port_vc_credit[choice_port[h]];
         free_now = port_free[choice_port[h]];
         free_gain = port_gain[choice_port[h]];
       end else begin
-        assigned[h] = choice_vc[h];
+        held_vc = choice_vc[h];
+        gained_vc = choice_vc[h];
         free_now = !owned_padded[index] && held_padded[index];
         free_gain = !owned_padded[index] && (returning_vc[choice_port[h]] == choice_vc[h]);
       end
+      assigned[h] = credit ? gained_vc : held_vc;
       vc_free = free_now || (free_gain && credit);
       head_vc[h * 2 +: 2] = assigned[h];
       on_port = (view_port[h] == choice_port[h]);
-      on_pin = on_port && (view_vc[h] == assigned[h]);
+      if (credit) begin
+        on_pin = on_port && (view_vc[h] == gained_vc);
+      end else begin
+        on_pin = on_port && (view_vc[h] == held_vc);
+      end
       legal[h] = view_eligible[h] && (view_any[h] || on_port)
               && (!view_pinned[h] || on_pin || choice_escape[h]);
       move[h] = view_pinned[h] && !on_pin && choice_escape[h];
