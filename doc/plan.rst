@@ -122,7 +122,7 @@ The interval's cycle counter and the six per-port counters of cycles with a set 
 Flow-ordering table and releases
 --------------------------------
 
-The table has 128 entries, indexed by the flow ID, of 46 bits each. Every entry is updated in place from shared one-hot decoders of the six registered grant flows, the six registered release flows and the six flows picked for sending, so no entry compares flow IDs itself. At most one grant reaches an entry in a cycle, and up to six releases can.
+The table has 128 entries, indexed by the flow ID, of 46 bits each. Every entry is updated in place from shared one-hot decoders of the six registered grant flows, the six registered release flows and the six flows picked for sending, so no entry compares flow IDs itself. At most one grant reaches an entry in a cycle, and up to six releases can. A run has one output and one input, so it takes at most one release and sends at most one upstream in a cycle, and each of its counts is an up-down counter that moves by one at most.
 
 An entry holds up to two runs of unreleased packets. A run is a sequence of packets of the flow that arrived on one input port and were granted on one output port, so it has a single place to send its releases upstream and a single receiver that releases it.
 
@@ -155,7 +155,7 @@ The flow is pinned while either in-flight count is not zero. A grant joins the n
 
 A release from the receiver on output *o* is taken by the older run when its output is *o* and it has packets in flight, and otherwise by the newer run on *o*. The run's in-flight count goes down, and the run then owes one release to its input port for each packet whose in-flight count has gone down and whose unreleased count has not. A release that no run on its output can take is ignored and sets ``release_error``. A head whose newer run holds 255 unreleased packets is not granted until a release lowers it, which also keeps both counts within their 8 bits.
 
-Each input port sends at most one owed release a cycle. A registered summary marks the groups of eight flows that owe it a release, a rotating pick takes one such group, and the first flow of that group that still owes a release is sent and counted down at the same edge. A group that was emptied at the last edge costs the port one cycle, which is acceptable because releases are only owed, and a release that has waited does not hold up any flit.
+Each input port sends at most one owed release a cycle. A registered summary marks the groups of eight flows that owe it a release, a rotating pick takes one such group, and the first flow of that group that still owes a release is sent and counted down at the same edge. An entry offers its older run while that run owes a release and its newer run otherwise, so it is sent on one port at most in a cycle. A group that was emptied at the last edge costs the port one cycle, which is acceptable because releases are only owed, and a release that has waited does not hold up any flit.
 
 The table is read at RC for a new head, one read a cycle for each input, through a tree of 2-to-1 multiplexers over a packed word of 10 bits per entry: the pin, the input allowed to add a packet (any input while a run is free, else the newer run's input at the pinned port), and the room left below 255 counted up to 3. A release in the input register already counts for the read, so that a head that arrives with the release of its flow's last packet is not pinned. Each of the 24 heads keeps a copy of its read, which the grants of its flow then follow. A grant from the head's own input moves the copy's pin, spends one unit of room and leaves the head only the pinned port, and a grant from another input makes the head ineligible until the route unit reads the entry again. Its refresh reads run in the cycles that no new head needs.
 

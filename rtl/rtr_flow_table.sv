@@ -46,15 +46,15 @@ module rtr_flow_table
   // entries: two runs of unreleased packets, each from one input to one
   // output. The older run is held in the first fields, and the newer run's
   // ports are those of the last grant, so its output is the pin
-  logic [2:0] older_input [FLOWS];
-  logic [2:0] older_output [FLOWS];
-  logic [7:0] older_flight [FLOWS];
-  logic [7:0] older_unreleased [FLOWS];
-  logic [2:0] newer_input [FLOWS];
-  logic [2:0] newer_output [FLOWS];
-  logic [7:0] newer_flight [FLOWS];
-  logic [7:0] newer_unreleased [FLOWS];
-  logic [1:0] pin_vc [FLOWS];
+  logic [FLOWS-1:0][2:0] older_input;
+  logic [FLOWS-1:0][2:0] older_output;
+  logic [FLOWS-1:0][7:0] older_flight;
+  logic [FLOWS-1:0][7:0] older_unreleased;
+  logic [FLOWS-1:0][2:0] newer_input;
+  logic [FLOWS-1:0][2:0] newer_output;
+  logic [FLOWS-1:0][7:0] newer_flight;
+  logic [FLOWS-1:0][7:0] newer_unreleased;
+  logic [FLOWS-1:0][1:0] pin_vc;
 
   // shared decoders
   logic [FLOWS-1:0] grant_hit [PORTS];
@@ -82,21 +82,20 @@ module rtr_flow_table
     end
   end
 
-  // owed releases, one group of eight flows per port and cycle
+  // owed releases, one group of eight flows per port and cycle. An entry
+  // offers only its older run while that owes, and is sent on one port
   logic [FLOWS-1:0] owes [PORTS];
-  logic [GROUPS-1:0] group_owes [PORTS];
-  logic [GROUPS-1:0] last_group [PORTS];
+  logic [PORTS-1:0][GROUPS-1:0] group_owes;
+  logic [PORTS-1:0][GROUPS-1:0] last_group;
   logic [GROUPS-1:0] group_pick [PORTS];
   logic [7:0] member_pick [PORTS];
 
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin
-      logic [PORTS-1:0] older_to;
-      logic [PORTS-1:0] newer_to;
-      older_to = onehot_6(older_input[f]) & {PORTS{older_owes[f]}};
-      newer_to = onehot_6(newer_input[f]) & {PORTS{newer_owes[f]}};
+      logic [2:0] owed_to;
+      owed_to = older_owes[f] ? older_input[f] : newer_input[f];
       for (int p = 0; p < PORTS; p++) begin
-        owes[p][f] = older_to[p] || newer_to[p];
+        owes[p][f] = (older_owes[f] || newer_owes[f]) && (owed_to == 3'(p));
       end
     end
     owes[HOST_PORT] = owes[HOST_PORT] & {FLOWS{!host_busy}};
@@ -151,20 +150,19 @@ module rtr_flow_table
   logic [FLOWS-1:0] newer_sent;
   logic [FLOWS-1:0] shift;
   logic [FLOWS-1:0] unmatched;
-  logic [7:0]       older_flight_next [FLOWS];
-  logic [7:0]       older_unreleased_next [FLOWS];
-  logic [7:0]       newer_flight_next [FLOWS];
-  logic [7:0]       newer_unreleased_next [FLOWS];
 
   always_comb begin
     for (int f = 0; f < FLOWS; f++) begin
-      logic [PORTS-1:0] grants;
-      logic [PORTS-1:0] releases;
-      logic [PORTS-1:0] sends;
-      logic [PORTS-1:0] older_on;
-      logic [PORTS-1:0] newer_on;
+      logic [7:0] grants;
+      logic [7:0] releases;
+      logic [7:0] sends;
       logic same_output;
       logic join_older;
+      logic older_empties;
+      logic newer_stays;
+      grants = '0;
+      releases = '0;
+      sends = '0;
       for (int o = 0; o < PORTS; o++) begin
         grants[o] = grant_hit[o][f];
         releases[o] = release_hit[o][f];
@@ -172,39 +170,55 @@ module rtr_flow_table
       end
 
       granted[f] = (grants != '0);
-      granted_input[f] = '0;
-      granted_output[f] = '0;
-      granted_vc[f] = '0;
-      for (int o = 0; o < PORTS; o++) begin
-        granted_input[f] = granted_input[f] | (grant_input[o] & {3{grants[o]}});
-        granted_output[f] = granted_output[f] | (3'(o) & {3{grants[o]}});
-        granted_vc[f] = granted_vc[f] | (grant_vc[o] & {2{grants[o]}});
-      end
+      granted_output[f] = encode_8(grants);
+      granted_input[f] = grant_input[granted_output[f]];
+      granted_vc[f] = grant_vc[granted_output[f]];
       join_older = older_live[f] && !newer_live[f]
                 && (granted_input[f] == older_input[f]) && (granted_output[f] == older_output[f]);
       older_add[f] = granted[f] && (join_older || !older_live[f]);
       newer_add[f] = granted[f] && !older_add[f];
 
-      older_on = onehot_6(older_output[f]);
-      newer_on = onehot_6(newer_output[f]);
       same_output = (older_output[f] == newer_output[f]);
-      older_take[f] = ((releases & older_on) != '0) && (older_flight[f] != '0);
-      newer_take[f] = ((releases & newer_on) != '0) && (newer_flight[f] != '0)
+      older_take[f] = releases[older_output[f]] && (older_flight[f] != '0);
+      newer_take[f] = releases[newer_output[f]] && (newer_flight[f] != '0)
                    && !(older_take[f] && same_output);
-      unmatched[f] = (releases & ~(older_on & {PORTS{older_take[f]}})
-                               & ~(newer_on & {PORTS{newer_take[f]}})) != '0;
+      unmatched[f] = (releases & ~(8'(older_take[f]) << older_output[f])
+                               & ~(8'(newer_take[f]) << newer_output[f])) != '0;
 
-      older_sent[f] = older_owes[f] && ((sends & onehot_6(older_input[f])) != '0);
-      newer_sent[f] = newer_owes[f] && ((sends & onehot_6(newer_input[f])) != '0)
-                   && !(older_sent[f] && (older_input[f] == newer_input[f]));
-
-      older_flight_next[f] = older_flight[f] + 8'(older_add[f]) - 8'(older_take[f]);
-      older_unreleased_next[f] = older_unreleased[f] + 8'(older_add[f]) - 8'(older_sent[f]);
-      newer_flight_next[f] = newer_flight[f] + 8'(newer_add[f]) - 8'(newer_take[f]);
-      newer_unreleased_next[f] = newer_unreleased[f] + 8'(newer_add[f]) - 8'(newer_sent[f]);
+      older_sent[f] = older_owes[f] && (sends != '0);
+      newer_sent[f] = !older_owes[f] && newer_owes[f] && (sends != '0);
 
       // the newer run becomes the older when the older is all released upstream
-      shift[f] = (older_unreleased_next[f] == '0) && (newer_unreleased_next[f] != '0);
+      older_empties = !older_add[f] && (!older_live[f] || ((older_unreleased[f] == 8'd1) && older_sent[f]));
+      newer_stays = newer_add[f] || (newer_live[f] && !((newer_unreleased[f] == 8'd1) && newer_sent[f]));
+      shift[f] = older_empties && newer_stays;
+    end
+  end
+
+  // each count moves by at most one in a cycle
+  function automatic logic [7:0] step_8(input logic [7:0] value,
+                                        input logic       down);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      step_8[i] = value[i] ^ carry;
+      carry = carry & (value[i] ^ down);
+    end
+  endfunction
+
+  logic [7:0] newer_flight_next [FLOWS];
+  logic [7:0] newer_unreleased_next [FLOWS];
+
+  always_comb begin
+    for (int f = 0; f < FLOWS; f++) begin
+      newer_flight_next[f] = newer_flight[f];
+      newer_unreleased_next[f] = newer_unreleased[f];
+      if (newer_add[f] != newer_take[f]) begin
+        newer_flight_next[f] = step_8(newer_flight[f], newer_take[f]);
+      end
+      if (newer_add[f] != newer_sent[f]) begin
+        newer_unreleased_next[f] = step_8(newer_unreleased[f], newer_sent[f]);
+      end
     end
   end
 
@@ -224,8 +238,12 @@ module rtr_flow_table
           newer_flight[f] <= '0;
           newer_unreleased[f] <= '0;
         end else begin
-          older_flight[f] <= older_flight_next[f];
-          older_unreleased[f] <= older_unreleased_next[f];
+          if (older_add[f] != older_take[f]) begin
+            older_flight[f] <= step_8(older_flight[f], older_take[f]);
+          end
+          if (older_add[f] != older_sent[f]) begin
+            older_unreleased[f] <= step_8(older_unreleased[f], older_sent[f]);
+          end
           newer_flight[f] <= newer_flight_next[f];
           newer_unreleased[f] <= newer_unreleased_next[f];
         end
@@ -320,6 +338,8 @@ module rtr_flow_table
     for (int p = 0; p < PORTS; p++) begin
       logic [9:0] word;
       logic [2:0] allowed;
+      logic [7:0] hits;
+      logic [2:0] hit_port;
       word = select_word(words, read_flow[p]);
       allowed = word[7:5];
       read_room[p] = word[9:8];
@@ -328,16 +348,19 @@ module rtr_flow_table
       read_pinned[p] = (read_port[p] != 3'd7);
       read_any[p] = (allowed == 3'd7);
       read_eligible[p] = read_any[p] || (allowed == 3'(p));
+      hits = '0;
       for (int o = 0; o < PORTS; o++) begin
-        if (grant_valid[o] && (grant_flow[o] == read_flow[p])) begin
-          read_pinned[p] = 1'b1;
-          read_port[p] = 3'(o);
-          read_pin_vc[p] = grant_vc[o];
-          read_room[p] = read_room[p] - 1'b1;
-          read_any[p] = 1'b0;
-          if (grant_input[o] != 3'(p)) begin
-            read_eligible[p] = 1'b0;
-          end
+        hits[o] = grant_valid[o] && (grant_flow[o] == read_flow[p]);
+      end
+      hit_port = encode_8(hits);
+      if (hits != '0) begin
+        read_pinned[p] = 1'b1;
+        read_port[p] = hit_port;
+        read_pin_vc[p] = grant_vc[hit_port];
+        read_room[p] = read_room[p] - 1'b1;
+        read_any[p] = 1'b0;
+        if (grant_input[hit_port] != 3'(p)) begin
+          read_eligible[p] = 1'b0;
         end
       end
     end
@@ -346,30 +369,35 @@ module rtr_flow_table
   logic [HEADS-1:0] copy_pinned;
   logic [HEADS-1:0] copy_eligible;
   logic [HEADS-1:0] copy_any;
-  logic [2:0]       copy_port [HEADS];
-  logic [1:0]       copy_vc [HEADS];
-  logic [1:0]       copy_room [HEADS];
+  logic [HEADS-1:0][2:0] copy_port;
+  logic [HEADS-1:0][1:0] copy_vc;
+  logic [HEADS-1:0][1:0] copy_room;
   logic [1:0]       view_room [HEADS];
   logic [HEADS-1:0] view_allowed;
 
   always_comb begin
     for (int h = 0; h < HEADS; h++) begin
+      logic [7:0] hits;
+      logic [2:0] hit_port;
       view_pinned[h] = copy_pinned[h];
       view_allowed[h] = copy_eligible[h];
       view_any[h] = copy_any[h];
       view_port[h] = copy_port[h];
       view_vc[h] = copy_vc[h];
       view_room[h] = copy_room[h];
+      hits = '0;
       for (int o = 0; o < PORTS; o++) begin
-        if (grant_valid[o] && (grant_flow[o] == head_flow[h])) begin
-          view_pinned[h] = 1'b1;
-          view_port[h] = 3'(o);
-          view_vc[h] = grant_vc[o];
-          view_room[h] = view_room[h] - 1'b1;
-          view_any[h] = 1'b0;
-          if (grant_input[o] != 3'(h / VCS)) begin
-            view_allowed[h] = 1'b0;
-          end
+        hits[o] = grant_valid[o] && (grant_flow[o] == head_flow[h]);
+      end
+      hit_port = encode_8(hits);
+      if (hits != '0) begin
+        view_pinned[h] = 1'b1;
+        view_port[h] = hit_port;
+        view_vc[h] = grant_vc[hit_port];
+        view_room[h] = view_room[h] - 1'b1;
+        view_any[h] = 1'b0;
+        if (grant_input[hit_port] != 3'(h / VCS)) begin
+          view_allowed[h] = 1'b0;
         end
       end
       view_eligible[h] = view_allowed[h] && (view_room[h] != '0);
