@@ -43,49 +43,39 @@ module rtr_sw_alloc
 
   // wrapped wavefront: the cells of one diagonal share no input and no
   // output, so the diagonals are settled one after another, starting
-  // from a diagonal that rotates every cycle
+  // from a diagonal that rotates every cycle. The matrix is settled for
+  // every starting diagonal at once and the rotation picks one result,
+  // which keeps the rotation off the front of the chain
   logic [PORTS-1:0] first_diagonal;
-  logic [PORTS-1:0] shifted [PORTS];
-  logic [PORTS-1:0] matched [PORTS];
+  logic [PORTS-1:0] matched [PORTS][PORTS];
   logic [PORTS-1:0] match [PORTS];
 
   always_comb begin
-    logic [PORTS-1:0] input_used;
-    logic [PORTS-1:0] output_used;
-
-    // column c of the shifted matrix is output (c + first) mod 6
-    for (int p = 0; p < PORTS; p++) begin
-      for (int c = 0; c < PORTS; c++) begin
-        shifted[p][c] = 1'b0;
-        for (int d = 0; d < PORTS; d++) begin
-          shifted[p][c] = shifted[p][c] | (first_diagonal[d] && wants[p][(c + d) % PORTS]);
+    for (int s = 0; s < PORTS; s++) begin
+      logic [PORTS-1:0] input_used;
+      logic [PORTS-1:0] output_used;
+      input_used = '0;
+      output_used = '0;
+      for (int k = 0; k < PORTS; k++) begin
+        logic [PORTS-1:0] input_step;
+        logic [PORTS-1:0] output_step;
+        input_step = '0;
+        output_step = '0;
+        for (int p = 0; p < PORTS; p++) begin
+          matched[s][p][(k + s + PORTS - p) % PORTS] = wants[p][(k + s + PORTS - p) % PORTS]
+              && !input_used[p] && !output_used[(k + s + PORTS - p) % PORTS];
+          input_step[p] = matched[s][p][(k + s + PORTS - p) % PORTS];
+          output_step[(k + s + PORTS - p) % PORTS] = matched[s][p][(k + s + PORTS - p) % PORTS];
         end
+        input_used = input_used | input_step;
+        output_used = output_used | output_step;
       end
     end
 
-    input_used = '0;
-    output_used = '0;
-    for (int k = 0; k < PORTS; k++) begin
-      logic [PORTS-1:0] input_step;
-      logic [PORTS-1:0] output_step;
-      input_step = '0;
-      output_step = '0;
-      for (int p = 0; p < PORTS; p++) begin
-        matched[p][(k + PORTS - p) % PORTS] = shifted[p][(k + PORTS - p) % PORTS]
-                                           && !input_used[p] && !output_used[(k + PORTS - p) % PORTS];
-        input_step[p] = matched[p][(k + PORTS - p) % PORTS];
-        output_step[(k + PORTS - p) % PORTS] = matched[p][(k + PORTS - p) % PORTS];
-      end
-      input_used = input_used | input_step;
-      output_used = output_used | output_step;
-    end
-
     for (int p = 0; p < PORTS; p++) begin
-      for (int o = 0; o < PORTS; o++) begin
-        match[p][o] = 1'b0;
-        for (int d = 0; d < PORTS; d++) begin
-          match[p][o] = match[p][o] | (first_diagonal[d] && matched[p][(o + PORTS - d) % PORTS]);
-        end
+      match[p] = '0;
+      for (int s = 0; s < PORTS; s++) begin
+        match[p] = match[p] | (matched[s][p] & {PORTS{first_diagonal[s]}});
       end
     end
   end

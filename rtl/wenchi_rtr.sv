@@ -215,6 +215,7 @@ module wenchi_rtr
   logic [HEADS-1:0]               choice_adaptive;
   logic [HEADS*2-1:0]             head_vcs;
   logic [HEADS-1:0]               credit_available;
+  logic [HEADS-1:0]               credit_held;
   logic [PORTS-1:0]               space;
   logic [HEADS-1:0]               sa_request;
   logic [HEADS*3-1:0]             sa_port;
@@ -265,7 +266,9 @@ module wenchi_rtr
     .va_grant            (head_grant),
     .va_port             (choice_ports),
     .va_vc               (head_vcs),
-    .credit_available    (credit_available),
+    .returns             (credit_valid),
+    .return_vcs          (credit_vc),
+    .credit_held         (credit_held),
     .space               (space),
     .sa_request          (sa_request),
     .sa_port             (sa_port),
@@ -376,7 +379,6 @@ module wenchi_rtr
   logic [PORTS-1:0]     table_send_valid;
   logic [FLOW_BITS-1:0] table_send_flow [PORTS];
   logic [HEADS-1:0]     free;
-  logic [HEADS-1:0]     credit_held;
   logic [1:0]           credit_vcs [PORTS];
   logic [PORTS-1:0]     grant_valid;
   logic [FLOW_BITS-1:0] grant_flow [PORTS];
