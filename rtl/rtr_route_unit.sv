@@ -106,39 +106,19 @@ module rtr_route_unit
   logic [VCS-1:0] last_refresh;
   logic [VCS-1:0] slot;
   logic           lookup;
-  logic [13:0]    source;
+  logic [FLOW_BITS-1:0] flow;
   logic [5:0]     lookup_mask;
   logic [2:0]     lookup_escape;
+  logic           lookup_single;
 
-  always_comb begin
-    logic [VCS-1:0] pending;
-    logic [6:0] dest;
+  // unknown destinations go to the host port on VC 3
+  function automatic logic [9:0] table_read(input logic [6:0] dest, input logic responding);
     logic hit;
     logic [5:0] mask;
     logic [2:0] escape;
-    pending = head_waiting & ~routed;
-    if (pending != '0) begin
-      slot = first_4(pending);
-      lookup = 1'b1;
-      source = front_head[encode_4(slot)];
-    end else if (bypass_head != '0) begin
-      slot = bypass_head;
-      lookup = 1'b1;
-      source = arrival_head;
-    end else if (landing_head != '0) begin
-      slot = landing_head;
-      lookup = 1'b1;
-      source = landing_fields;
-    end else begin
-      slot = rotate_4(head_waiting & routed, last_refresh);
-      lookup = 1'b0;
-      source = front_head[encode_4(slot)];
-    end
-    read_valid = (slot != '0);
-    read_vc = slot;
-    read_flow = source[FLOW_LSB +: FLOW_BITS];
-
-    dest = source[DEST_LSB +: 7];
+    logic [5:0] result_mask;
+    logic [2:0] result_escape;
+    logic single;
     hit = 1'b0;
     mask = '0;
     escape = '0;
@@ -149,18 +129,63 @@ module rtr_route_unit
         escape = entry_escape[e];
       end
     end
-
-    // unknown destinations go to the host port on VC 3
-    if ((slot & response) != '0) begin
-      lookup_mask = 6'(1 << HOST_PORT);
-      lookup_escape = 3'(HOST_PORT);
+    if (responding) begin
+      result_mask = 6'(1 << HOST_PORT);
+      result_escape = 3'(HOST_PORT);
     end else if (hit && (escape <= 3'd5)) begin
-      lookup_mask = mask;
-      lookup_escape = escape;
+      result_mask = mask;
+      result_escape = escape;
     end else begin
-      lookup_mask = '0;
-      lookup_escape = 3'(HOST_PORT);
+      result_mask = '0;
+      result_escape = 3'(HOST_PORT);
     end
+    single = (result_mask != '0) && ((result_mask & (result_mask - 1'b1)) == '0);
+    return {single, result_mask, result_escape};
+  endfunction
+
+  // the table is read for each kind of head in parallel, and the slot
+  // picks one result
+  always_comb begin
+    logic [VCS-1:0] pending;
+    logic [VCS-1:0] front_slot;
+    logic [13:0]    front_source;
+    logic [9:0]     front_entry;
+    logic [9:0]     arrival_entry;
+    logic [9:0]     landing_entry;
+    logic [9:0]     entry;
+    pending = head_waiting & ~routed;
+    front_slot = first_4(pending);
+    front_source = front_head[encode_4(front_slot)];
+    front_entry = table_read(front_source[DEST_LSB +: 7], (front_slot & response) != '0);
+    arrival_entry = table_read(arrival_head[DEST_LSB +: 7], (bypass_head & response) != '0);
+    landing_entry = table_read(landing_fields[DEST_LSB +: 7], (landing_head & response) != '0);
+    if (pending != '0) begin
+      slot = front_slot;
+      lookup = 1'b1;
+      flow = front_source[FLOW_LSB +: FLOW_BITS];
+      entry = front_entry;
+    end else if (bypass_head != '0) begin
+      slot = bypass_head;
+      lookup = 1'b1;
+      flow = arrival_head[FLOW_LSB +: FLOW_BITS];
+      entry = arrival_entry;
+    end else if (landing_head != '0) begin
+      slot = landing_head;
+      lookup = 1'b1;
+      flow = landing_fields[FLOW_LSB +: FLOW_BITS];
+      entry = landing_entry;
+    end else begin
+      slot = rotate_4(head_waiting & routed, last_refresh);
+      lookup = 1'b0;
+      flow = front_head[encode_4(slot)][FLOW_LSB +: FLOW_BITS];
+      entry = front_entry;
+    end
+    read_valid = (slot != '0);
+    read_vc = slot;
+    read_flow = flow;
+    lookup_single = entry[9];
+    lookup_mask = entry[8:3];
+    lookup_escape = entry[2:0];
   end
 
   logic [5:0]  route_mask [VCS];
@@ -287,8 +312,6 @@ module rtr_route_unit
   logic       fast_adaptive;
 
   always_comb begin
-    logic single;
-    single = (lookup_mask != '0) && ((lookup_mask & (lookup_mask - 1'b1)) == '0);
     fast_valid = 1'b0;
     fast_port = encode_6(lookup_mask);
     fast_vc = '0;
@@ -303,7 +326,7 @@ module rtr_route_unit
       fast_valid = 1'b1;
       fast_port = read_port;
       fast_vc = read_pin_vc;
-    end else if (single && ((lookup_mask & congested_now) == '0)) begin
+    end else if (lookup_single && ((lookup_mask & congested_now) == '0)) begin
       fast_valid = 1'b1;
       fast_adaptive = 1'b1;
     end
