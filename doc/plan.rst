@@ -32,13 +32,13 @@ Units
      - reference-clock timer and its tick synchronizer
    * - ``u_vca``, ``u_swa``
      - ``rtr_vc_alloc``, ``rtr_sw_alloc``
-     - round-robin VC allocator, wavefront switch allocator
+     - round-robin VC allocator and the output VC ownership bits, wavefront switch allocator
    * - ``u_xbar``
      - ``rtr_crossbar``
      - 6x6 crossbar, 128 bits
    * - ``u_out[0..5]``
      - ``rtr_output_port``
-     - output register, two-flit skid buffer, output VC ownership, ready hold
+     - output register, two-flit skid buffer, ready hold
    * - ``u_cfg``
      - ``rtr_config``
      - configuration packets from the host input, status registers
@@ -70,6 +70,8 @@ Pipeline and latency
 
 A flit taken at the rx pins is in IR at that edge and reaches the output register at the sixth edge after it, so the receiver takes it at the seventh. The stage list therefore gives 7 cycles from transfer to transfer. A head that finds its queue empty is bypassed into the front register, and its table lookup is done in the same cycle as BW, so a head that meets no contention takes 6 cycles. A head that has no choice to make between ports gets its route choice in its lookup cycle and skips RS. These are a head on VC 3, a pinned head, and a head with a single candidate that is not congested, and they take 5 cycles. A head that lands from the macro is looked up in the cycle it lands in the same way. The limit is 8 cycles. The plan holds to the 7 of the full stage list, which keeps one stage in reserve for timing, so no stage is added on this path without removing another.
 
+A flit that is bypassed into its front register bids for the switch from the next cycle, not in BW, so the input register starts no allocation path. A head loses nothing by this, because it passes VA before it bids, and a body flit that finds its VC empty leaves one cycle later than it could.
+
 While ``P_tx_ready`` is low the output register holds its flit. The switch allocator sees ready one cycle late through a register, so up to two flits granted before it saw the change are already on their way, and the output port keeps them in a two-flit skid buffer. Without it a flit would be lost whenever ready falls with a flit in ST.
 
 Buffers and credits
@@ -88,7 +90,7 @@ A VC must send on consecutive cycles. SA grants a VC on the count of flits alrea
 
 The VCs must supply more than the input's switch slot takes. With the fabric's mix the mean packet is 3 flits, carried in 5 cycles, or 0.6 flits per cycle per VC. The workload sends on the three adaptive VCs, which supply 3 × 0.6 = 1.8 flits per cycle, above the one flit that an input can send. With single-flit packets alone a VC carries one flit in three cycles and three VCs supply 1.0, before any loss in allocation. That figure is reported without a target.
 
-The allocators must match well enough. At 0.70 flits per cycle in 3-flit packets an output needs 0.23 head grants per cycle, well within VA's one. The narrow point is the switch. When each input offers one request to a random output, a single pass of a separable allocator serves 1 − (5/6)^6 = 0.665 of the outputs, which is below the target. SA therefore offers every VC that has a flit, an allocated output VC, a credit and room at the output, and forms a 6x6 matrix of inputs and outputs from these requests. A wrapped wavefront settles the matrix in one cycle. Its six diagonals each hold one cell of every input and of every output, so the cells of one diagonal never conflict, and the diagonals are granted one after another, each against the inputs and outputs that the earlier ones took. The result is a maximal matching. The diagonal taken first rotates every cycle, which keeps the inputs and outputs fair. Each input then sends on the VC of the matched pair, its rotating pick first when several of its VCs ask for the same output. The macro read address follows from the grant in the same cycle, so this path ends at the macro's address pins. The workload run measures the result (``FIGURE throughput``).
+The allocators must match well enough. At 0.70 flits per cycle in 3-flit packets an output needs 0.23 head grants per cycle, well within VA's one. The narrow point is the switch. When each input offers one request to a random output, a single pass of a separable allocator serves 1 − (5/6)^6 = 0.665 of the outputs, which is below the target. SA therefore offers every VC that has a flit, an allocated output VC, a credit and room at the output, and forms a 6x6 matrix of inputs and outputs from these requests. A wrapped wavefront settles the matrix in one cycle. Its six diagonals each hold one cell of every input and of every output, so the cells of one diagonal never conflict, and the diagonals are granted one after another, each against the inputs and outputs that the earlier ones took. The result is a maximal matching. The diagonal taken first rotates every cycle, which keeps the inputs and outputs fair. Each input then sends on the VC of the matched pair, its rotating pick first when several of its VCs ask for the same output. A configuration or drop flit takes its input's switch slot without the allocator. That slot is decided from registers, and after it the next slot goes to the input's data VCs if one of them has a flit and an output VC. The macro read address follows from the grant in the same cycle, so this path ends at the macro's address pins. The workload run measures the result (``FIGURE throughput``).
 
 Congestion averaging
 --------------------
@@ -195,8 +197,8 @@ The register count follows from the units. The flops are ``SDFHx1`` scan flops o
      - per instance
      - flops
    * - ``u_in`` (6)
-     - input register 143, front registers 512, queue state 96
-     - 4,506
+     - input register 143, front registers 512, queue state 97
+     - 4,512
    * - ``u_route`` (6)
      - table 64 × 10, per VC candidates, choice and wait counter 124, pointer 3
      - 4,602
@@ -204,19 +206,19 @@ The register count follows from the units. The flops are ``SDFHx1`` scan flops o
      - 128 × 46
      - 5,888
    * - ``u_out`` (6)
-     - output register 131, skid buffer 262, credit and release outputs 12, VC ownership 24, ready 1
-     - 2,580
+     - output register 131, skid buffer 262, credit and release outputs 12, ready 1
+     - 2,436
    * - ``u_cong``
      - counts, flags, states, interval counters
-     - 318
+     - 342
    * - ``u_vca``, ``u_swa``, ``u_cfg``, ``u_timer``
-     - pointers, registers, counters, timer
-     - 132
+     - pointers, VC ownership 24, registers, counters, timer
+     - 156
    * - total
      -
-     - 18,026
+     - 17,936
 
-The flops take 18,026 × 0.3645 = 6,570 um2. With the logic, about 960 hold buffers at the macro inputs and the repair buffers, the cells come to about 11,900 um2, and with the 12 macros (12 × 8.36 × 33.6 = 3,371 um2) at the 46% starting utilization the core needs (11,900 + 3,371) / 0.46 = 33,200 um2. At an aspect of 1.4 that is about 216 um wide and 154 um tall. ``DEST_ENTRIES`` moves the count by 6 × 10 = 60 flops per entry. At 32 entries the estimate falls to 16,110 flops and about 208 by 149 um, and at 96 entries it rises to 19,950 flops and about 223 by 160 um.
+The flops take 17,936 × 0.3645 = 6,538 um2. With the logic, about 960 hold buffers at the macro inputs and the repair buffers, the cells come to about 11,900 um2, and with the 12 macros (12 × 8.36 × 33.6 = 3,371 um2) at the 46% starting utilization the core needs (11,900 + 3,371) / 0.46 = 33,200 um2. At an aspect of 1.4 that is about 216 um wide and 154 um tall. ``DEST_ENTRIES`` moves the count by 6 × 10 = 60 flops per entry. At 32 entries the estimate falls to 16,020 flops and about 208 by 149 um, and at 96 entries it rises to 19,860 flops and about 223 by 160 um.
 
 *The cell count and cell area of the first synthesis are entered here from the run.*
 
@@ -266,7 +268,7 @@ There are no other crossings. The core reset does not reach the reference domain
 
 ASAP7 has no scan flop with an asynchronous reset. Core control registers therefore take the synchronized reset as a synchronous input, and datapath registers have no reset. The two stages of each reset synchronizer are the kit's ``DFFASRHQNx1``, which asserts at once and has no scan input. These four flops stay out of the chains, and ``test_mode`` bypasses them. Because the core registers clear only at the first edge after the synchronizer output falls, ``P_rx_ready``, ``P_tx_valid``, ``P_rx_credit_valid`` and ``P_rx_release_valid`` are gated with ``rst_n`` at the pin side of their registers. These outputs fall with ``rst_n``, and when it rises the gates change nothing, because the registers behind them are still cleared.
 
-Scan uses 16 chains on ``clk`` and one on ``ref_clk``, stitched in placement order and shifted at 100 MHz. With the estimate above a ``clk`` chain holds about 18,026 / 16 = 1,127 flops, so a load takes about 11.3 us. The ``ref_clk`` chain holds the timer's four flops. The test enable of every ``rtr_clock_gate`` is tied to ``scan_en``, so every gated clock runs during shift. The wide registers that load rarely are gated per entry or per register: the destination-table entries, the front registers, the output and skid registers, and the flow-table entries.
+Scan uses 16 chains on ``clk`` and one on ``ref_clk``, stitched in placement order and shifted at 100 MHz. With the estimate above a ``clk`` chain holds about 17,936 / 16 = 1,121 flops, so a load takes about 11.2 us. The ``ref_clk`` chain holds the timer's four flops. The test enable of every ``rtr_clock_gate`` is tied to ``scan_en``, so every gated clock runs during shift. The wide registers that load rarely are gated per entry or per register: the destination-table entries, the front registers, the output and skid registers, and the flow-table entries.
 
 Floorplan
 ---------
@@ -364,11 +366,14 @@ The macros have only a typical view, which sign-off derates by 10%, giving 240 p
 
 The long paths inside the block are these:
 
-* the credit-to-choice loop, from a credit register at one edge through the VC count, the port total and the congested flag to the choice registers of the 24 heads at every edge, in one cycle across the whole width
+* the credit-to-choice loop, from a credit register at one edge to the choice registers of the 24 heads at every edge, in one cycle across the whole width
+* the VC allocation, from the choice registers and the heads' flow-table views to the grant and the ownership bits
 * the flow-table check and update around VA, with up to six grants forwarded into the check of the next cycle
 * the release forwarding, from the release input register through the table to the release output register of the arrival port
 * the crossbar, from each front register to the output register at the far edge
 * the switch allocation, from the request counts to the macro read address
+
+A path of 24 cells at the slow corner already exceeds the period, so every register-to-register path is held to about 20 cells, and fewer where its ends are far apart (the allocation paths that cross the block carry about 480 ps of repeaters). Three rules keep the long paths within this. A returned credit only selects between next values worked out from registers, for a return and for none: the VC counts, port totals and congested flags in the congestion unit, the free-VC check and assigned VC in the VC allocator, and the credit check of each switch request. The output VC ownership bits are kept in the VC allocator, next to the grant that sets them, and no output port holds them. The switch allocator settles its wavefront for all six starting diagonals at once and lets the rotation pick one result, and the route unit reads its destination table for each kind of head in parallel.
 
 Static IR drop
 --------------
