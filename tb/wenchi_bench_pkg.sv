@@ -1493,6 +1493,9 @@ package wenchi_bench_pkg;
         write_entry(3, 1'b0, d, (d % 7) != 6, 6'((1 << ((d + 1) % 6)) | (1 << (d % 6))), 3'((d + 2) % 6), 2);
       tick(400);
 
+      // writes to one entry on two VCs may execute in either order, so the table write ends before the race below
+      wait_config_idle();
+
       // writes that must change nothing
       write_entry(7, 1'b0, 10, 1'b1, 6'b001000, 3'd3, 1);
       write_entry(0, 1'b1, DEST_ENTRIES, 1'b1, 6'b000010, 3'd1, 1);
