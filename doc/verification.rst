@@ -149,7 +149,7 @@ The protocol model chapter's findings are named PM-1 to PM-4.
      - DR-5, PM-3
      -
 
-The runs take about 12 seconds together on the RTL, 5 of them in ``workload``.
+The runs take about 9 to 12 seconds together on the RTL, 3 to 5 of them in ``workload``.
 
 Throughput figure
 -----------------
@@ -166,7 +166,7 @@ Results
 
 The sign-off command runs every bench run with the simulator seed 1, whatever its own ``--seed``, so three seeds of ``signoff run --only lock,design,bench`` give one result three times. The bench was also run with ``+verilator+seed+2`` and ``+verilator+seed+3``.
 
-.. list-table:: Bench runs on the RTL of commit 20fb991 (Verilator 5.046), seeds 1, 2 and 3
+.. list-table:: Bench runs of commit 11818ab on the RTL of commit 6251a40 (Verilator 5.046), seeds 1, 2 and 3
    :header-rows: 1
 
    * - run
@@ -175,8 +175,8 @@ The sign-off command runs every bench run with the simulator seed 1, whatever it
      - figure or first failure
    * - ``workload``
      - pass, pass, pass
-     - 2.9 to 5.2 s
-     - throughput 0.712, 0.714, 0.710 (153,733 flits in 36,000 cycles on seed 1)
+     - 3.0 to 5.5 s
+     - throughput 0.713, 0.715, 0.710 (154,020 flits in 36,000 cycles on seed 1)
    * - ``single_flit``
      - pass, pass, pass
      - 1.0 to 1.8 s
@@ -187,16 +187,18 @@ The sign-off command runs every bench run with the simulator seed 1, whatever it
      - 5 cycles
    * - ``congestion``, ``flow_order``, ``config``, ``core_reset``, ``ref_reset``, ``ready_toggle``, ``protocol_errors``, ``pin_after_late_grant``
      - pass, pass, pass
-     - 0.1 to 0.8 s each
+     - 0.1 to 1.1 s each
      -
    * - ``release_return_path``
      - fail, fail, fail
      - 0.1 s
      - the return pass of flow 5 waited 300 cycles for link2's releases, so the protocol model chapter's PM-1 path cannot complete
 
-The runs took 7.5 s together in the sign-off command, and 10 to 12 s when run four at a time.
+The runs took 8.7 to 10.0 s together in the three sign-off runs, and the bench check 42 to 46 s with its build. The lock check passes in the checkout.
 
 The failure of ``release_return_path`` is not a fault of the RTL. Its return pass is a third run of flow 5 (host to link 2, host to link 0, link 2 to link 0), and the Interface chapter makes a head that needs a third run wait until the older run is released. In the three-router path of the protocol model chapter, the older run is the first pass toward the next router, whose release depends on the delivery of this same return pass, so the path deadlocks. The RTL follows the Interface chapter here. The rest of the run passes once link 2's releases are returned: the releases on link 0 go one to ``host_rx_release`` and one to ``link2_rx_release``, and the end counts are 33 and 1. The two-run rule and the protocol model's path must be reconciled in the specification, and the run stays failing until then.
+
+On the RTL of commit 6251a40 with seed 2, ``config`` failed once on the bench's side. The table write of entry 30 on host VC 2 executed after six racing writes of the same entry on VC 1, which is legal, and the bench's version history had assumed the order of acceptance. The run now lets the VC 2 writes finish first, and seeds 1 to 6 pass.
 
 On the RTL of commit 0b9f7be, ``core_reset`` and ``ready_toggle`` also failed on pinned flows whose heads left by the default route. Those heads had waited longer than ``PIN_WAIT`` (100 in ``core_reset`` at that time, 512 elsewhere), so the moves were legal pin timeouts, and the bench was corrected as described above. ``config`` failed there because ``DEST_ENTRIES`` still defaulted to 64, which commit 20fb991 fixed.
 
@@ -205,9 +207,9 @@ On the RTL of commit 0b9f7be, ``core_reset`` and ``ready_toggle`` also failed on
 Coverage and mutants
 --------------------
 
-Both checks need every run to pass, so the sign-off command refuses them while ``release_return_path`` fails. They were run on a scratch copy of commit dc986b2 in which that run's one expectation prints instead of failing. The figures below are from that copy, and they are not a sign-off result.
+Both checks need every run to pass, so the sign-off command refuses them while ``release_return_path`` fails. They were run on scratch copies of the bench in which that run's one expectation prints instead of failing. The figures below are from that copy, and they are not a sign-off result.
 
-.. list-table:: Coverage over the twelve runs (scratch copy, RTL of commit 20fb991)
+.. list-table:: Coverage over the twelve runs (scratch copy of commit dc986b2, RTL of commit 20fb991)
    :header-rows: 1
 
    * - measure
@@ -222,7 +224,58 @@ Both checks need every run to pass, so the sign-off command refuses them while `
 
 The points left are the saturation of ``pin_timeouts`` and ``escape_moves`` at 65,535, the saturation of the cycle count of an averaging interval, and ``test_mode`` in the reset synchronizer. The first would take 65,535 events, the second a reference clock stopped for much longer than any run, and the third a scan-mode run, so none is worth a run of its own. The in-flight limit of 255, the zero operands and a configuration head of length 0, which the failing runs had left uncovered before, are now reached.
 
-The mutant check on the same scratch copy is recorded below when it has finished.
+The mutant check ran at the command's default draw and took about 850 s. The first run found mutant 16, which the congestion run now catches by setting each link alone.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - bench (scratch copy of)
+     - RTL
+     - all modules
+     - control logic
+   * - dc986b2
+     - 20fb991
+     - 20 of 30
+     - 16 of 20
+   * - 6e4b122
+     - 509329a
+     - 22 of 30
+     - 16 of 20
+   * - required
+     -
+     - 26
+     - 14
+
+.. list-table:: Survivors of the second run
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - number
+     - change
+     - reading
+   * - 2
+     - ``rtr_vc_alloc``: one pair of heads always taken as the same flow
+     - costs a head at most a cycle, which no check times
+   * - 7
+     - ``rtr_clock_gate``: one table entry of input 3 clocked on the falling edge
+     - the write lands half a cycle early, inside the window that the route check accepts
+   * - 8
+     - ``rtr_output_port``: a valid bit stuck in an output register's space count
+     - no visible loss of order or data, only of throughput
+   * - 18, 25
+     - ``rtr_flow_table``: a room bit and an in-flight bit inverted
+     - seen only near the in-flight limit with grants of the flow in the same cycle
+   * - 19
+     - ``rtr_vc_alloc``: an input of the VC grant's OR chain stuck at 0
+     - at most one head wins an output, so the chain's other input is always zero
+   * - 24, 26
+     - ``rtr_flow_table``: a stored output bit and a stored pin VC bit of one flow
+     - each changes one bit of one flow's entry, and the bench's traffic rarely gives that flow a second run or an adaptive pin
+   * - 95, 104, 109, 111 (control)
+     - ``rtr_flow_table``: the shift from the newer to the older run, and ``rtr_interval_timer``: a reset value of the tick count
+     - the shift is reached only in ``release_return_path`` and the pin move cases, and the bench does not time the first interval after a reset
+
+The all-modules draw is below its bar. Most survivors change timing by a cycle or lie in flow-table state that only two runs of one flow reach, and better tests for them are open. Both checks must be repeated on the committed bench once every run passes.
 
 Weak and missing checks
 -----------------------
