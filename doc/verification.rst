@@ -202,12 +202,12 @@ On the RTL of commit 6251a40 with seed 2, ``config`` failed once on the bench's 
 
 On the RTL of commit 0b9f7be, ``core_reset`` and ``ready_toggle`` also failed on pinned flows whose heads left by the default route. Those heads had waited longer than ``PIN_WAIT`` (100 in ``core_reset`` at that time, 512 elsewhere), so the moves were legal pin timeouts, and the bench was corrected as described above. ``config`` failed there because ``DEST_ENTRIES`` still defaulted to 64, which commit 20fb991 fixed.
 
-``tests/xcheck.sh`` passes on commit 20fb991, with 4,312 signal checks and none unknown. On commit 0b9f7be it failed with ``P_tx_vc`` unknown on all six ports after reset, which commit acb9da9 fixed by resetting the output VC registers. With ``-DXCHECK_FLOAT_RESET`` it still fails as intended.
+``tests/xcheck.sh`` cannot run on commit 6251a40, so it fails. Icarus stops at elaboration on ``rtl/rtr_flow_table.sv`` line 128 (``Array index expressions must be constant here``), a nonblocking write to ``group_owes[p][g]`` inside loops over ``p`` and ``g`` in a clocked block. The check passed on commit 20fb991, with 4,312 signal checks and none unknown. On commit 0b9f7be it failed with ``P_tx_vc`` unknown on all six ports after reset, which commit acb9da9 fixed by resetting the output VC registers. With ``-DXCHECK_FLOAT_RESET`` it still fails as intended.
 
 Coverage and mutants
 --------------------
 
-Both checks need every run to pass, so the sign-off command refuses them while ``release_return_path`` fails. They were run on scratch copies of the bench in which that run's one expectation prints instead of failing. The figures below are from that copy, and they are not a sign-off result.
+Both checks need every run to pass, so the sign-off command refuses them while ``release_return_path`` fails. They were run on scratch copies of the bench in which that run's one expectation prints instead of failing. The figures below are from those copies, and they are not a sign-off result.
 
 .. list-table:: Coverage over the twelve runs (scratch copy of commit dc986b2, RTL of commit 20fb991)
    :header-rows: 1
