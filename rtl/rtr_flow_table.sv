@@ -116,6 +116,15 @@ module rtr_flow_table
     end
   end
 
+  // groups that owe, one OR per group of eight flows
+  logic [PORTS-1:0][GROUPS-1:0] group_owes_next;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_owes_port
+    for (genvar g = 0; g < GROUPS; g++) begin : g_owes_group
+      assign group_owes_next[p][g] = |owes[p][g * 8 +: 8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < PORTS; p++) begin
@@ -124,9 +133,7 @@ module rtr_flow_table
       end
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        for (int g = 0; g < GROUPS; g++) begin
-          group_owes[p][g] <= (owes[p][g * 8 +: 8] != '0);
-        end
+        group_owes[p] <= group_owes_next[p];
         if (send_valid[p]) begin
           last_group[p] <= group_pick[p];
         end
