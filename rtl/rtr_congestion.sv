@@ -23,8 +23,8 @@ module rtr_congestion
 
   localparam int COUNT_BITS = 15;
 
-  // counter steps as gates, so that synthesis does not fold the late
-  // select of the step into the carry chain
+  // up and down steps as separate gates, so that the late select of the
+  // step comes after them and not ahead of a shared adder
   function automatic logic [7:0] step_up(input logic [7:0] value);
     logic carry;
     carry = 1'b1;

@@ -63,8 +63,8 @@ module rtr_input_port
 
   flit_t front_flit [VCS];
 
-  // queue counter steps as gates, so that synthesis does not fold the late
-  // select of the step into the carry chain
+  // up and down steps as separate gates, so that the late select of the
+  // step comes after them and not ahead of a shared adder
   function automatic logic [7:0] step_up(input logic [7:0] value);
     logic carry;
     carry = 1'b1;
@@ -201,9 +201,9 @@ module rtr_input_port
     end
   end
 
-  // one switch slot a cycle. A VC that executes configuration or drops a
+  // one switch slot a cycle. a VC that executes configuration or drops a
   // flit takes it, except just after such a slot while a data VC is ready.
-  // The choice rests on registers only, so that the credits reach the
+  // the choice rests on registers only, so that the credits reach the
   // switch allocator without passing through it
   logic           local_slot;
   logic           local_last;

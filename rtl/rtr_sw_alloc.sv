@@ -43,7 +43,7 @@ module rtr_sw_alloc
 
   // wrapped wavefront: the cells of one diagonal share no input and no
   // output, so the diagonals are settled one after another, starting
-  // from a diagonal that rotates every cycle. The matrix is settled for
+  // from a diagonal that rotates every cycle. the matrix is settled for
   // every starting diagonal at once and the rotation picks one result,
   // which keeps the rotation off the front of the chain
   logic [PORTS-1:0] first_diagonal;

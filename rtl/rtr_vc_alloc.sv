@@ -64,7 +64,7 @@ module rtr_vc_alloc
   assign held_padded = {8'd0, credit_held};
 
   // the adaptive VC of each port handed out at a grant: the lowest free one
-  // that holds a credit. Both cases of the port's credit input are worked
+  // that holds a credit. both cases of the port's credit input are worked
   // out from registers, and the credit itself only picks one
   logic [7:0] port_free;
   logic [7:0] port_gain;
@@ -170,9 +170,9 @@ module rtr_vc_alloc
     end
   end
 
-  // output VC ownership, from the head's grant to its tail's grant. It is
-  // kept here rather than at the output ports, so that the grant does not
-  // cross the block in the cycle it is made
+  // output VC ownership, from the head's grant to its tail's grant, kept
+  // here rather than at the output ports so that the grant does not cross
+  // the block in the cycle it is made
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owned <= '0;
