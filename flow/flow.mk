@@ -97,11 +97,12 @@ ci-place: $(PLACED_ODB)
 	  echo "ci-place: the constraints name objects that are not in the design"; exit 1; fi
 
 # floorplan and scan targets on the placed database
-check-floorplan: $(PLACED_ODB)
+# these read the database as it stands and never start the flow
+check-floorplan:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/tests/check_floorplan.py $(PLACED_ODB)
 
 # the check must reject a pin on the wrong side
-check-floorplan-bad: $(PLACED_ODB)
+check-floorplan-bad:
 	@if $(FLOW_PYTHON) $(FLOW_ROOT)/tests/check_floorplan.py \
 	  --case $(FLOW_ROOT)/tests/cases/pin_wrong_side.def $(PLACED_ODB); then \
 	  echo "check-floorplan-bad: the bad case passed"; exit 1; \
@@ -124,6 +125,7 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
 
 flow-image: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(FLOW_ROOT)/runs
 	echo 'read_db $<; write_def $(FLOW_RESULTS)/3_place.def' > $(FLOW_RESULTS)/write_def.tcl
 	openroad -exit -no_splash $(FLOW_RESULTS)/write_def.tcl
 	$(PYTHON_EXE) $(FLOW_ROOT)/flow/image.py $(FLOW_RESULTS)/3_place.def \

@@ -109,6 +109,25 @@ period leaves after uncertainty, so no placement or sizing closes groups 1 and
 south edge and the links on the west and east edges as planned, so the
 crossbar and allocation paths span the block by design.
 
+CI checks
+---------
+
+On the database after global placement, flow/ci_place.tcl passed (no
+check_setup warning, no constraint name unmatched, 12 fixed and legal macros,
+every supply pin on a net, both grids connected) in 5 minutes 17 seconds on 4
+threads, and tests/check_floorplan.py passed every target in 9 seconds. With the
+case tests/cases/pin_wrong_side.def it failed, as it must::
+
+   case  link0_rx_flit[5] moved to M6 at 1.00, 0.75 of the die
+   MISS  pins: link0 (288) all on the west edge, found ['east', 'west']
+   check_floorplan: 2 misses
+
+The flow up to global placement took 72 minutes from the RTL (synthesis 27,
+floorplan 8, placement to the end of global placement 37), far beyond the
+20 minutes that CI allows. Within that budget CI can only rely on the stage
+hashes: when the RTL, constraints and flow are unchanged, the stages are reused
+from the build folder and only the checks run (about 6 minutes).
+
 Not checked
 -----------
 
@@ -117,4 +136,5 @@ Global routing was not run, so the congestion figure is the placer's estimate.
 No timing repair was tried at placement; the r02 figures are repair_design
 only. The placement was run a second time by a mistake in the stage hashes
 (a reporting script was counted as an input of placement); flow.mk no longer
-counts the reporting scripts.
+counts the reporting scripts. The picture (wenchi_rtr_place.png) and the CI
+checks are from that second run, the timing figures from the first.
