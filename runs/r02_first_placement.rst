@@ -137,4 +137,4 @@ No timing repair was tried at placement; the r02 figures are repair_design
 only. The placement was run a second time by a mistake in the stage hashes
 (a reporting script was counted as an input of placement); flow.mk no longer
 counts the reporting scripts. The picture (wenchi_rtr_place.png) and the CI
-checks are from that second run, the timing figures from the first.
+checks are from that second run, which gave exactly the same figures.
