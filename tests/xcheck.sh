@@ -11,4 +11,6 @@ files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["
 iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb "$@" $files \
   rtl/macros/fakeregfile_128x64.sv tb/asap7_icg.v tb/xcheck_tb.sv
 vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
-test "$(tail -n 1 "$out/xcheck.log")" = "XCHECK PASS"
+# vvp adds a line of its own after $finish, so the verdict is found by content
+grep -qx "XCHECK PASS" "$out/xcheck.log"
+! grep -q "XCHECK FAIL" "$out/xcheck.log"
