@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan of ``wenchi_rtr`` was reviewed against the specification before design work. Each finding below is a fault shown by a concrete case, and the plan carries its fix. The rows marked IF are changes that the chapter Interface makes beyond the plan, given in the same form.
+The plan of ``wenchi_rtr`` was reviewed against the specification before design work, and the later changes of the architecture are entered here in the same form. Each finding below is a fault shown by a concrete case, and the design carries its fix unless the row says otherwise. DR-1 to DR-12 come from the review of the plan, IF-1 to IF-4 from the chapter Interface where it goes beyond the plan, and PM-1 to PM-4 from the chapter Protocol models. DR-13 to DR-21 come from the bench, the first synthesis (run r01) and the first placement (run r02).
 
-Bench runs are named by their ``+test`` argument, the protocol models run with ``make model``, the floorplan check is ``tests/check_floorplan.py``, and flow runs are the placement and routed run records in ``runs/``. A row is covered when its test or run exists and passes. Otherwise it is open.
+Bench runs are named by their ``+test`` argument, and a bench run counts as passing when the latest results of the chapter Verification say so. Those results are for the RTL of commit 6251a40, and the RTL has since changed only in the form of the flow table's owed-group flags and in comments (commits 3d50aab and 443decb). The protocol models run with ``make model`` and count as passing by the results of the chapter Protocol models. The floorplan check is ``tests/check_floorplan.py``. A flow figure counts only when a run record gives it. A row is covered when every test and run that it names exists and passes, and open otherwise.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 30 30 16 8
+   :widths: 6 7 30 30 17 10
 
    * - id
      - severity
@@ -20,96 +20,172 @@ Bench runs are named by their ``+test`` argument, the protocol models run with `
      - The core resets in mid-traffic and a port partner does not. The partner's credits toward the router stay short for good, so a full VC 3 queue leaves the escape VC dead. Its pins never release, a packet cut in mid-way is misframed after release, and transit packets right after release meet invalid tables.
      - Port partners share the core reset, and a partner's low ready only stalls the channel. The link and memory ports keep ``rx_ready`` low after reset until a configuration write enables them.
      - ``+test=core_reset``
-     - open
+     - covered
    * - DR-2
      - high
      - Four routers in a ring each pin a flow clockwise on VC 0 with every VC 0 queue full. Each head is pinned to a VC with no credit and cannot use VC 3, so the ring deadlocks.
      - A pinned head that has waited ``PIN_WAIT`` cycles takes the escape port on VC 3, the pin moves there, and ``pin_timeouts`` counts it.
-     - ``make model`` (deadlock), ``+test=flow_order``
-     - open
+     - ``+test=flow_order`` (blocked pinned VC). The message model is too small to form the ring.
+     - covered
    * - DR-3
      - high
      - A head of flow F arrives on VC 3 while F is pinned to an adaptive VC. The escape rule and the pin rule contradict each other, and either one breaks order or the escape network's independence.
      - A head on VC 3 always takes the escape port on VC 3 and moves the pin, and ``escape_moves`` counts it.
-     - ``make model``, ``+test=flow_order``
-     - open
+     - ``make model`` (``message_escape_keeps_pin`` fails without the fix), ``+test=flow_order``
+     - covered
    * - DR-4
      - high
      - Flow F runs from cube A to D. P1 goes via B, which releases it when it leaves B's buffer, and P2 then goes via C and reaches D's memory before P1.
      - Releases are per packet, separate from credits, and are chained back along the path from the destination's controller.
-     - ``make model`` (order), ``+test=flow_order`` (slow receiver release)
-     - open
+     - ``make model`` (``message_hop_release`` fails without the fix), ``+test=flow_order`` (slow receiver release)
+     - covered
    * - DR-5
      - high
      - Two heads of flow F arrive on two host VCs one cycle apart. The second reads the entry at RC before the first one's grant writes it, and F is granted on two ports.
      - The pin is checked in the VA cycle against the table as updated by every earlier grant, and at most one head of a flow is granted in a cycle.
-     - ``make model`` (pipeline), ``+test=flow_order``
-     - open
+     - ``make model`` (``pipeline_no_va_check``, ``pipeline_two_grants``), ``+test=flow_order``, ``+test=pin_after_late_grant``
+     - covered
    * - DR-6
      - high
      - The front register is refilled two cycles after its flit is granted, so a VC sends one flit every two cycles and single-flit traffic on three VCs is capped at 0.6 flits per port per cycle.
-     - SA grants on the count of flits written, with the refill read issued at the grant, and a bypassed head does RC during BW. The workload states its packet mix, and the single-flit figure is reported without a target. The plan's derivation still leaves 0.70 without margin.
-     - ``+test=workload`` (``FIGURE throughput``), ``+test=single_flit``
-     - open
+     - SA grants on the count of flits written, with the refill read issued at the grant, and a bypassed head does RC during BW. A head without a choice of port also skips RS. The workload states its packet mix, and the single-flit figure is reported without a target.
+     - ``+test=workload`` (0.710 to 0.715 on three seeds), ``+test=single_flit`` (0.653 to 0.656)
+     - covered, with a margin of about 0.01
    * - DR-7
      - high
      - Configuration flits never cross the switch and so never return a credit. The 33rd write on one host VC hangs, 128 writes stop the host port, and a configuration packet of several flits has no defined outcome.
      - A configuration flit takes the host input's switch slot and returns its credit and release. Further flits of the packet are dropped with their credits returned, and ``config_length_error`` is set.
-     - ``+test=config``
-     - open
+     - ``+test=config``, and every run, which writes 34 configuration packets on one host VC
+     - covered
    * - DR-8
      - medium
      - With ``tx_ready`` registered, a falling ready loses a flit and a rising one sends a flit twice. A registered ``rx_ready`` is still high at the first edge after ``rst_n`` falls, and that transfer is dropped.
-     - ``tx_ready`` holds the output register directly, and a two-flit skid buffer takes the flits granted before the allocator sees the change. ``rx_ready`` falls with ``rst_n``.
+     - ``tx_ready`` holds the output register directly (see also DR-17). ``rx_ready`` falls with ``rst_n``.
      - ``+test=ready_toggle``, ``+test=core_reset``
-     - open
+     - covered
    * - DR-9
      - high
      - Four 33.6 um macros stacked along the west edge need 134.4 um, more than the 133 um edge that 46% and 1.4 give, with no room for channels.
      - Each pair stands two deep from its edge with a channel of at least 15 um, and the fit is checked at ``DEST_ENTRIES`` = 32 too.
-     - ``tests/check_floorplan.py``, placement run
-     - open
+     - floorplan check in r01 at 64 and at 32 entries, legal placement in r02
+     - covered
    * - DR-10
      - medium
      - VA grants one head per output VC, so up to 24 grants update the flow table in a cycle. The update logic is about 12,000 cells and its loop about 1.3 ns at SS.
      - VA grants at most one head per output port in a cycle, and the area estimate counts the flow table.
-     - placement run (cell count, timing of the VA loop)
-     - open
+     - r01 (flow-table flops), placement of the present RTL (timing of the VA loop)
+     - open. r02 misses on the VA path by 371 ps (DR-18), and the RTL has not been placed since.
    * - DR-11
      - medium
      - The typical-only macro derated by 10% reads in 240 ps, while the kit's flops slow by 1.5 times from TT to SS, which points to about 325 ps. At FF the macro's 50 ps hold exceeds a flop's 40 ps clock-to-output at 960 inputs.
      - Macro paths are budgeted at 325 ps read and 80 ps setup, one hold buffer is budgeted per macro input, and the macro clock pins are balanced with their flops.
      - routed run (timing reports, hold-buffer count)
-     - open
+     - open, no clock tree or routed run
    * - DR-12
      - medium
      - The listed stages give seven cycles from rx pins to tx pins, not six, which leaves one cycle against the limit of eight.
-     - The plan states seven, RC during BW gives six for a bypassed head, and one stage is kept in reserve.
-     - ``+test=latency`` (``FIGURE passthrough_latency_cycles``)
-     - open
+     - The plan states seven, RC during BW gives six for a bypassed head, and a head without a choice of port skips RS and takes five. One stage is kept in reserve.
+     - ``+test=latency`` (5 cycles)
+     - covered for heads without a choice of port, which are the only ones the run sends
    * - IF-1
      - medium
      - ``rst_n`` falls while ``P_tx_valid``, ``P_rx_credit_valid`` or ``P_rx_release_valid`` is high. The registers clear only at the first edge after the reset synchronizer asserts, so a flit, credit or release moves at that edge from a router that is already in reset.
      - These outputs are gated with ``rst_n`` like ``P_rx_ready`` and fall without waiting for a clock edge. The path from ``rst_n`` to them has a maximum-delay bound.
      - ``+test=core_reset`` (reset during a transfer)
-     - open
+     - covered
    * - IF-2
      - high
      - A status read is released when it executes, and its response, a data head of the same flow, is released again when the host controller accepts it. The host gets two releases for one packet, and the second matches no packet in flight.
      - The response is granted as a data head of the request's flow to the host port, and the release that the host controller returns for it is sent on ``host_rx_release_*`` as the request's release.
      - ``+test=config`` (status read)
-     - open
+     - covered
    * - IF-3
      - high
      - After pin moves upstream, flow F has unreleased packets from inputs 0 and 2 when a head of F arrives on input 3. An entry records two arrival ports, so the third port's release goes to a wrong port, and the router upstream on input 3 keeps F pinned for good.
-     - A head from a third port waits until the older port's packets are all released. A head from the older port that arrives behind the newer port's packets is counted with the older port, so its release can go upstream early. Order is not guaranteed after a pin move, and no release is lost.
-     - ``make model``, ``+test=flow_order``
-     - open
+     - The entry holds two runs, each from one input to one output (PM-2). A head whose grant would need a third run waits until the older run is released, so no release goes to a wrong port.
+     - ``+test=flow_order``, ``+test=release_return_path``
+     - open. The wait deadlocks the PM-1 path (DR-21), and ``flow_order`` reaches a third run only by chance.
    * - IF-4
      - medium
      - A head with length 0 counts down from 0 and takes the next 15 flits of its VC as body, so the VC is misframed for good. A table entry with escape port 6 or 7 names no output, and its head waits forever.
      - A length of 0 is taken as 1. An escape port above 5 sends the packet to the host port on VC 3, like an invalid entry. An unknown configuration opcode does nothing and sets ``config_opcode_error``.
      - ``+test=protocol_errors``
+     - covered
+   * - PM-1
+     - high
+     - A packet of flow F from B's host leaves B on NEXT and at C takes the escape port, which leads back to B on VC 3. With one input port per entry, both releases that come back to B go to the same input, so C is released twice and B's host never.
+     - A release is matched to one arrival of the flow and goes to that arrival's input port.
+     - ``make model`` (``message_one_input`` fails without the fix), ``+test=release_return_path``
+     - open. The model passes, and the bench run fails at the third-run wait (DR-21).
+   * - PM-2
+     - high
+     - In the PM-1 path with two packets, releases matched in the flow's overall grant order go both to the host arrivals, so B owes C nothing. C releases P0's first pass only after B releases the return pass, which B can match only to a release from C, and both counts stay at one for good.
+     - Releases are matched per output. A release from output *o* goes to the input of the oldest unreleased packet of the flow granted on *o*, and the flow entry keeps two runs, each from one input to one output.
+     - ``make model`` (``message_flow_order`` fails without the fix), ``+test=release_return_path``
+     - open, as PM-1
+   * - PM-3
+     - high
+     - Two heads of F on host VCs 1 and 0 arrive one cycle apart and both read the entry unpinned at RC. The first is granted on Y. If RS keeps using the entry read at RC, the second keeps asking for X and VA refuses it every cycle, until a release comes or ``PIN_WAIT`` moves F to the escape port and breaks its order.
+     - Route selection takes the pin from the flow table as it stands in each cycle (the head's copy, which follows every grant of its flow), so a head loses at most one cycle after the entry changes.
+     - ``make model`` (``pipeline_rc_pin`` fails without the fix), ``+test=pin_after_late_grant``
+     - covered
+   * - PM-4
+     - low
+     - In the PM-1 path one packet arrives twice at a router through its own escape route. The chapter Interface said that a flow arrives on two input ports at once only after an event upstream, but the event is counted at the router where the packet returns.
+     - The chapter Interface says "only after an event, which is counted at the router that the packet returns to".
+     - ``+test=release_return_path`` (one ``pin_timeouts`` and no further event)
+     - open, as PM-1
+   * - DR-13
+     - high
+     - A pinned flow's next head finds its entry invalid, or its destination at or beyond ``DEST_ENTRIES``. With the pin row last in the routing table, the invalid-entry row sends the head to the host port on VC 3 while earlier packets of the flow are still in flight on the pinned port, and no event is counted.
+     - The pin row comes first, so a pinned head that is not on VC 3 takes the pinned port and VC whatever the entry holds.
+     - ``+test=flow_order`` (entry rewritten, made invalid, destination beyond the table)
+     - covered
+   * - DR-14
+     - high
+     - A pinned head is granted its pinned VC while that VC holds no credit. It then waits in switch allocation, where no wait counter runs, so ``PIN_WAIT`` never fires and the ring of DR-2 deadlocks in spite of its fix.
+     - VA grants only a free output VC that holds at least one credit, so the head keeps waiting in route selection and can time out.
+     - ``+test=flow_order`` (pinned VC without credits, ``PIN_WAIT`` 40)
+     - covered
+   * - DR-15
+     - medium
+     - The first synthesis at ``DEST_ENTRIES`` = 64 gives 152,426 cells, against the estimate of about 50,000 (r01).
+     - ``DEST_ENTRIES`` defaults to 32, the smallest size the specification accepts. This saves about 4,100 cells (148,321 cells in r01's 32-entry variant), so the size stays far above the estimate (DR-16).
+     - r01 (32-entry variant, floorplan check), every bench run writes all 32 entries
+     - covered
+   * - DR-16
+     - medium
+     - The design is about three times the specification's estimate of 50,000 cells even at ``DEST_ENTRIES`` = 32 (148,321 cells in r01). The flow-ordering table dominates it. A generic synthesis of the RTL of commit 3d50aab gives 91,680 of the design's 164,893 cells, and 6,630 flops, to that unit alone, because each of its 128 entries is updated from the six grant, six release and six send decoders and is read by six inputs every cycle.
+     - None, because the table's 128 entries and its per-cycle updates follow from the specification and the interface, and the size is the specification's estimate, not a limit. The outline follows the netlist, and the ECO's instance limit and the SLVT share are counted on the real cell count.
+     - r01 (cell count). No run record gives the mapped cell count of the present RTL.
      - open
-
-No row is covered yet. The bench runs have not passed on the RTL, ``make model`` has no target, and neither the floorplan check nor a placement or routed run record is in the repository.
+   * - DR-17
+     - high
+     - ``P_tx_ready`` drives only the hold of the output port's registers, to stay within the port budget, and the switch allocator sees only the port's registered occupancy. When ready falls, the flit in ST and the flit granted in that cycle still arrive at the held output register, and one of them is lost.
+     - Each output port keeps two skid entries behind its output register (262 flops a port). A flit is granted to an output only while the held flits, the flit in ST and the new one fit in these three registers.
+     - ``+test=ready_toggle`` (ready low in 35% of cycles, stalls in mid-packet on every port)
+     - covered
+   * - DR-18
+     - high
+     - A bypassed flit asks for VC and switch allocation in its BW cycle, so the input register reaches the allocators, the output VC ownership bits 223 um away, the congestion counts and every queue count in one cycle. r02 misses 770 MHz at the slow corner by 371 ps on these paths, which are 26 to 37 cells deep.
+     - A bypassed flit bids from the cycle after BW. The ownership bits are kept in the VC allocator next to the grant, and an input's local switch slot (configuration or drop) is decided from registers.
+     - placement of the present RTL (r02 gives the failing figures)
+     - open, the bench passes with the change (0.713, 0.653 and 5 cycles) and no placement has been run since
+   * - DR-19
+     - high
+     - The credit-to-choice loop, which the specification fixes in one cycle, takes a returned credit through the counts, the congested flags, every route unit's choice and wait counter and the VC allocator's pointers. r02 misses on it by 100 to 185 ps.
+     - Every next value that a credit can affect is worked out from registers for a return and for none, and the returned credit only selects. This covers the VC counts, port totals and congested flags, the free-VC check and assigned VC of the VC allocator and the credit check of each switch request. The switch wavefront is settled for every starting diagonal at once, and the destination table is read for each kind of head in parallel.
+     - placement of the present RTL (r02 gives the failing figures)
+     - open, as DR-18
+   * - DR-20
+     - medium
+     - The flow-table update takes the run counts through about 30 cells to the next run ports, and r02 misses on 1,173 of its endpoints by up to 150 ps.
+     - Each run count is a plain up-down counter, the shift from the newer to the older run is taken from the present counts, and an entry offers one run at a time for owed releases.
+     - placement of the present RTL
+     - open, as DR-18
+   * - DR-21
+     - high
+     - In the PM-1 path, router B holds flow F as an older run from the host to NEXT, whose release waits at C, and a newer run from the host to the escape port after ``PIN_WAIT``. The packet that comes back on VC 3 from NEXT needs a third run, so it waits until the older run is released. That release needs the packet's own delivery, so the release chain of PM-1 deadlocks. ``PIN_WAIT`` gives no way out, because the head already asks for its escape port on VC 3.
+     - None is chosen. A third run per entry adds 22 bits to each of the 128 entries (2,816 flops) and its update, read and owed-release logic. The last change of the entry, from 35 to 46 bits, added 1,432 flops and, in its final form, took the unit from about 76,900 to 91,680 generic cells, so a third run is likely to cost more than that on the unit that already dominates the size (DR-16). It covers one return of a flow, not two. Another release scheme, for example one under which a head on VC 3 never waits for a release, changes the chapter Interface and must be checked with the message model before its RTL is written. It costs that model work, a rework of the flow table and of the bench's release checks, and possibly the order guarantee on the escape network.
+     - ``+test=release_return_path``
+     - open. The run fails on three seeds and stands in the sign-off's pending list. The mutant check cannot be judged while it fails.
