@@ -38,7 +38,7 @@ Units
      - 6x6 crossbar, 128 bits
    * - ``u_out[0..5]``
      - ``rtr_output_port``
-     - output register, two-flit skid buffer, ready hold
+     - output register, two skid entries, ready hold
    * - ``u_cfg``
      - ``rtr_config``
      - configuration packets from the host input, status registers
@@ -70,9 +70,11 @@ Pipeline and latency
 
 A flit taken at the rx pins is in IR at that edge and reaches the output register at the sixth edge after it, so the receiver takes it at the seventh. The stage list therefore gives 7 cycles from transfer to transfer. A head that finds its queue empty is bypassed into the front register, and its table lookup is done in the same cycle as BW, so a head that meets no contention takes 6 cycles. A head that has no choice to make between ports gets its route choice in its lookup cycle and skips RS. These are a head on VC 3, a pinned head, and a head with a single candidate that is not congested, and they take 5 cycles. A head that lands from the macro is looked up in the cycle it lands in the same way. The limit is 8 cycles. The plan holds to the 7 of the full stage list, which keeps one stage in reserve for timing, so no stage is added on this path without removing another.
 
+The latency run of the testbench measures 5 cycles from every input to every output. It sends only heads without a choice of port (a single-flit packet on an adaptive VC with one candidate, and a five-flit packet on VC 3), so the 6 cycles of a head that passes RS are derived but not measured.
+
 A flit that is bypassed into its front register bids for the switch from the next cycle, not in BW, so the input register starts no allocation path. A head loses nothing by this, because it passes VA before it bids, and a body flit that finds its VC empty leaves one cycle later than it could.
 
-While ``P_tx_ready`` is low the output register holds its flit. The switch allocator sees ready one cycle late through a register, so up to two flits granted before it saw the change are already on their way, and the output port keeps them in a two-flit skid buffer. Without it a flit would be lost whenever ready falls with a flit in ST.
+While ``P_tx_ready`` is low the output register holds its flit. Ready drives only the hold of the output port's registers (see "Timing budget"), and the switch allocator sees only the port's registered occupancy, so when ready falls, the flit in ST and the flit granted in that cycle are already on their way. The output port keeps them in two skid entries behind the output register, and a flit is granted to an output only while the held flits, the flit in ST and the new one fit in these three registers. Without the skid entries a flit would be lost whenever ready falls with a flit in ST.
 
 Buffers and credits
 -------------------
@@ -90,14 +92,31 @@ A VC must send on consecutive cycles. SA grants a VC on the count of flits alrea
 
 The VCs must supply more than the input's switch slot takes. With the fabric's mix the mean packet is 3 flits, carried in 5 cycles, or 0.6 flits per cycle per VC. The workload sends on the three adaptive VCs, which supply 3 × 0.6 = 1.8 flits per cycle, above the one flit that an input can send. With single-flit packets alone a VC carries one flit in three cycles and three VCs supply 1.0, before any loss in allocation. That figure is reported without a target.
 
-The allocators must match well enough. At 0.70 flits per cycle in 3-flit packets an output needs 0.23 head grants per cycle, well within VA's one. The narrow point is the switch. When each input offers one request to a random output, a single pass of a separable allocator serves 1 − (5/6)^6 = 0.665 of the outputs, which is below the target. SA therefore offers every VC that has a flit, an allocated output VC, a credit and room at the output, and forms a 6x6 matrix of inputs and outputs from these requests. A wrapped wavefront settles the matrix in one cycle. Its six diagonals each hold one cell of every input and of every output, so the cells of one diagonal never conflict, and the diagonals are granted one after another, each against the inputs and outputs that the earlier ones took. The result is a maximal matching. The diagonal taken first rotates every cycle, which keeps the inputs and outputs fair. Each input then sends on the VC of the matched pair, its rotating pick first when several of its VCs ask for the same output. A configuration or drop flit takes its input's switch slot without the allocator. That slot is decided from registers, and after it the next slot goes to the input's data VCs if one of them has a flit and an output VC. The macro read address follows from the grant in the same cycle, so this path ends at the macro's address pins. The workload run measures the result (``FIGURE throughput``).
+The allocators must match well enough. At 0.70 flits per cycle in 3-flit packets an output needs 0.23 head grants per cycle, well within VA's one. The narrow point is the switch. When each input offers one request to a random output, a single pass of a separable allocator serves 1 − (5/6)^6 = 0.665 of the outputs, which is below the target. SA therefore offers every VC that has a flit, an allocated output VC, a credit and room at the output, and forms a 6x6 matrix of inputs and outputs from these requests. A wrapped wavefront settles the matrix in one cycle. Its six diagonals each hold one cell of every input and of every output, so the cells of one diagonal never conflict, and the diagonals are granted one after another, each against the inputs and outputs that the earlier ones took. The result is a maximal matching. The diagonal taken first rotates every cycle, which keeps the inputs and outputs fair. Each input then sends on the VC of the matched pair, its rotating pick first when several of its VCs ask for the same output. A configuration or drop flit takes its input's switch slot without the allocator. That slot is decided from registers, and after it the next slot goes to the input's data VCs if one of them has a flit and an output VC. The macro read address follows from the grant in the same cycle, so this path ends at the macro's address pins.
+
+The workload run of the testbench measures the mix over 36,000 cycles after 1,500 cycles of warm-up, and the single-flit run over 6,000 cycles.
+
+.. list-table:: Delivered flits per port per cycle (RTL of commit 6251a40, seeds 1, 2 and 3)
+   :header-rows: 1
+
+   * - traffic
+     - target
+     - measured
+   * - single-flit and five-flit packets in equal numbers
+     - 0.70
+     - 0.713, 0.715, 0.710
+   * - single-flit packets only
+     - none
+     - 0.653, 0.656, 0.655
+
+The mix leaves a margin of about 0.01. Over 16 seeds of the same window the figure ranged from 0.708 to 0.717, with a mean of 0.712 and a standard deviation of 0.0023, on the RTL of commit 0b9f7be.
 
 Congestion averaging
 --------------------
 
 The neighbors' one-bit states are folded in as group averages, following section 2.2 of "A Global Hierarchical Adaptive Routing Mechanism in Many-Core Processor Network-on-Chip". The groups are the west links, the east links, the host port and the memory port. Members count equally, because the groups are edges of one router and have no boundaries between them that the paper's double weighting would apply to.
 
-The timer on ``ref_clk`` divides by 8 with a 3-bit counter and toggles a level at every tick, every 80 ns. The level crosses through ``rtr_sync`` (two stages) and an edge detector into the core domain, where an 8-bit counter ends the interval after the configured number of ticks. A tick is seen two to three core cycles after the reference edge, and the interval length in core cycles is not an integer at 770 MHz, so every interval counts its own cycles and the half-way threshold is taken against that count.
+The timer on ``ref_clk`` is a 3-bit counter, and its top bit, which rises once every 8 cycles (80 ns), is the tick level. The level crosses through ``rtr_sync`` (two stages) into the core domain, where its rising edge is detected as a tick, and an 8-bit counter ends the interval after the configured number of ticks. A tick is seen two to three core cycles after the reference edge, and the interval length in core cycles is not an integer at 770 MHz, so every interval counts its own cycles and the half-way threshold is taken against that count.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +138,7 @@ The timer on ``ref_clk`` divides by 8 with a 3-bit counter and toggles a level a
      - 15,708
      - 16,320
 
-The interval's cycle counter and the six per-port counters of cycles with a set state are 14 bits wide. The longest interval gives 16,320 cycles at 800 MHz plus one cycle of synchronizer jitter, and 14 bits hold 16,383. The counters saturate rather than wrap. A two-member group compares the 15-bit sum of its counts with the interval's cycle count, and a one-member group compares twice its count with it.
+The interval's cycle counter and the six per-port counters of cycles with a set state are 15 bits wide, and hold up to 32,767. The longest interval gives 16,320 cycles at 800 MHz plus one cycle of synchronizer jitter. The counters saturate rather than wrap, so that they hold at their limit while ``ref_clk`` is stopped. A two-member group compares the 16-bit sum of its counts with the interval's cycle count, and a one-member group compares twice its count with it.
 
 Flow-ordering table and releases
 --------------------------------
@@ -153,7 +172,7 @@ An entry holds up to two runs of unreleased packets. A run is a sequence of pack
      - 2
      - output VC of the last grant
 
-The flow is pinned while either in-flight count is not zero. A grant joins the newer run when its input and output ports match it, or the older run when that is the only one and matches, and otherwise starts a run. Only the newer run's ports are allowed while both runs hold packets, because a packet added to the older run on a shared output would be released before the newer run's. A head that would need a third run waits until a run is all released upstream. When the older run's unreleased count falls to zero while the newer run still holds packets, the newer run moves into the older run's fields at the same edge.
+The flow is pinned while either in-flight count is not zero. A grant joins the newer run when its input and output ports match it, or the older run when that is the only one and matches, and otherwise starts a run. Only the newer run's ports are allowed while both runs hold packets, because a packet added to the older run on a shared output would be released before the newer run's. A head that would need a third run waits until a run is all released upstream (see below for the case in which this wait deadlocks). When the older run's unreleased count falls to zero while the newer run still holds packets, the newer run moves into the older run's fields at the same edge.
 
 A release from the receiver on output *o* is taken by the older run when its output is *o* and it has packets in flight, and otherwise by the newer run on *o*. The run's in-flight count goes down, and the run then owes one release to its input port for each packet whose in-flight count has gone down and whose unreleased count has not. A release that no run on its output can take is ignored and sets ``release_error``. A head whose newer run holds 255 unreleased packets is not granted until a release lowers it, which also keeps both counts within their 8 bits.
 
@@ -185,12 +204,19 @@ The table is read at RC for a new head, one read a cycle for each input, through
 
 The pin is checked in the VA cycle against the table as updated by every earlier grant, and at most one head of a flow is granted in a cycle (DR-5). The pairs of heads that hold one flow are compared on the flits that the front registers take at each edge, so that a head that lands is paired with the others in its first VA cycle. VA grants a head only a free output VC that holds a credit, so a pinned head whose VC stays full keeps waiting in VA, where ``PIN_WAIT`` can move it. Route selection takes the pin from the head's copy in every cycle and asks for it whether or not the VC is free, and VA checks the VC. VA grants at most one head per output port, so the table takes at most six updates from grants in a cycle (DR-10). A pinned head that has waited ``PIN_WAIT`` cycles takes its escape port on VC 3, and a head arriving on VC 3 always does (DR-2, DR-3). Each input VC has a 16-bit wait counter for this.
 
+The wait for a third run deadlocks the release path of the chapter Protocol models (PM-1). There router B holds flow F as an older run from its host to the next router, whose release waits there, and a newer run from its host to the escape port after ``PIN_WAIT``. The packet that the next router's escape route sends back on VC 3 needs a third run, so it waits until the older run is released, and that release needs the packet's own delivery. ``PIN_WAIT`` gives no way out, because the head already asks for its escape port on VC 3. The testbench run ``release_return_path`` fails on this, and no fix has been chosen. There are two ways out:
+
+* A third run per entry adds 22 bits to each of the 128 entries (2,816 flops) with their update, read and owed-release logic. The last change of the entry, from 35 to 46 bits, added 1,432 flops and, in its final form, took the unit from about 76,900 to 91,680 generic cells, so a third run of 22 bits is likely to cost more than that. It covers one return of a flow through a router, not two.
+* Another release scheme, for example one under which a head on VC 3 never waits for a release, changes the chapter Interface and must pass the message model before its RTL is written. It costs that model work, a rework of the flow table and of the bench's release checks, and possibly the order guarantee on the escape network.
+
+The table is the largest unit of the design. A generic synthesis of the RTL of commit 3d50aab gives it 91,680 of the design's 164,893 cells and 6,630 flops, because each of the 128 entries is updated from the shared decoders of six grants, six releases and six sends and is read by six inputs in every cycle.
+
 Size
 ----
 
 The register count follows from the units. The flops are ``SDFHx1`` scan flops of 0.3645 um2.
 
-.. list-table:: Registers at ``DEST_ENTRIES`` = 64
+.. list-table:: Registers at ``DEST_ENTRIES`` = 32
    :header-rows: 1
 
    * - unit
@@ -200,13 +226,13 @@ The register count follows from the units. The flops are ``SDFHx1`` scan flops o
      - input register 143, front registers 512, queue state 97
      - 4,512
    * - ``u_route`` (6)
-     - table 64 × 10, per VC candidates, choice and wait counter 124, pointer 3
-     - 4,602
+     - table 32 × 10, per VC candidates, choice and wait counter 124, pointer 3
+     - 2,682
    * - ``u_flow``
-     - 128 × 46
-     - 5,888
+     - entries 128 × 46, head copies 240, pairs of heads 276, owed-release summaries and pointers 192, counters and error 34
+     - 6,630
    * - ``u_out`` (6)
-     - output register 131, skid buffer 262, credit and release outputs 12, ready 1
+     - output register 131, skid entries 262, credit and release outputs 12, ready 1
      - 2,436
    * - ``u_cong``
      - counts, flags, states, interval counters
@@ -216,13 +242,39 @@ The register count follows from the units. The flops are ``SDFHx1`` scan flops o
      - 156
    * - total
      -
-     - 17,936
+     - 16,758
 
-The flops take 17,936 × 0.3645 = 6,538 um2. With the logic, about 960 hold buffers at the macro inputs and the repair buffers, the cells come to about 11,900 um2, and with the 12 macros (12 × 8.36 × 33.6 = 3,371 um2) at the 46% starting utilization the core needs (11,900 + 3,371) / 0.46 = 33,200 um2. At an aspect of 1.4 that is about 216 um wide and 154 um tall. ``DEST_ENTRIES`` moves the count by 6 × 10 = 60 flops per entry. At 32 entries the estimate falls to 16,020 flops and about 208 by 149 um, and at 96 entries it rises to 19,860 flops and about 223 by 160 um.
+The flops take 16,758 × 0.3645 = 6,108 um2. ``DEST_ENTRIES`` moves the count by 6 × 10 = 60 flops per entry, so 64 entries give 18,678 flops and 96 entries 20,598. A generic synthesis of the RTL of commit 3d50aab at 32 entries gives 17,247 flops.
 
-*The cell count and cell area of the first synthesis are entered here from the run.*
+The specification estimates the block at about 50,000 cells. The first synthesis (r01) and the first placement (r02) ran on the RTL of commit 29cd738, which still had the earlier flow table of 4,957 flops.
 
-``DEST_ENTRIES`` is 32, the smallest accepted size, because the first synthesis at 64 entries came to about 150,000 cells against the estimate of about 50,000.
+.. list-table:: First synthesis and placement
+   :header-rows: 1
+
+   * - figure
+     - r01, 64 entries
+     - r01, 32 entries
+     - r02, 64 entries
+   * - cells
+     - 152,426
+     - 148,321
+     - 171,314 placed
+   * - flops
+     - 17,458
+     - 15,534
+     -
+   * - cell area
+     - 20,044 um2 with scan
+     -
+     - 21,843 um2
+   * - core
+     - 266.9 × 190.6 um
+     - 261.6 × 186.8 um
+     - 266.9 × 190.6 um
+
+The flops came out near the count above, and the excess over the estimate is logic. The run record r01 reads most of it as the crossbar and the front-register multiplexers, but the flow table alone takes more than half of the design's cells in a generic synthesis (see "Flow-ordering table and releases"). With the macros (12 × 8.36 × 33.6 = 3,371 um2) at the 46% starting utilization, r01's cells need a core of (20,044 + 3,371) / 0.46 = 50,902 um2, which at an aspect of 1.4 is 266.9 by 190.6 um.
+
+``DEST_ENTRIES`` is 32, the smallest size that the specification accepts, because the first synthesis at 64 entries came to 152,426 cells against the estimate of about 50,000. The smaller table saves about 4,100 cells, so the design stays about three times the estimate. The present RTL has not been synthesized in the flow, so its cell count, cell area and outline are still to come.
 
 Clocks and resets
 -----------------
@@ -268,16 +320,14 @@ There are no other crossings. The core reset does not reach the reference domain
 
 ASAP7 has no scan flop with an asynchronous reset. Core control registers therefore take the synchronized reset as a synchronous input, and datapath registers have no reset. The two stages of each reset synchronizer are the kit's ``DFFASRHQNx1``, which asserts at once and has no scan input. These four flops stay out of the chains, and ``test_mode`` bypasses them. Because the core registers clear only at the first edge after the synchronizer output falls, ``P_rx_ready``, ``P_tx_valid``, ``P_rx_credit_valid`` and ``P_rx_release_valid`` are gated with ``rst_n`` at the pin side of their registers. These outputs fall with ``rst_n``, and when it rises the gates change nothing, because the registers behind them are still cleared.
 
-Scan uses 16 chains on ``clk`` and one on ``ref_clk``, stitched in placement order and shifted at 100 MHz. With the estimate above a ``clk`` chain holds about 17,936 / 16 = 1,121 flops, so a load takes about 11.2 us. The ``ref_clk`` chain holds the timer's four flops. The test enable of every ``rtr_clock_gate`` is tied to ``scan_en``, so every gated clock runs during shift. The wide registers that load rarely are gated per entry or per register: the destination-table entries, the front registers, the output and skid registers, and the flow-table entries.
+Scan uses 16 chains on ``clk`` and one on ``ref_clk``, stitched in placement order and shifted at 100 MHz. In r02 the 17,454 scan flops of r01 make ``clk`` chains of 1,090 or 1,091 flops, so a load takes about 10.9 us. The ``ref_clk`` chain holds the timer's three flops. The test enable of every ``rtr_clock_gate`` is tied to ``scan_en``, so every gated clock runs during shift. The wide registers that load rarely are gated per entry or per register: the destination-table entries, the front registers, the output and skid registers, and the flow-table entries.
 
 Floorplan
 ---------
 
-The outline is a rectangle about 1.4 times as wide as tall, sized from the synthesized netlist at the 46% starting utilization (216 by 154 um with the estimate above). It is frozen at RTL freeze.
+The outline is a rectangle about 1.4 times as wide as tall, sized from the synthesized netlist at the 46% starting utilization, and it is frozen at RTL freeze. The first synthesis (r01) gave a core of 266.87 by 190.62 um at 64 entries, which r02 placed, and 261.6 by 186.8 um at 32 entries. The outline of the present RTL is set when it is synthesized in the flow.
 
-*The outline from the first synthesis is entered here.*
-
-The macro's 210 signal pins lie on one long edge, on M4, and M1 to M4 are blocked over it. Four macros stacked along a west or east edge would need 4 × 33.6 = 134.4 um, more than the 133 um edge of DR-9 and with no room for channels. With three 15 um channels they would need 179 um, more than the 149 to 160 um of any outline above. Each port's pair therefore stands two deep from its edge. The outer macro is flush with the core edge, a channel of at least 15 um follows, then the inner macro, both with the pin edge facing the block centre. A pair takes 33.6 um of edge and 8.36 + 15 + 8.36 = 31.7 um of depth, so each west and east edge carries two pairs in 67.2 um, and the smallest outline (149 um tall at 32 entries) still leaves 82 um between and around them. The host and memory pairs lie on their side along the south edge in the same way, clear of the link pairs by one channel. The channels carry soft placement blockages and keep room for the hold buffers at the macro pins.
+The macro's 210 signal pins lie on one long edge, on M4, and M1 to M4 are blocked over it. Four macros stacked along a west or east edge would need 4 × 33.6 = 134.4 um, more than the 133 um edge of DR-9 and with no room for channels. With three 15 um channels they would need 179 um, which only the outlines of r01 (186.8 to 190.6 um tall) could hold, with 8 to 12 um to spare. Each port's pair therefore stands two deep from its edge. The outer macro is flush with the core edge, a channel of at least 15 um follows, then the inner macro, both with the pin edge facing the block centre. A pair takes 33.6 um of edge and 8.36 + 15 + 8.36 = 31.7 um of depth, so each west and east edge carries two pairs in 67.2 um. The edges of r01 leave 186.8 − 67.2 = 119.6 um to 190.6 − 67.2 = 123.4 um between and around them, and the arrangement passed the floorplan check at both sizes. The host and memory pairs lie on their side along the south edge in the same way, clear of the link pairs by one channel. The channels carry soft placement blockages and keep room for the hold buffers at the macro pins.
 
 The crossbar, the allocators, the congestion unit and the flow table take the centre. Each port's input register, front registers, route unit and output register sit between its macros and the centre, about 35 um from its pins.
 
@@ -360,7 +410,7 @@ Every data, credit and release port has a register near its pin, with no logic b
      - 1,260 ps
      - 1,211 ps
 
-``P_tx_ready`` is the one input that drives logic. It enables the hold of the output register and the skid buffer, about 400 flops per port, inside the 676 ps (649 ps) that the link budget leaves.
+``P_tx_ready`` is the one input that drives logic. It enables the hold of the output register and the skid entries, about 400 flops per port, inside the 676 ps (649 ps) that the link budget leaves.
 
 The macros have only a typical view, which sign-off derates by 10%, giving 240 ps for the 218 ps read and 55 ps for the 50 ps setup. The kit's own flops slow by about 1.5 times from TT to SS, so the macro paths are budgeted at 325 ps read and 80 ps setup (DR-11), and every figure that rests on the macro model is an estimate. The read address is launched by the SA grant and must meet the 80 ps setup in the same cycle. At FF the macro's 50 ps hold exceeds a flop's 40 ps clock-to-output, so each of the 960 flop-driven macro inputs (64 data, 7 write address, 7 read address and 2 enables on each of 12 macros) is budgeted one hold buffer. The macro clock pins are balanced to the same arrival as their flops, so that hold is met by these buffers and the read keeps its full budget.
 
@@ -375,21 +425,41 @@ The long paths inside the block are these:
 
 A path of 24 cells at the slow corner already exceeds the period, so every register-to-register path is held to about 20 cells, and fewer where its ends are far apart (the allocation paths that cross the block carry about 480 ps of repeaters). Three rules keep the long paths within this. A returned credit only selects between next values worked out from registers, for a return and for none: the VC counts, port totals and congested flags in the congestion unit, the free-VC check and assigned VC in the VC allocator, and the credit check of each switch request. The output VC ownership bits are kept in the VC allocator, next to the grant that sets them, and no output port holds them. The switch allocator settles its wavefront for all six starting diagonals at once and lets the rotation pick one result, and the route unit reads its destination table for each kind of head in parallel.
 
+These rules follow from the first placement (r02), which ran on the RTL of commit 29cd738 and missed 770 MHz at the slow corner by 370.8 ps on ``clk``, with a TNS of −368,477 ps. Its failing paths were 26 to 37 cells deep.
+
+.. list-table:: Failing path groups of r02 and the RTL changes since
+   :header-rows: 1
+
+   * - path
+     - worst slack in r02
+     - change since
+   * - a bypassed flit bidding for VC and switch allocation in its BW cycle, and the refill of a front register in the same form
+     - −370.8 ps
+     - the flit bids from the cycle after BW, the ownership bits sit in the VC allocator, and the local switch slot is decided from registers
+   * - the credit-to-choice loop, from a returned credit to the wait counters, the route choice and the VC allocator's pointers
+     - −100 to −185 ps
+     - the returned credit only selects between precomputed next values
+   * - the flow-table update, from the run counts to the next run ports
+     - −149.7 ps
+     - plain up-down counters, and the run shift taken from the present counts
+
+Two ``ref_clk`` scan endpoints also failed by 2.8 ns in r02, because they were held both to port delays of 40% of the 10 ns period and to a maximum delay of one core period. That is a fault of the constraints, not of the design. The changed RTL has not been placed, so its timing at 770 MHz is still to come.
+
 Static IR drop
 --------------
 
-The specification allows 3% of the supply on each rail, 21 mV of the 0.7 V typical supply, with 3 mW per macro. The 12 macros draw 12 × 3 = 36 mW, 51 mA. The cells are estimated at 60 mW, 86 mA, so each rail carries about 137 mA. A macro draws 4.3 mA on 281 um2, 15 uA per um2, against about 3 uA per um2 for the logic, so the drop peaks at the macros, and the M5 straps keep their pitch over them. The drop is shared as about 5 mV from the M9 pins down the stacks, 8 mV along the M6 and M5 straps and 8 mV along the rails. The current is an estimate until the workload's power from a routed run replaces it.
+The specification allows 3% of the supply on each rail, 21 mV of the 0.7 V typical supply, with 3 mW per macro. The 12 macros draw 12 × 3 = 36 mW, 51 mA. The cells are estimated at 60 mW, 86 mA, so each rail carries about 137 mA. A macro draws 4.3 mA on 281 um2, 15 uA per um2, against about 3 uA per um2 for the logic, so the drop peaks at the macros, and the M5 straps keep their pitch over them. The drop is shared as about 5 mV from the M9 pins down the stacks, 8 mV along the M6 and M5 straps and 8 mV along the rails. The current is an estimate until the workload's power from a routed run replaces it. It was made for about 50,000 cells, and r02 places about three times as many, so the cell share is likely to be low.
 
 Threshold voltages
 ------------------
 
-SLVT cells may make up at most 35% of the cells. The base revision is closed with LVT and RVT cells, and SLVT is used only where they cannot close a path, with a working limit of 10%. That leaves 25 points of the cap, about 12,500 cells of the 50,000 that the specification estimates, for Vt swaps in the ECO.
+SLVT cells may make up at most 35% of the cells. The base revision is closed with LVT and RVT cells, and SLVT is used only where they cannot close a path, with a working limit of 10%. Synthesis maps to all three (18.5% SLVT in r01), and the placement of r02 holds 12.2%, so the working limit is not yet met. The 25 points between the working limit and the cap are about 42,800 of r02's 171,314 cells, far more than the ECO's instance limit lets it change.
 
 Revisions
 ---------
 
 The base revision runs at 770 MHz, and its netlist is frozen. The 800 MHz revision waits for the qualification of the faster link speed grade, so both are delivered, with the same outline and pins.
 
-The 800 MHz revision is a timing ECO on the routed base database. The RTL and the netlist function, the outline and pins, the macro placement and the clock tree are frozen. Each round is a script on that database that resizes cells, swaps Vt within the SLVT cap and adds or moves instances, at most 3% of the instances in all (about 1,500 of 50,000). Every round is proved equivalent to the frozen netlist and signed off again, and its record gives WNS, TNS and the count of changed instances.
+The 800 MHz revision is a timing ECO on the routed base database. The RTL and the netlist function, the outline and pins, the macro placement and the clock tree are frozen. Each round is a script on that database that resizes cells, swaps Vt within the SLVT cap and adds or moves instances, at most 3% of the instances in all (about 5,100 of the 171,314 cells placed in r02, counted again on the signed-off base database). Every round is proved equivalent to the frozen netlist and signed off again, and its record gives WNS, TNS and the count of changed instances.
 
 The ECO takes 48.7 ps out of every internal path (3.75% of the period), 27 ps out of what a link port leaves inside the block and 29 ps out of a local port's share. Paths that close at 770 MHz with less than that slack are the ECO's work list.
