@@ -2,6 +2,11 @@ SIGNOFF_CONFIG := signoff/wenchi_rtr.toml
 PYTHON ?= /usr/bin/python3
 JOBS ?= 4
 
+include flow/flow.mk
+-include model/murphi/model.mk
+
+.DEFAULT_GOAL := test
+
 .PHONY: test function model-tests xcheck xcheck-bad listed-bad early flow-checks scan-shift scan-shift-bad
 
 # every landing: function on the RTL, the reference model, the four-state
@@ -31,9 +36,13 @@ listed-bad:
 	  echo "listed-bad: a listed pass was not flagged"; exit 1; fi
 	@echo "listed-bad: both bad cases were caught"
 
-flow-checks: ci-place check-floorplan check-floorplan-bad early
+# the checks read the placed database, so they follow the flow one by one
+flow-checks: ci-place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory early
 
-early: ci-place
+early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
 
 scan-shift: place
@@ -44,5 +53,3 @@ scan-shift-bad: place
 	  echo "scan-shift-bad: a broken chain passed"; exit 1; \
 	else echo "scan-shift-bad: a broken chain was caught"; fi
 
-include flow/flow.mk
--include model/murphi/model.mk
