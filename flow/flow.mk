@@ -13,7 +13,8 @@ FLOW_PYTHON  ?= python3
 # line; DFFHQx4 is barred because it has no scan twin
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the stage targets named together must run in order, also under make -j
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
   FLOW_SDC=$(FLOW_SDC) DESIGN_JSON=$(FLOW_JSON) \
