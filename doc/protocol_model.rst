@@ -14,6 +14,10 @@ A packet moves as a whole. An input VC holds packets in a FIFO, two packets on t
 
 A head follows the routing rules of the plan. A head on VC 3 takes the escape port on VC 3 and moves the pin there, counting an event if the pin pointed elsewhere. A pinned head on an adaptive VC asks only for the pin. An unpinned head asks for its candidate on the adaptive VC, or for the escape port on VC 3 while that candidate has no credit. ``PIN_WAIT`` is an expiry that may fire at any time while a pinned head's output has no credit. It moves the pin to the escape port on VC 3 and counts an event. A release from an output lowers the flow's count and is owed to an input port, and an owed release is sent upstream, where the same happens, until it reaches the host.
 
+Each flow entry keeps its unreleased packets as runs, as the plan's flow table does. A run is a sequence of grants from one input port to one output port, held oldest first with its in-flight count and the number of releases it owes upstream. A grant joins the newest run when both ports match and otherwise starts a run. A release from output *o* is taken by the oldest run on *o* with a packet in flight, and an entry sends from its oldest run that owes. A run is freed when it has nothing in flight and owes nothing. ``RUN_LIMIT`` bounds the runs per entry. With every run taken, only the newest run's input may add a packet at the pin, and any other head waits. A pinned head that waits for a run may time out like one that waits for a credit. The default of 4 runs is one for every grant that a flow can get at one router at this size, so no head ever waits for a run.
+
+``EARLY_RELEASE`` models the early release on a pin move. When a grant or a ``PIN_WAIT`` expiry moves the pin to another port, every run on another output owes upstream at once the packets that it still has in flight, and those packets move into an absorb count that keeps their output port. A later release from that port is taken by the absorb count first, because its packets were granted before any run on that port, and nothing is owed for it. The flow stays pinned until the absorb count is zero as well.
+
 Checks
 ~~~~~~
 
@@ -40,6 +44,10 @@ Checks
      - every release goes to an input port that still has an unreleased packet of that flow, and the host gets exactly one release per packet
    * - deadlock
      - a state in which no step is possible and not every packet has been delivered and released back to its host is an error
+   * - escape progress
+     - a head on VC 3 whose output VC holds a credit waits for a run only while one of the runs has nothing in flight, because such a run is freed by the entry's own sends (invariant)
+   * - run count
+     - each entry's in-flight count equals the in-flight counts of its runs plus its absorb count (invariant)
 
 The deadlock check also covers livelock, because the model has no cycle of states apart from the idle step of the finished state. Every step moves a packet forward on a route that ends at its memory, returns a release, or moves a pin to the escape port, and none of these is undone.
 
@@ -67,78 +75,103 @@ In each cycle VA checks every request in rotating order against the flow entry a
 Runs
 ----
 
-Each configuration is the model with the named switches set false. The figures are from one ``make model -j3`` run on the build host, with four threads per run. The pass runs must report no error, and every other run must report the error listed, which shows that each check can fail.
+Each configuration is the model with the named switches set false and the named constants set to the value given. The figures are from one ``make model -j2`` run on the build host, with four threads per run, except ``message_early_release``, which ran alone through ``make model-long``. The pass runs must report no error, and every other run must report the error listed, which shows that each check can fail. The counts of the runs that stop at an error vary from run to run with the threads' order.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - switches set false
+     - settings
      - result
      - states
      - time
    * - ``message``
      - none
      - no error
-     - 4,673,765
-     - 128 s
+     - 5,238,835
+     - 191 s
    * - ``message_no_pin_wait``
      - ``PIN_FALLBACK``
      - no error, see "What the models leave out"
-     - 467,208
-     - 14 s
+     - 533,308
+     - 21 s
    * - ``message_one_input``
      - ``RELEASE_PER_INPUT``
      - release sent to a port with no unreleased packet
-     - 35,964
-     - 1 s
+     - 26,128
+     - 0 s
    * - ``message_flow_order``
      - ``MATCH_PER_OUTPUT``
      - deadlock
-     - 1,138,652
-     - 24 s
+     - 4,758,112
+     - 175 s
    * - ``message_dropped_release``
      - ``RELEASE_PER_INPUT``, ``CHECK_RELEASE_PORTS``, ``ZERO_COUNT_IS_ERROR``
      - deadlock
-     - 8,145,026
-     - 143 s
+     - 8,146,506
+     - 121 s
    * - ``message_escape_keeps_pin``
      - ``ESCAPE_MOVES_PIN``
      - pinned flow in flight on one output only
-     - 286
+     - 469
      - 0 s
    * - ``message_hop_release``
      - ``END_TO_END_RELEASE``
      - flow delivered out of order
-     - 41,229
-     - 2 s
+     - 39,147
+     - 1 s
+   * - ``message_two_runs``
+     - ``RUN_LIMIT`` = 2
+     - escape head waits for a release from downstream
+     - 13,632
+     - 0 s
+   * - ``message_two_runs_stuck``
+     - ``RUN_LIMIT`` = 2, ``ESCAPE_WAIT_IS_ERROR``
+     - no error, see PM-5
+     - 5,059,291
+     - 151 s
+   * - ``message_three_runs``
+     - ``RUN_LIMIT`` = 3
+     - no error
+     - 5,238,835
+     - 177 s
+   * - ``message_early_release_one_run``
+     - ``RUN_LIMIT`` = 1, ``EARLY_RELEASE`` = true
+     - escape head waits for a release from downstream
+     - 240
+     - 0 s
+   * - ``message_early_release``
+     - ``RUN_LIMIT`` = 2, ``EARLY_RELEASE`` = true
+     - no error, in ``make model-long``
+     - 9,702,214
+     - 303 s
    * - ``pipeline``
      - none
      - no error
      - 15,458
-     - 27 s
+     - 21 s
    * - ``pipeline_rc_pin``
      - ``RS_READS_TABLE``
      - head not granted although its output is free
-     - 1,710
-     - 2 s
+     - 1,369
+     - 1 s
    * - ``pipeline_no_va_check``
      - ``VA_CHECKS_PIN``
      - pinned flow granted on one port and VC only
-     - 112
+     - 359
      - 0 s
    * - ``pipeline_two_grants``
      - ``ONE_GRANT_PER_FLOW``
      - pinned flow granted on one port and VC only
-     - 200
+     - 571
      - 0 s
    * - ``pipeline_split_write``
      - ``MERGED_COUNT_WRITE``
      - in-flight count equals grants minus releases
-     - 479
-     - 1 s
+     - 268
+     - 0 s
 
-The runs without a switch show that the fixes of the design review hold at this size. The VC 3 head moves the pin (``message_escape_keeps_pin`` breaks ownership without it). Releases are chained end to end (``message_hop_release`` reorders a flow without a counted event when each hop releases as the packet leaves its buffer). VA checks the pin against the current entry and grants one head of a flow per cycle (``pipeline_no_va_check`` and ``pipeline_two_grants`` pin a flow to two outputs). The count is written once with the grant and the release of the same cycle (``pipeline_split_write`` loses the grant when the release write wins).
+The runs without a switch show that the fixes of the design review hold at this size. ``message`` and ``message_three_runs`` explore the same states, so three runs are the most that any flow needs at one router here. The VC 3 head moves the pin (``message_escape_keeps_pin`` breaks ownership without it). Releases are chained end to end (``message_hop_release`` reorders a flow without a counted event when each hop releases as the packet leaves its buffer). VA checks the pin against the current entry and grants one head of a flow per cycle (``pipeline_no_va_check`` and ``pipeline_two_grants`` pin a flow to two outputs). The count is written once with the grant and the release of the same cycle (``pipeline_split_write`` loses the grant when the release write wins).
 
 Findings
 --------
@@ -161,6 +194,34 @@ Findings
    * - PM-4
      - A single packet can arrive twice at one router when its escape route turns back through a router it has crossed (PM-1). The Interface chapter says that a flow arrives on two input ports at once only after an event upstream. The event is counted at the router where the packet returns, as an escape move or a pin expiry, not upstream.
      - The sentence should say "only after an event". With PM-2's rule the wait of a head from a third input port may no longer be needed, which the models do not decide (see below).
+   * - PM-5
+     - With two runs per entry, router B holds flow F as a run from its host to NEXT, whose release waits at C, and a run from its host to PREV after ``PIN_WAIT``. The packet that C's escape route sends back arrives on VC 3 and needs a third run, so it waits for a release from downstream although its output VC holds a credit (``message_two_runs``). At this size the wait always ends, because the newer run's packet reaches A's memory without the waiting head and frees its run, and no state is stuck (``message_two_runs_stuck``). A receiver that returns that release only after the waiting packet has arrived, as the link0 partner of ``release_return_path`` does, closes the cycle.
+     - On a pin move, every run on another output owes its packets in flight upstream at once, and their later releases from that output are absorbed in a per-entry count (``message_early_release``). Two runs then suffice at this size, and one does not (``message_early_release_one_run``).
+
+Release on a pin move
+---------------------
+
+The early release of PM-5 is the fix that the message model supports. It keeps the two runs of the plan's entry and every release on the port its packet arrived on, since a run's owed releases still go to its own input. The packets left behind need only an output port and a count, because at most one move happens while a flow is pinned. A move points the pin at the escape port on VC 3, from which neither event moves it again, and a move between the VCs of one port leaves nothing behind. The model asserts this (``releases absorbed from two outputs``).
+
+.. list-table:: Cost per flow entry
+   :header-rows: 1
+
+   * - fix
+     - added fields
+     - bits
+     - flops over 128 entries
+   * - early release on a pin move
+     - absorb output port, absorb count
+     - 3 + 8 = 11
+     - 1,408
+   * - third run
+     - input and output port, in-flight and unreleased counts
+     - 3 + 3 + 8 + 8 = 22
+     - 2,816
+
+The absorb count is 8 bits like the run counts it takes over. On a move, the entry adds the left-behind in-flight counts to it, sets the owed releases of those runs to their unreleased counts and clears their in-flight counts. A release from the absorb port is taken by the absorb count while it is not zero and sends nothing upstream. A release from a port that neither the absorb count nor a run can take still sets ``release_error``.
+
+The early release lowers the upstream counts before the packets are delivered, so an upstream router may unpin the flow and send a later packet on another path. Only a flow that has already counted an event at the moving router is affected.
 
 Decisions
 ---------
@@ -175,6 +236,8 @@ The plan leaves the following open, and each model takes the reading given here.
 - In the pipeline model, RC and RS read the entry as registered at the start of their cycle, with no bypass from the same cycle's grant, because the plan states only the bypass into VA. One lost cycle after each change of the entry is therefore allowed.
 - A release captured in the input register changes the count at the same edge as that cycle's grants, in one write.
 - The deadlock check uses Rumur's stuck-state detection rather than its liveness check, which did not finish within five minutes at this size.
+- An entry sends from its oldest run that owes, as the plan's entry offers its older run first. With every run taken, an unpinned head waits too, as the table's read word allows no input then.
+- A head on VC 3 that waits for downstream releases is an error even where no state is stuck, because the escape network's freedom from deadlock assumes that such a head moves whenever its output VC holds a credit.
 
 What the models leave out
 -------------------------
@@ -182,6 +245,10 @@ What the models leave out
 The pinned ring of the design review's DR-2 cannot form here. With two-packet queues, the later packet of each flow is blocked at the head of a queue only if its earlier packet sits behind the head of the next queue, and the order in which the queues were filled rules that out for every ring. The cycle needs queues of three packets and nine packets in flight, which exceeds five minutes. ``message_no_pin_wait`` therefore passes, and the need for the ``PIN_WAIT`` fallback rests on the bench run with a blocked pinned VC.
 
 The models also leave out multi-flit packets and the holding of an output VC by a packet's body, the congestion unit and the group averages, configuration packets and their releases, resets, the in-flight count's width and the wait at 255, a third input port for one flow, and the ordering of heads of one flow across VCs. The pipeline model has one flow entry, stops at VA and treats other flows only as a grant on X.
+
+The run bounds hold at two packets per flow only. With four packets, two of them on the run to NEXT before the move, the returning packets and new host packets can alternate on the escape port, and each change of input starts a run. The second returning packet then waits on VC 3 for downstream releases with two runs in flight, under the early release and under a third run alike, and a longer alternation defeats any fixed number of runs. At this size that wait still ends, because the packets ahead of it reach their memory without it. A scheme that never lets a VC 3 head wait, for example one that releases every packet granted after a move at its grant, was not modelled. Four packets per flow exceed five minutes.
+
+``message_early_release`` passes with 9,702,214 states but takes 282 to 309 s alone with four threads (282 s with Rumur's ``--pack-state off``), so it is in ``make model-long`` rather than ``make model``, and needs ``MURPHI_TIMEOUT=600`` there. The assertion on two absorb ports and the run-count invariant fail in no run, so neither has been seen to fail.
 
 Tests for the testbench
 -----------------------
@@ -197,7 +264,9 @@ Each finding is a testbench run on one ``wenchi_rtr``, with the bench playing th
 #. Expected: within a few cycles, one release of flow 5 on ``host_rx_release`` and one on ``link2_rx_release``, in either order, with no release yet on ``link2_tx_release``.
 #. Return 32 releases of flow 5 on ``link2_tx_release``. Expected: 32 more releases on ``host_rx_release``, flow 5's in-flight count reads zero in the status, and ``release_error`` stays clear.
 
-With the rule of the Interface chapter as it stands, both releases of step 5 go to ``host_rx_release`` and nothing goes to ``link2_rx_release``, so a link2 partner that waits for it before releasing hangs the flow.
+With the rule of the Interface chapter as it stands, both releases of step 5 go to ``host_rx_release`` and nothing goes to ``link2_rx_release``, so a link2 partner that waits for it before releasing hangs the flow. With two runs and no early release, P0 waits in step 3 for a run, and the bench, which returns no release before step 4, hangs there (PM-5).
+
+Under the early release of PM-5, P1's pin move in step 2 also sends 32 releases of flow 5 on ``host_rx_release``, one for each packet in flight on ``link2_tx``. Steps 3 to 5 are unchanged, and the 32 releases of step 6 are absorbed, so that no further release reaches ``host_rx_release`` and the in-flight count still reads zero at the end.
 
 ``pin_after_late_grant`` (PM-3)
 

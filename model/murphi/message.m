@@ -19,6 +19,15 @@ const
   CHECK_RELEASE_PORTS: true;
   ZERO_COUNT_IS_ERROR: true;
 
+  -- runs of unreleased packets per flow entry, 2*PACKETS never makes a head wait
+  RUN_LIMIT: 2*PACKETS;
+
+  -- on a pin move, release the runs left behind upstream at once and absorb their releases later
+  EARLY_RELEASE: false;
+
+  -- false lets a VC 3 head wait for a release from downstream, leaving only the deadlock check
+  ESCAPE_WAIT_IS_ERROR: true;
+
   NEXT: 0;
   PREV: 1;
   HOST: 2;
@@ -36,8 +45,9 @@ type
   outport: 0..2;
   vcindex: 0..1;
   slot: 0..LINK_DEPTH-1;
-  order: 0..2*PACKETS-1;
   depth: 0..LINK_DEPTH;
+  runindex: 0..RUN_LIMIT-1;
+  runcount: 0..RUN_LIMIT;
 
   packet: record
     f: flow;
@@ -49,15 +59,23 @@ type
     item: array [slot] of packet;
   end;
 
+  flowrun: record
+    input: inport;
+    output: outport;
+    inflight: count;
+    owed: count;
+  end;
+
   entry: record
     cnt: count;
     pin_port: outport;
     pin_vc: vcindex;
     input: inport;
     owed: count;
-    arrivals: array [outport] of array [order] of inport;
-    unmatched: array [outport] of count;
-    owed_to: array [inport] of count;
+    runs: runcount;
+    run: array [runindex] of flowrun;
+    absorb_port: outport;
+    absorb: count;
   end;
 
 var
@@ -158,25 +176,75 @@ begin
   undefine q[r][i][v].item[q[r][i][v].len];
 end;
 
-function lane(o: outport): outport;
+-- a grant joins the newest run when its ports match
+function needs_run(r: router; f: flow; i: inport; o: outport): boolean;
+var n: runcount;
 begin
-  if MATCH_PER_OUTPUT then return o; end;
-  return 0;
+  n := table[r][f].runs;
+  if n = 0 then return true; end;
+  return table[r][f].run[n - 1].input != i | table[r][f].run[n - 1].output != o;
 end;
 
-procedure owe(r: router; f: flow; i: inport);
+-- with every run taken, only the newest run's input may add a packet at the pin
+function run_room(r: router; f: flow; i: inport; o: outport): boolean;
 begin
-  if RELEASE_PER_INPUT then
-    table[r][f].owed_to[i] := table[r][f].owed_to[i] + 1;
-  else
-    table[r][f].owed := table[r][f].owed + 1;
+  if !RELEASE_PER_INPUT | table[r][f].runs < RUN_LIMIT then return true; end;
+  return table[r][f].cnt > 0 & !needs_run(r, f, i, o);
+end;
+
+-- oldest run with a packet in flight on o, RUN_LIMIT when there is none
+function matching_run(r: router; f: flow; o: outport): runcount;
+begin
+  for k: runindex do
+    if k < table[r][f].runs
+       & table[r][f].run[k].inflight > 0
+       & (table[r][f].run[k].output = o | !MATCH_PER_OUTPUT) then
+      return k;
+    end;
+  end;
+  return RUN_LIMIT;
+end;
+
+-- drop runs with nothing in flight and nothing owed, keeping the order of the rest
+procedure free_runs(r: router; f: flow);
+var n: runcount;
+begin
+  n := 0;
+  for k: runindex do
+    if k < table[r][f].runs then
+      if table[r][f].run[k].inflight > 0 | table[r][f].run[k].owed > 0 then
+        table[r][f].run[n] := table[r][f].run[k];
+        n := n + 1;
+      end;
+    end;
+  end;
+  for k: runindex do
+    if k >= n then undefine table[r][f].run[k]; end;
+  end;
+  table[r][f].runs := n;
+end;
+
+-- pin move with early release: every run left off the new pin owes its packets in flight now
+procedure leave_behind(r: router; f: flow; o: outport);
+begin
+  for k: runindex do
+    if k < table[r][f].runs then
+      if table[r][f].run[k].output != o & table[r][f].run[k].inflight > 0 then
+        assert table[r][f].absorb = 0 | table[r][f].absorb_port = table[r][f].run[k].output
+          "releases absorbed from two outputs";
+        table[r][f].absorb_port := table[r][f].run[k].output;
+        table[r][f].absorb := table[r][f].absorb + table[r][f].run[k].inflight;
+        table[r][f].run[k].owed := table[r][f].run[k].owed + table[r][f].run[k].inflight;
+        table[r][f].run[k].inflight := 0;
+      end;
+    end;
   end;
 end;
 
 procedure grant(r: router; i: inport; v: vcindex; o: outport; w: vcindex; move: boolean);
 var p: packet;
     n: router;
-    l: outport;
+    k: runcount;
 begin
   p := q[r][i][v].item[0];
   pop(r, i, v);
@@ -196,6 +264,12 @@ begin
     push(far_router(r, o), far_input(o), w, p);
   end;
 
+  if EARLY_RELEASE & RELEASE_PER_INPUT & move & pinned(r, p.f) then
+    if table[r][p.f].pin_port != o then
+      leave_behind(r, p.f, o);
+    end;
+  end;
+
   table[r][p.f].cnt := table[r][p.f].cnt + 1;
   if move then
     table[r][p.f].pin_port := o;
@@ -204,16 +278,27 @@ begin
   out_count[r][p.f][o] := out_count[r][p.f][o] + 1;
   unreleased[r][p.f][i] := unreleased[r][p.f][i] + 1;
   if RELEASE_PER_INPUT then
-    l := lane(o);
-    table[r][p.f].arrivals[l][table[r][p.f].unmatched[l]] := i;
-    table[r][p.f].unmatched[l] := table[r][p.f].unmatched[l] + 1;
+    if needs_run(r, p.f, i, o) then
+      assert table[r][p.f].runs < RUN_LIMIT "grant beyond the run limit";
+      k := table[r][p.f].runs;
+      table[r][p.f].run[k].input := i;
+      table[r][p.f].run[k].output := o;
+      table[r][p.f].run[k].inflight := 0;
+      table[r][p.f].run[k].owed := 0;
+      table[r][p.f].runs := k + 1;
+    end;
+    k := table[r][p.f].runs - 1;
+    table[r][p.f].run[k].inflight := table[r][p.f].run[k].inflight + 1;
+
+    -- per-hop release, the fault that end-to-end chaining removes
+    if !END_TO_END_RELEASE & i != HOST then
+      table[r][p.f].run[k].owed := table[r][p.f].run[k].owed + 1;
+    end;
   else
     table[r][p.f].input := i;
-  end;
-
-  -- per-hop release, the fault that end-to-end chaining removes
-  if !END_TO_END_RELEASE & i != HOST then
-    owe(r, p.f, i);
+    if !END_TO_END_RELEASE & i != HOST then
+      table[r][p.f].owed := table[r][p.f].owed + 1;
+    end;
   end;
 end;
 
@@ -230,8 +315,7 @@ end;
 
 -- release from a receiver
 procedure receive_release(r: router; o: outport; f: flow);
-var oldest: inport;
-    l: outport;
+var k: runcount;
 begin
   -- the hardware drops such a release and sets a sticky status bit
   if !ZERO_COUNT_IS_ERROR & table[r][f].cnt = 0 then return; end;
@@ -242,22 +326,22 @@ begin
   end;
   table[r][f].cnt := table[r][f].cnt - 1;
 
-  -- matched to the oldest unmatched arrival, per-hop releases stop at the source
+  -- packets left behind by a pin move are older than any run on their output
   if RELEASE_PER_INPUT then
-    l := lane(o);
-    assert table[r][f].unmatched[l] > 0 | !END_TO_END_RELEASE "release with no input port to return to";
-    if table[r][f].unmatched[l] > 0 then
-      oldest := table[r][f].arrivals[l][0];
-      for k: order do
-        if k + 1 < table[r][f].unmatched[l] then
-          table[r][f].arrivals[l][k] := table[r][f].arrivals[l][k + 1];
-        end;
+    k := matching_run(r, f, o);
+    if table[r][f].absorb > 0 & table[r][f].absorb_port = o then
+      table[r][f].absorb := table[r][f].absorb - 1;
+      if table[r][f].absorb = 0 then undefine table[r][f].absorb_port; end;
+    elsif k < RUN_LIMIT then
+      table[r][f].run[k].inflight := table[r][f].run[k].inflight - 1;
+
+      -- per-hop releases stop at the source
+      if END_TO_END_RELEASE | table[r][f].run[k].input = HOST then
+        table[r][f].run[k].owed := table[r][f].run[k].owed + 1;
       end;
-      table[r][f].unmatched[l] := table[r][f].unmatched[l] - 1;
-      undefine table[r][f].arrivals[l][table[r][f].unmatched[l]];
-      if END_TO_END_RELEASE | (source(f) = r & oldest = HOST) then
-        table[r][f].owed_to[oldest] := table[r][f].owed_to[oldest] + 1;
-      end;
+      free_runs(r, f);
+    else
+      assert !END_TO_END_RELEASE "release with no input port to return to";
     end;
   elsif END_TO_END_RELEASE | source(f) = r then
     table[r][f].owed := table[r][f].owed + 1;
@@ -284,6 +368,16 @@ begin
   end;
 end;
 
+function run_total(r: router; f: flow): count;
+var n: count;
+begin
+  n := table[r][f].absorb;
+  for k: runindex do
+    if k < table[r][f].runs then n := n + table[r][f].run[k].inflight; end;
+  end;
+  return n;
+end;
+
 function all_done(): boolean;
 begin
   for f: flow do
@@ -293,8 +387,9 @@ begin
     end;
     for r: router do
       if table[r][f].cnt > 0 | table[r][f].owed > 0 then return false; end;
+      if table[r][f].runs > 0 | table[r][f].absorb > 0 then return false; end;
       for i: inport do
-        if table[r][f].owed_to[i] > 0 | unreleased[r][f][i] > 0 then return false; end;
+        if unreleased[r][f][i] > 0 then return false; end;
       end;
     end;
   end;
@@ -323,15 +418,14 @@ startstate
     for f: flow do
       table[r][f].cnt := 0;
       table[r][f].owed := 0;
-      for o: outport do
-        table[r][f].unmatched[o] := 0;
-      end;
-      undefine table[r][f].arrivals;
+      table[r][f].runs := 0;
+      table[r][f].absorb := 0;
+      undefine table[r][f].run;
+      undefine table[r][f].absorb_port;
       undefine table[r][f].pin_port;
       undefine table[r][f].pin_vc;
       undefine table[r][f].input;
       for i: inport do
-        table[r][f].owed_to[i] := 0;
         unreleased[r][f][i] := 0;
       end;
       for o: outport do
@@ -394,6 +488,7 @@ ruleset r: router; i: inport; v: vcindex; w: vcindex do
     q[r][i][v].len > 0
     & may_request(r, i, v, w)
     & output_free(r, requested_port(r, i, v, w), w)
+    & run_room(r, q[r][i][v].item[0].f, i, requested_port(r, i, v, w))
   ==>
   var f: flow;
       o: outport;
@@ -415,19 +510,26 @@ ruleset r: router; i: inport; v: vcindex; w: vcindex do
   end;
 end;
 
--- PIN_WAIT expiry, fires only while the pinned output is blocked
+-- PIN_WAIT expiry, fires only while the pinned output is blocked or has no run for the head
 ruleset r: router; i: inport do
   rule "pin wait expires"
     PIN_FALLBACK
     & q[r][i][ADAPTIVE].len > 0
     & pinned(r, q[r][i][ADAPTIVE].item[0].f)
     & table[r][q[r][i][ADAPTIVE].item[0].f].pin_vc != ESCAPE
-    & !output_free(r, table[r][q[r][i][ADAPTIVE].item[0].f].pin_port,
-                      table[r][q[r][i][ADAPTIVE].item[0].f].pin_vc)
+    & (!output_free(r, table[r][q[r][i][ADAPTIVE].item[0].f].pin_port,
+                       table[r][q[r][i][ADAPTIVE].item[0].f].pin_vc)
+       | !run_room(r, q[r][i][ADAPTIVE].item[0].f, i,
+                   table[r][q[r][i][ADAPTIVE].item[0].f].pin_port))
   ==>
   var f: flow;
   begin
     f := q[r][i][ADAPTIVE].item[0].f;
+    if EARLY_RELEASE & RELEASE_PER_INPUT then
+      if table[r][f].pin_port != escape_port(r, destination(f)) then
+        leave_behind(r, f, escape_port(r, destination(f)));
+      end;
+    end;
     table[r][f].pin_port := escape_port(r, destination(f));
     table[r][f].pin_vc := ESCAPE;
     event[f] := true;
@@ -471,14 +573,23 @@ ruleset r: router; f: flow do
   end;
 end;
 
-ruleset r: router; f: flow; i: inport do
-  rule "release sent upstream from its input"
+-- an entry sends from its oldest run that owes a release
+ruleset r: router; f: flow do
+  rule "release sent upstream from its run"
     RELEASE_PER_INPUT
-    & table[r][f].owed_to[i] > 0
+    & exists k: runindex do k < table[r][f].runs & table[r][f].run[k].owed > 0 end
   ==>
+  var oldest: runcount;
   begin
-    send_release(r, i, f);
-    table[r][f].owed_to[i] := table[r][f].owed_to[i] - 1;
+    oldest := RUN_LIMIT;
+    for k: runindex do
+      if oldest = RUN_LIMIT & k < table[r][f].runs & table[r][f].run[k].owed > 0 then
+        oldest := k;
+      end;
+    end;
+    table[r][f].run[oldest].owed := table[r][f].run[oldest].owed - 1;
+    send_release(r, table[r][f].run[oldest].input, f);
+    free_runs(r, f);
   end;
 end;
 
@@ -505,5 +616,26 @@ invariant "in-flight count equals packets not yet released"
   !CHECK_RELEASE_PORTS | forall r: router do
     forall f: flow do
       table[r][f].cnt = out_count[r][f][NEXT] + out_count[r][f][PREV] + out_count[r][f][MEM]
+    end
+  end;
+
+invariant "in-flight count equals the runs' and absorbed counts"
+  !RELEASE_PER_INPUT | !CHECK_RELEASE_PORTS | forall r: router do
+    forall f: flow do
+      table[r][f].cnt = run_total(r, f)
+    end
+  end;
+
+-- a run with nothing in flight is freed by the entry's own sends, so that wait ends without downstream
+invariant "escape head waits for a release from downstream"
+  !ESCAPE_WAIT_IS_ERROR | forall r: router do
+    forall i: inport do
+      q[r][i][ESCAPE].len = 0
+      | !output_free(r, escape_port(r, destination(q[r][i][ESCAPE].item[0].f)), ESCAPE)
+      | run_room(r, q[r][i][ESCAPE].item[0].f, i, escape_port(r, destination(q[r][i][ESCAPE].item[0].f)))
+      | exists k: runindex do
+          k < table[r][q[r][i][ESCAPE].item[0].f].runs
+          & table[r][q[r][i][ESCAPE].item[0].f].run[k].inflight = 0
+        end
     end
   end;
