@@ -5,6 +5,8 @@ The plan of ``wenchi_rtr`` was reviewed against the specification before design 
 
 Bench runs are named by their ``+test`` argument, and a bench run counts as passing when the latest results of the chapter Verification say so. Those results are for the RTL of commit 6251a40, and the RTL has since changed only in the form of the flow table's owed-group flags and in comments (commits 3d50aab and 443decb). The protocol models run with ``make model`` and count as passing by the results of the chapter Protocol models. The floorplan check is ``tests/check_floorplan.py``. A flow figure counts only when a run record gives it. A row is covered when every test and run that it names exists and passes, and open otherwise.
 
+Run r03 placed the RTL of commit 443decb, which holds the changes of DR-18 to DR-20, at a setup slack of -187.5 ps at the slow corner against -370.8 ps in r02. The target of about -65 ps at placement is still missed, so those rows stay open.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 7 30 30 17 10
