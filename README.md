@@ -33,7 +33,7 @@ What is open:
 | placed cells | about 50,000 (estimate) | 183,143 (167,549 after synthesis), at `DEST_ENTRIES` = 32 | r03, RTL 443decb |
 | ECO changes | at most 3% of instances | ECO not started | |
 
-Open items are listed in `signoff/pending`, each with its figure.
+Open items are listed in `signoff/pending`, each with its figure and the run behind it: the failing bench run, the mutants it blocks, placed setup slack, synthesized size and CI time.
 
 Tools
 -----
