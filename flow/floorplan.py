@@ -131,9 +131,12 @@ def channel_width():
 def macro_slots(core, macro_width, macro_height):
     """Lower-left corner and orientation of the outer and inner macro of each port.
 
-    A pair stands two deep from its edge: the outer macro flush with the
-    core edge, a channel, then the inner macro, both with the pin edge
-    (the master's left edge) turned to the block centre.
+    A link pair stands two deep from its edge: the outer macro flush with
+    the core edge, a channel, then the inner macro, both with the pin edge
+    (the master's left edge) turned to the block centre. A south pair
+    stands upright on the south edge in the same arrangement turned a
+    quarter: the outer macro further from the centre, a channel, then the
+    inner macro, both with the pin edge turned towards the centre.
     """
     lx, ly, ux, uy = core
     channel = channel_width()
@@ -151,15 +154,19 @@ def macro_slots(core, macro_width, macro_height):
                 slots[port] = [(ux - macro_width, y, "R0"),
                                (ux - depth, y, "R0")]
         else:
-            # south pairs lie on their side and start one channel clear of
-            # the link pairs, so the link macros' pins face open rows
+            # south pairs stand upright on the south edge, side by side, one
+            # channel clear of the link pairs, with their pins facing the
+            # block centre as the link pairs' do: lying on their side, the
+            # macros' M4 pins would all sit on one M4 track and could not be
+            # reached (DRT-0073 in run r04)
             if port == "host":
                 x = lx + depth + channel
+                slots[port] = [(x, ly, "MY"), (x + macro_width + channel, ly, "MY")]
             else:
-                x = ux - depth - channel - macro_height
-            slots[port] = [(x, ly, "R270"), (x, ly + macro_width + channel, "R270")]
+                x = ux - depth - channel - macro_width
+                slots[port] = [(x, ly, "R0"), (x - macro_width - channel, ly, "R0")]
 
-    centre_gap = slots["mem"][0][0] - (slots["host"][0][0] + macro_height)
+    centre_gap = slots["mem"][1][0] - (slots["host"][1][0] + macro_width)
     if centre_gap < channel:
         sys.exit(f"floorplan: outline {ux - lx:.1f} um wide leaves {centre_gap:.1f} um"
                  f" between the south pairs, less than one channel")
@@ -223,12 +230,10 @@ def macros(block, out_path):
                          f"{halo} {halo} {halo} {halo}")
     for port in PORTS:
         outer, inner = (inst.getBBox() for inst in pairs[port])
-        if SIDE[port] == "west":
+        if outer.xMax() < inner.xMin():
             box = (outer.xMax() + halo, outer.yMin(), inner.xMin() - halo, outer.yMax())
-        elif SIDE[port] == "east":
-            box = (inner.xMax() + halo, outer.yMin(), outer.xMin() - halo, outer.yMax())
         else:
-            box = (outer.xMin(), outer.yMax() + halo, outer.xMax(), inner.yMin() - halo)
+            box = (inner.xMax() + halo, outer.yMin(), outer.xMin() - halo, outer.yMax())
         lines.append(f"[odb::dbBlockage_create $block {' '.join(map(str, box))}] setSoft")
     lines.append("")
     with open(out_path, "w") as out:
@@ -405,7 +410,7 @@ def pins(block, lines):
                                towards_centre=not UPPER[port])
             place(names, m6, positions, SIDE[port])
         else:
-            middle = (boxes[0].xMin() + boxes[0].xMax()) // 2
+            middle = (min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) // 2
             positions = window(free5, middle, len(names), PIN_PITCH_TRACKS,
                                towards_centre=middle < centre_x)
             place(names, m5, positions, "south")

@@ -3,6 +3,9 @@
 # violations are seen; the overflow is in the congestion report
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 \
   -allow_congestion -verbose
-export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/pre_global_route.tcl
+# timing is repaired after the clock tree and again by the ECO stage on the
+# routed database; the flow's repair after global routing is left out, since
+# in r04 it worked for over three hours at -52 ps without converging
+export SKIP_INCREMENTAL_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -42,12 +42,8 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # register files
-# upright macros have horizontal M4 supply pins, which the M5 straps cross;
-# those on the south edge lie on their side and meet the M6 straps instead
+# the macros stand upright, so their horizontal M4 supply pins meet the M5
+# straps
 define_pdn_grid -name macro_upright -voltage_domains CORE -macro \
   -cells fakeregfile_128x64 -orient {R0 R180 MX MY} -halo {1 1 1 1}
 add_pdn_connect -grid macro_upright -layers {M4 M5}
-
-define_pdn_grid -name macro_lying -voltage_domains CORE -macro \
-  -cells fakeregfile_128x64 -orient {R90 R270 MXR90 MYR90} -halo {1 1 1 1}
-add_pdn_connect -grid macro_lying -layers {M4 M6}

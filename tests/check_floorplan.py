@@ -199,26 +199,34 @@ def check_macros(block, settings, um, to_um):
     if sorted(macros) != sorted(PORTS):
         return macros
     channel_goal = max(MIN_CHANNEL, float(settings.get("FLOORPLAN_CHANNEL", 0)))
-    facing = {"west": "east", "east": "west", "south": "north"}
+    # a link pair stands two deep from its edge; a south pair stands upright
+    # on the south edge, side by side, its outer macro further from the
+    # centre, so it is judged as a west (host) or east (mem) pair turned a
+    # quarter, with both macros on the south edge
+    facing = {"west": "east", "east": "west", "host": "east", "mem": "west"}
     flush = um(0.1)
     for port in PORTS:
         side = SIDE[port]
+        turn = side if side != "south" else ("west" if port == "host" else "east")
         boxes = sorted((inst.getBBox() for inst in macros[port]),
-                       key=lambda b: {"west": b.xMin(), "east": -b.xMax(), "south": b.yMin()}[side])
+                       key=lambda b: {"west": b.xMin(), "east": -b.xMax()}[turn])
         outer, inner = boxes
         edge_gap = {"west": outer.xMin() - core.xMin(), "east": core.xMax() - outer.xMax(),
                     "south": outer.yMin() - core.yMin()}[side]
         check(0 <= edge_gap <= um(0.05) + flush, f"macros: {port} outer macro flush with the"
                                                  f" {side} core edge ({to_um(edge_gap):.3f} um)")
-        channel = {"west": inner.xMin() - outer.xMax(), "east": outer.xMin() - inner.xMax(),
-                   "south": inner.yMin() - outer.yMax()}[side]
+        if side == "south":
+            inner_gap = inner.yMin() - core.yMin()
+            check(0 <= inner_gap <= um(0.05) + flush,
+                  f"macros: {port} inner macro on the south core edge ({to_um(inner_gap):.3f} um)")
+        channel = {"west": inner.xMin() - outer.xMax(), "east": outer.xMin() - inner.xMax()}[turn]
         check(to_um(channel) >= MIN_CHANNEL - 0.05,
               f"macros: {port} channel {to_um(channel):.2f} um, at least {MIN_CHANNEL} um"
               f" (flow asks {channel_goal:.1f})")
-        aligned = (outer.yMin() == inner.yMin()) if side != "south" else (outer.xMin() == inner.xMin())
+        aligned = outer.yMin() == inner.yMin()
         check(aligned, f"macros: {port} pair stands two deep, one behind the other")
         for inst in macros[port]:
-            check(pin_side(inst) == facing[side],
+            check(pin_side(inst) == facing[side if side != "south" else port],
                   f"macros: {inst.getName()} pins face the block centre ({pin_side(inst)})")
             check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
                   f"macros: {inst.getName()} fixed ({inst.getPlacementStatus()})")
@@ -235,12 +243,8 @@ def check_keepouts(block, macros, settings, um, to_um):
             check(halo is not None and min(sizes) >= halo_goal,
                   f"keep-out: {inst.getName()} halo {to_um(min(sizes)):.2f} um")
         a, b = (inst.getBBox() for inst in macros[port])
-        if SIDE[port] == "south":
-            lo, hi = sorted([a, b], key=lambda box: box.yMin())
-            channel = (lo.xMin(), lo.yMax(), lo.xMax(), hi.yMin())
-        else:
-            lo, hi = sorted([a, b], key=lambda box: box.xMin())
-            channel = (lo.xMax(), lo.yMin(), hi.xMin(), lo.yMax())
+        lo, hi = sorted([a, b], key=lambda box: box.xMin())
+        channel = (lo.xMax(), lo.yMin(), hi.xMin(), lo.yMax())
         area = (channel[2] - channel[0]) * (channel[3] - channel[1])
         covered = 0
         for box in blockages:
