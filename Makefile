@@ -9,9 +9,10 @@ include flow/flow.mk
 
 .PHONY: test function model-tests xcheck xcheck-bad listed-bad early flow-checks scan-shift scan-shift-bad
 
-# every landing: function on the RTL, the reference model and the four-state
-# check. The layout and its checks run in make signoff
-test: function model-tests xcheck xcheck-bad listed-bad
+# every landing: function on the RTL, the reference model, the four-state
+# check, and the flow through global placement with its own checks and the
+# early sign-off
+test: function model-tests xcheck xcheck-bad listed-bad flow-checks
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function

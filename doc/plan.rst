@@ -327,7 +327,7 @@ Floorplan
 
 The outline is a rectangle about 1.4 times as wide as tall, sized from the synthesized netlist at the 46% starting utilization, and it is frozen at RTL freeze. The first synthesis (r01) gave a core of 266.87 by 190.62 um at 64 entries, which r02 placed, and 261.6 by 186.8 um at 32 entries. The outline of the present RTL is set when it is synthesized in the flow.
 
-The macro's 210 signal pins lie on one long edge, on M4, and M1 to M4 are blocked over it. Four macros stacked along a west or east edge would need 4 × 33.6 = 134.4 um, more than the 133 um edge of DR-9 and with no room for channels. With three 15 um channels they would need 179 um, which only the outlines of r01 (186.8 to 190.6 um tall) could hold, with 8 to 12 um to spare. Each port's pair therefore stands two deep from its edge. The outer macro is flush with the core edge, a channel of at least 15 um follows, then the inner macro, both with the pin edge facing the block centre. A pair takes 33.6 um of edge and 8.36 + 15 + 8.36 = 31.7 um of depth, so each west and east edge carries two pairs in 67.2 um. The edges of r01 leave 186.8 − 67.2 = 119.6 um to 190.6 − 67.2 = 123.4 um between and around them, and the arrangement passed the floorplan check at both sizes. The host and memory pairs lie on their side along the south edge in the same way, clear of the link pairs by one channel. The channels carry soft placement blockages and keep room for the hold buffers at the macro pins.
+The macro's 210 signal pins lie on one long edge, on M4, and M1 to M4 are blocked over it. Four macros stacked along a west or east edge would need 4 × 33.6 = 134.4 um, more than the 133 um edge of DR-9 and with no room for channels. With three 15 um channels they would need 179 um, which only the outlines of r01 (186.8 to 190.6 um tall) could hold, with 8 to 12 um to spare. Each port's pair therefore stands two deep from its edge. The outer macro is flush with the core edge, a channel of at least 15 um follows, then the inner macro, both with the pin edge facing the block centre. A pair takes 33.6 um of edge and 8.36 + 15 + 8.36 = 31.7 um of depth, so each west and east edge carries two pairs in 67.2 um. The edges of r01 leave 186.8 − 67.2 = 119.6 um to 190.6 − 67.2 = 123.4 um between and around them, and the arrangement passed the floorplan check at both sizes. The host and memory pairs stand upright on the south edge, side by side, one channel clear of the link pairs. Each is a west or east pair turned a quarter: the outer macro lies further from the centre, a channel follows, then the inner macro, both with the pin edge facing the centre. The pairs first lay on their side along the south edge, which put all 210 pins of a macro on one horizontal M4 track, and global routing stopped in pin access (DRT-0073, run r04). The channels carry soft placement blockages and keep room for the hold buffers at the macro pins.
 
 The crossbar, the allocators, the congestion unit and the flow table take the centre. Each port's input register, front registers, route unit and output register sit between its macros and the centre, about 35 um from its pins.
 
