@@ -107,7 +107,7 @@ def main():
 
     # tracks of M7, reserved where the block's own obstructions lie
     m7 = db.getTech().findLayer("M7")
-    half = m7.getWidth() / 2 / dbu
+    half = m7.getWidth() // 2
     origin, count, step = block.findTrackGrid(m7).getGridPatternX(0)
     bands = [(o.getBBox().xMin(), o.getBBox().xMax()) for o in block.getObstructions()
              if o.getBBox().getTechLayer().getName() == "M7"]
@@ -119,24 +119,26 @@ def main():
     usable = [t for t in tracks if not any(lo <= t <= hi for lo, hi in bands)]
     print(f"info  M7: {len(reserved)} reserved and {len(usable)} block tracks of {count}")
 
-    rectangles = obstructions.get("M7", [])
-    height = die.dy() / dbu
+    # compared in database units, since a rectangle that ends exactly on a
+    # track's edge must count as covering it
+    rectangles = [tuple(round(v * dbu) for v in box) for box in obstructions.get("M7", [])]
+    height = die.dy()
     blocked = []
     for track in reserved:
-        x = (track - die.xMin()) / dbu
+        x = track - die.xMin()
         if any(x0 < x + half and x1 > x - half and y1 > 0 and y0 < height
                for x0, y0, x1, y1 in rectangles):
             blocked.append(x)
     check(not blocked, f"reserved M7 tracks left open: {len(blocked)} of {len(reserved)} obstructed"
-                       + (f", first at x = {blocked[0]:.3f} um" if blocked else ""))
+                       + (f", first at x = {blocked[0] / dbu:.3f} um" if blocked else ""))
     open_tracks = []
     for track in usable:
-        x = (track - die.xMin()) / dbu
+        x = track - die.xMin()
         spans = [(y0, y1) for x0, y0, x1, y1 in rectangles if x0 <= x - half and x1 >= x + half]
-        if not covered(spans, 0.0, height):
+        if not covered(spans, 0, height):
             open_tracks.append(x)
     check(not open_tracks, f"block M7 tracks obstructed: {len(open_tracks)} of {len(usable)} left open"
-                           + (f", first at x = {open_tracks[0]:.3f} um" if open_tracks else ""))
+                           + (f", first at x = {open_tracks[0] / dbu:.3f} um" if open_tracks else ""))
 
     # pins
     signal = {n: layers for n, (use, layers) in pins.items() if use not in ("POWER", "GROUND")}
