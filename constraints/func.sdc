@@ -87,7 +87,9 @@ if {[info exists ::test_controls_free] && $::test_controls_free} {
 # resets
 # rst_n is asserted asynchronously, into its synchronizer and straight onto the ready, valid and release
 # outputs. Its input delay only names a clock, and its paths are bounded by one core period instead.
-set_input_delay {*}$core 0 [get_ports rst_n]
+# The delay names the clock without a reference pin, because a reference pin would add the tree's
+# latency to the arrival of an input that no clock launches.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 # rst_n is asynchronous to clk, so it has no hold check
 set_false_path -hold -from [get_ports rst_n]

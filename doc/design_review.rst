@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of ``wenchi_rtr`` was reviewed against the specification before design work, and the later changes of the architecture are entered here in the same form. Each finding below is a fault shown by a concrete case, and the design carries its fix unless the row says otherwise. DR-1 to DR-12 come from the review of the plan, IF-1 to IF-4 from the chapter Interface where it goes beyond the plan, and PM-1 to PM-4 from the chapter Protocol models. DR-13 to DR-21 come from the bench, the first synthesis (run r01) and the first placement (run r02). SR-1 to SR-5 come from a second review of the plan against the requirements, in which nothing was run, and each holds for the plan as written.
+The plan of ``wenchi_rtr`` was reviewed against the specification before design work, and the later changes of the architecture are entered here in the same form. Each finding below is a fault shown by a concrete case, and the design carries its fix unless the row says otherwise. DR-1 to DR-12 come from the review of the plan, IF-1 to IF-4 from the chapter Interface where it goes beyond the plan, and PM-1 to PM-4 from the chapter Protocol models. DR-13 to DR-21 come from the bench, the first synthesis (run r01) and the first placement (run r02), and DR-22 from the placement of run r05. SR-1 to SR-5 come from a second review of the plan against the requirements, in which nothing was run, and each holds for the plan as written.
 
 Bench runs are named by their ``+test`` argument, and a bench run counts as passing when the latest results of the chapter Verification say so. Those results are for the RTL of commit 6251a40, and the RTL has since changed only in the form of the flow table's owed-group flags and in comments (commits 3d50aab and 443decb). The protocol models run with ``make model`` and count as passing by the results of the chapter Protocol models. The floorplan check is ``tests/check_floorplan.py``. A flow figure counts only when a run record gives it. A row is covered when every test and run that it names exists and passes, and open otherwise.
 
@@ -191,6 +191,12 @@ Run r03 placed the RTL of commit 443decb, which holds the changes of DR-18 to DR
      - The early release on a pin move (PM-5 in the chapter Protocol models): at the moving grant, the runs on the old output owe all their packets upstream at once and hand their in-flight count to a 9-bit absorb count of that output, which takes its later releases first and keeps the flow pinned. The older run is then freed by the router's own sends, so the returning head waits only for those. A move waits while the absorb count is held. The fix adds 1,560 flops.
      - ``+test=release_return_path`` (32 early releases to the host at the move, one release to the host and one to link 2 after two from link 0, the 32 later link 2 releases absorbed), ``make model-long`` (``message_early_release``), the reference model's release tests
      - covered
+   * - DR-22
+     - medium
+     - In run r05 the VC allocation loop missed setup by 85.8 ps, from a route choice through the pin and VC checks, the check that only the lowest requesting head of a flow asks, and the per-port arbitration to the ownership bits. The one-head-per-flow check waited on the other heads' pin and VC checks, so the two ran in series.
+     - A head does not request while a head of its flow with a lower number holds a registered route choice, whether or not that head can be granted, so the check reads registers only. The lower head never waits on the higher one, because it waits only for an output VC, credits, the flow's runs or its pin, none of which the higher head holds while it is not granted (chapter Flow-ordering table and releases). The choice's port is also registered in one-hot form.
+     - all 12 bench runs (``+test=flow_order`` and ``+test=congestion`` among them), the placed timing of the allocation loop. The pipeline model of ``make model`` still has the earlier rule and has not been run with this one.
+     - open until the pipeline model carries the rule
    * - SR-1
      - high
      - Four routers form a ring and each sends 9-flit packets two hops clockwise on VC 0. A head may take a free adaptive VC that holds a single credit, and a port with a nearly full VC 0 is not congested while it has 96 of its 128 credits free. Each head then takes the last slot of the next VC 0 queue while its body stays at the front of its own queue. Every queue is full with a body flit at its front, and neither the escape VC nor ``PIN_WAIT``, which act on heads only, can free the ring. A bench with one router and draining receivers never shows it.

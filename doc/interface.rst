@@ -274,7 +274,7 @@ Two events move a pin, and each can reorder the flow:
      - the head takes its escape port on VC 3 and the pin moves there
      - ``escape_moves``
 
-The wait is counted from the first cycle in which the head requests an output, and a head times out only while its flow is pinned. A grant to the port and VC where the pin already points counts no event. ``PIN_WAIT`` is configurable from 1 to 65535 and is 512 after a core reset. Packets of a flow that arrive on one VC of one input leave in their arrival order, for every flow for which neither event is counted. Heads of one flow on different VCs or inputs are granted in an order that is left free, and the pin then makes them follow each other on one output VC.
+The wait is counted from the first cycle in which the head requests an output, and a head times out only while its flow is pinned. A grant to the port and VC where the pin already points counts no event. ``PIN_WAIT`` is configurable from 1 to 65535 and is 512 after a core reset. Packets of a flow that arrive on one VC of one input leave in their arrival order, for every flow for which neither event is counted. Heads of one flow on different VCs or inputs are granted in an order that is left free, and the pin then makes them follow each other on one output VC. A head can wait while another head of its flow waits at the router, also one that cannot be granted yet, and its ``PIN_WAIT`` count runs meanwhile.
 
 When the receiver on output *o* returns a release for a flow, the router matches it to the oldest unreleased packet of that flow that was granted on *o*, lowers the flow's in-flight count, and owes one release to the input port on which that packet arrived. It sends owed releases on ``P_rx_release_*`` of that input port, at most one per port in a cycle, in an order that is left free. Matching by output keeps the release chain live when a pin move sends a flow back through a router that it has already crossed. A flow can arrive on two input ports at once only after an event, which is counted at the router that the packet returns to. The table keeps two runs of unreleased packets for each flow, each run from one input port to one output, and owes each run's releases to its own input.
 

@@ -181,7 +181,11 @@ A release from the receiver on output *o* is taken by the absorb count when its 
 
 Each input port sends at most one owed release a cycle. A registered summary marks the groups of eight flows that owe it a release, a rotating pick takes one such group, and the first flow of that group that still owes a release is sent and counted down at the same edge. An entry offers its older run while that run owes a release and its newer run otherwise, so it is sent on one port at most in a cycle. A group that was emptied at the last edge costs the port one cycle, which is acceptable because releases are only owed, and a release that has waited does not hold up any flit.
 
-The table is read at RC for a new head, one read a cycle for each input, through a tree of 2-to-1 multiplexers over a packed word of 11 bits per entry: the pin, the input allowed to add a packet (any input while a run is free, else the newer run's input at the pinned port), the room left below 255 counted up to 3, and whether a move may leave packets behind. The word is built from the registered counts only. A release in the input register is not counted for the read, which keeps the release decode out of the read (r04), so a head that arrives with the release of its flow's last packet follows the pin until its entry is read again. Each of the 24 heads keeps a copy of its read, which the grants of its flow then follow. A grant from the head's own input moves the copy's pin, spends one unit of room and leaves the head only the pinned port, and a grant from another input makes the head ineligible until the route unit reads the entry again. Its refresh reads run in the cycles that no new head needs.
+The table is read at RC for a new head, one read a cycle for each input, through a tree of 2-to-1 multiplexers over a packed word of 11 bits per entry: the pin, the input allowed to add a packet (any input while a run is free, else the newer run's input at the pinned port), the room left below 255 counted up to 3, and whether a move may leave packets behind. The word is built from the registered counts only. A release in the input register is not counted for the read, which keeps the release decode out of the read (r04), so a head that arrives with the release of its flow's last packet follows the pin until its entry is read again. Each of the 24 heads keeps a copy of its read, which the grants of its flow then follow. A grant from the head's own input moves the copy's pin, spends one unit of room and leaves the head only the pinned port, and a grant from another input makes the head ineligible until the route unit reads the entry again, at a lookup or a refresh.
+
+The read index reaches the multiplexer tree from a register or straight from the arriving flit. The route unit takes one lookup a cycle for each input, in this order: a head that already waits in its front register without a lookup, a head that lands from the macro, a head that bypasses into its front register, and last a refresh of a waiting head that has had its lookup. The waiting head and the refresh are chosen at the edge before, and their flow ID is registered with the choice, so their index is a register. The flow of a landing head is the macro's read data, and that of a bypassing head is the input register's. The select rests on registers and the landing state alone (a flit landing on a VC that holds no packet and drops nothing), not on whether the flit in the input register bypasses. A refresh therefore runs only in a cycle in which the input register holds no flit and nothing lands, and a flit in the input register that is written to the macro leaves the read idle. A head waits in its front register without a lookup only when another head of its input took the lookup of its cycle, or when it is a status response, and it then has its lookup in the next cycle. A refresh chosen for a head that is granted in the same cycle is dropped. Over eight seeds of the workload run the throughput figure is the same as with the bypass-first order and refresh in every free cycle (mean 0.712 against 0.712). In r05 the index came from the whole priority chain of the input's packet state, and the path from it through the read to the head copies was the worst of the block (−182.8 ps).
+
+Only the host input executes configuration, so only its VCs keep the drop count of a long configuration packet and the flag of a status response. The other inputs have no such registers, and their queue state reaches the lookup, the switch request and the macro read address without them.
 
 .. list-table:: Release chain
    :header-rows: 1
@@ -205,7 +209,7 @@ The table is read at RC for a new head, one read a cycle for each input, through
      - its response is granted as a data head of the flow
      - the response's release, when it comes back, is sent as the request's
 
-The pin is checked in the VA cycle against the table as updated by every earlier grant, and at most one head of a flow is granted in a cycle (DR-5). The pairs of heads that hold one flow are compared on the flits that the front registers take at each edge, so that a head that lands is paired with the others in its first VA cycle. VA grants a head only a free output VC that holds credits for its whole packet (1, 5, 9 or 15 by length, SR-1), so a pinned head whose VC stays short keeps waiting in VA, where ``PIN_WAIT`` can move it. VA reads these room bits from registers. Route selection adds a credit that sits in the port's input register, so the choice registered at the edge that counts a credit already reflects it, as the requirements fix the credit-to-choice loop in one cycle. Route selection takes the pin from the head's copy in every cycle and asks for it whether or not the VC is free, and VA checks the VC. VA grants at most one head per output port, so the table takes at most six updates from grants in a cycle (DR-10). A pinned head that has waited ``PIN_WAIT`` cycles takes its escape port on VC 3, and a head arriving on VC 3 always does (DR-2, DR-3). Each input VC has a 16-bit wait counter for this.
+The pin is checked in the VA cycle against the table as updated by every earlier grant, and at most one head of a flow is granted in a cycle (DR-5). The pairs of heads that hold one flow are compared on the flits that the front registers take at each edge, so that a head that lands is paired with the others in its first VA cycle. A head does not request while a head of its flow with a lower number (input port times four plus VC) holds a registered route choice, whether or not that head can be granted in the cycle. The check therefore reads registers only and runs beside the pin check, not after it. The lower head cannot wait on the higher one, because it waits only for an output VC, credits, the flow's runs or its pin, none of which the higher head holds while it is not granted. Route selection registers the chosen port in one-hot form beside its number, so that VA selects the port's free VCs and forms its per-port requests without a decoder. VA grants a head only a free output VC that holds credits for its whole packet (1, 5, 9 or 15 by length, SR-1), so a pinned head whose VC stays short keeps waiting in VA, where ``PIN_WAIT`` can move it. VA reads these room bits from registers. Route selection adds a credit that sits in the port's input register, so the choice registered at the edge that counts a credit already reflects it, as the requirements fix the credit-to-choice loop in one cycle. Route selection takes the pin from the head's copy in every cycle and asks for it whether or not the VC is free, and VA checks the VC. VA grants at most one head per output port, so the table takes at most six updates from grants in a cycle (DR-10). A pinned head that has waited ``PIN_WAIT`` cycles takes its escape port on VC 3, and a head arriving on VC 3 always does (DR-2, DR-3). Each input VC has a 16-bit wait counter for this.
 
 Without more, the wait for a third run deadlocks the release path of the chapter Protocol models (PM-1, DR-21). There router B holds flow F as an older run from its host to the next router, whose release waits there, and a newer run from its host to the escape port after ``PIN_WAIT``. The packet that the next router's escape route sends back on VC 3 needs a third run, and the older run is released only after that packet's own delivery. The table therefore releases early on a pin move. At a grant that carries a ``PIN_WAIT`` expiry or a VC 3 move, every run with packets in flight on another output hands its in-flight count to the absorb count, which keeps that output, and owes its whole unreleased count upstream at once. Its in-flight count is cleared, so the run is freed by the entry's own sends, one a cycle, and the returning head waits only for those. Later releases from the absorb port are taken by the absorb count and owe nothing. Both runs can be on the old output, so the absorb count has 9 bits. A move while the absorb count is held waits, which happens only when one router's tables give one destination two escape ports. The early release adds 1,560 flops (12 bits an entry and a move flag in each of the 24 head copies) and, in a generic synthesis of the unit alone, took it from 91,680 to 118,173 cells.
 
@@ -223,11 +227,11 @@ The register count follows from the units. The flops are ``SDFHx1`` scan flops o
      - per instance
      - flops
    * - ``u_in`` (6)
-     - input register 143, front registers 512, queue state 97
-     - 4,512
+     - input register 143, front registers 512, queue state 97 at the host input and 77 at the others
+     - 4,412
    * - ``u_route`` (6)
-     - table 32 × 10, per VC candidates, choice and wait counter 124, pointer 3
-     - 2,682
+     - table 32 × 10, per VC candidates, choice and wait counter 148, lookup queue 12, pointer 3
+     - 2,898
    * - ``u_flow``
      - entries 128 × 46, head copies 240, pairs of heads 276, owed-release summaries and pointers 192, counters and error 34
      - 6,630
@@ -242,9 +246,9 @@ The register count follows from the units. The flops are ``SDFHx1`` scan flops o
      - 156
    * - total
      -
-     - 16,758
+     - 16,874
 
-The flops take 16,758 × 0.3645 = 6,108 um2. ``DEST_ENTRIES`` moves the count by 6 × 10 = 60 flops per entry, so 64 entries give 18,678 flops and 96 entries 20,598. A generic synthesis of the RTL of commit 3d50aab at 32 entries gives 17,247 flops.
+The flops take 16,874 × 0.3645 = 6,151 um2. ``DEST_ENTRIES`` moves the count by 6 × 10 = 60 flops per entry, so 64 entries give 18,794 flops and 96 entries 20,714. A generic synthesis of the RTL of commit 3d50aab at 32 entries gives 17,247 flops.
 
 The specification estimates the block at about 50,000 cells. The first synthesis (r01) and the first placement (r02) ran on the RTL of commit 29cd738, which still had the earlier flow table of 4,957 flops.
 
@@ -317,6 +321,8 @@ In ``func`` the setup uncertainty of ``clk`` is 39 ps, 3% of the base period, an
      - one core period of maximum delay, no hold check
 
 There are no other crossings. The core reset does not reach the reference domain, so the timer keeps running through it, and the reference reset only stops the ticks.
+
+The bound from ``rst_n`` to a gated output is the core period less the output's port delay, 714 ps at a link and 779 ps at a local port, from pin to pin. The input delay of ``rst_n`` therefore names ``clk`` without a reference register, because a reference register would add the clock tree's latency to an input that no clock launches. With it, the bound after the tree in r04 was missed by 71 ps at ``link1_rx_release_valid``, where the same paths met it by 142 ps with ideal clocks in r05.
 
 ASAP7 has no scan flop with an asynchronous reset. Core control registers therefore take the synchronized reset as a synchronous input, and datapath registers have no reset. The two stages of each reset synchronizer are the kit's ``DFFASRHQNx1``, which asserts at once and has no scan input. These four flops stay out of the chains, and ``test_mode`` bypasses them. Because the core registers clear only at the first edge after the synchronizer output falls, ``P_rx_ready``, ``P_tx_valid``, ``P_rx_credit_valid`` and ``P_rx_release_valid`` are gated with ``rst_n`` at the pin side of their registers. These outputs fall with ``rst_n``, and when it rises the gates change nothing, because the registers behind them are still cleared.
 
@@ -423,7 +429,7 @@ The long paths inside the block are these:
 * the crossbar, from each front register to the output register at the far edge
 * the switch allocation, from the request counts to the macro read address
 
-A path of 24 cells at the slow corner already exceeds the period, so every register-to-register path is held to about 20 cells, and fewer where its ends are far apart (the allocation paths that cross the block carry about 480 ps of repeaters). Three rules keep the long paths within this. A returned credit only selects between next values worked out from registers, for a return and for none: the VC counts, room bits, port totals and congested flags in the congestion unit, and the free VC with room that route selection sees. The VC allocator reads registered counts only. A switch request of an allocated VC has no credit check at all, because its head was granted the output VC only with credits for the whole packet and no other packet uses that VC until the tail has been sent. The output VC ownership bits are kept in the VC allocator, next to the grant that sets them, and no output port holds them. The switch allocator settles its wavefront for all six starting diagonals at once and lets the rotation pick one result, and the route unit reads its destination table for each kind of head in parallel.
+A path of 24 cells at the slow corner already exceeds the period, so every register-to-register path is held to about 20 cells, and fewer where its ends are far apart (the allocation paths that cross the block carry about 480 ps of repeaters). Three rules keep the long paths within this. A returned credit only selects between next values worked out from registers, for a return and for none: the VC counts, room bits, port totals and congested flags in the congestion unit, and the free VC with room that route selection sees. The VC allocator reads registered counts only. A switch request of an allocated VC has no credit check at all, because its head was granted the output VC only with credits for the whole packet and no other packet uses that VC until the tail has been sent. The output VC ownership bits are kept in the VC allocator, next to the grant that sets them, and no output port holds them. The switch allocator settles its wavefront for all six starting diagonals at once and lets the rotation pick one result, and the route unit reads its destination table for each kind of head in parallel. The flow-table read index is a register, the input register or the macro's read data, and VA's check of one head per flow reads registered choices only (see "Flow-ordering table and releases").
 
 These rules follow from the first placement (r02), which ran on the RTL of commit 29cd738 and missed 770 MHz at the slow corner by 370.8 ps on ``clk``, with a TNS of −368,477 ps. Its failing paths were 26 to 37 cells deep.
 
@@ -443,7 +449,23 @@ These rules follow from the first placement (r02), which ran on the RTL of commi
      - −149.7 ps
      - plain up-down counters, and the run shift taken from the present counts
 
-Two ``ref_clk`` scan endpoints also failed by 2.8 ns in r02, because they were held both to port delays of 40% of the 10 ns period and to a maximum delay of one core period. That is a fault of the constraints, not of the design. The changed RTL has not been placed, so its timing at 770 MHz is still to come.
+Two ``ref_clk`` scan endpoints also failed by 2.8 ns in r02, because they were held both to port delays of 40% of the 10 ns period and to a maximum delay of one core period. That is a fault of the constraints, not of the design.
+
+.. list-table:: Failing path groups of r05 and the RTL changes since
+   :header-rows: 1
+
+   * - path
+     - worst slack in r05
+     - change since
+   * - an input's packet state through the choice of the head to look up, the flow-table read and the head copies
+     - −182.8 ps
+     - the waiting head and the refresh are chosen at the edge before, with their flow, and the new heads' flows come straight from the input register or the macro, picked by registers and the landing state
+   * - a route choice through the pin check, the one-head-per-flow check and the per-port arbitration to the ownership bits, the packet state and the route pointers
+     - −85.8 ps
+     - the choice's port also in one-hot form, the one-head-per-flow check on registered choices, the VC taken decoded per head, and the 24-way pick in groups of four
+   * - the drop count of a link input through the switch request to the macro read address
+     - −77.7 ps
+     - drop counts and response flags on the host input only
 
 Static IR drop
 --------------

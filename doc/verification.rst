@@ -193,6 +193,8 @@ The sign-off command runs every bench run with the simulator seed 1, whatever it
 
 The same checks pass on the RTL of commit c1cc4e3, which takes the flow-table read from registered counts and drops the switch request's credit check (run r05): workload 0.710, single-flit 0.646, latency 5 cycles, lines 99.1% (1,070 of 1,080), branches 97.2% (245 of 252), mutants 28 of 30 and 17 of 20 with the same survivors.
 
+They pass as well on the RTL that chooses a waiting head's flow-table lookup at the edge before and checks one head per flow on registered route choices (see the chapter Plan): workload 0.710, single-flit 0.643, latency 5 cycles, lines 99.1% (1,111 of 1,121), branches 97.3% (250 of 257), mutants 29 of 30 (two more proved equivalent, one set aside) and 17 of 20. The draw follows the text of the changed lines. Mutant 18 is no longer drawn, and 105, the same fault as 104 on another input, takes the place of 104, so the survivors are 8, 91, 93 and 105.
+
 The runs take about 13 s of simulation together. ``flow_order`` is the longest at about 39,000 cycles, with its flow-table sweep over all 128 flow IDs.
 
 The lines that coverage leaves are the hand-over of a newer run at a move while it still has packets in flight on another output (``rtl/rtr_flow_table.sv`` lines 258, 259, 319 and 320), which the RTL reaches only when both runs are live on different outputs at a move, the saturation of ``pin_timeouts`` and ``escape_moves`` at 65,535, and the saturation of an interval's cycle count.
@@ -221,6 +223,9 @@ Mutant survivors
    * - 104
      - bit 0 of a memory-port head's room copy stuck at 1
      - needs several heads of one flow from the memory port near the 255 limit, as for mutant 91
+   * - 105
+     - bit 0 of a link 0 head's room copy stuck at 1
+     - as for mutant 104. The limit run of ``flow_order`` sends flow 97 from link 0 on one VC, so no second head of the flow spends room from a copy, and a refresh between two grants reads the room afresh
 
 Earlier results
 ---------------

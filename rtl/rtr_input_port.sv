@@ -36,9 +36,12 @@ module rtr_input_port
   output logic [VCS*FLOW_BITS-1:0] next_flows,
   output logic [VCS-1:0]       head_waiting,
   output logic [VCS-1:0]       bypass_head,
+  output logic                 arrival_present,
   output logic [VCS-1:0]       landing_head,
+  output logic [VCS-1:0]       landing_slot,
   output logic [13:0]          landing_fields,
   output logic [VCS-1:0]       response,
+  output logic [VCS-1:0]       response_start,
 
   input  logic [VCS-1:0]       va_grant,
   input  logic [VCS*3-1:0]     va_port,
@@ -130,6 +133,7 @@ module rtr_input_port
   logic [1:0]     out_vc [VCS];
   logic [3:0]     remaining [VCS];
   logic [3:0]     drop [VCS];
+  logic [VCS-1:0] responding;
   logic [VCS-1:0] last_pick;
 
   logic           ram_write;
@@ -166,6 +170,7 @@ module rtr_input_port
       available[v] = present[v] || refill[v];
     end
     ram_write = (arrive & ~bypass) != '0;
+    arrival_present = arrival_valid && arrival_ready;
     ram_write_address = {arrival_vc, write_pointer[arrival_vc]};
   end
 
@@ -177,18 +182,25 @@ module rtr_input_port
 
   assign space_padded = {2'd0, space};
 
+  // only the host input executes configuration, so the drop counts and
+  // response flags of the other inputs are gated off and fall away in
+  // synthesis rather than standing as registers that never leave zero
+  logic [VCS-1:0] dropping;
+
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       logic config_kind;
+      dropping[v] = host && (drop[v] != '0);
+      response[v] = host && responding[v];
       config_kind = host && front_flit[v][KIND_BIT] && !response[v];
       data_request[v] = allocated[v] && available[v] && space_padded[out_port[v]];
-      drop_request[v] = !allocated[v] && (drop[v] != '0) && !response[v] && available[v];
-      config_request[v] = present[v] && !allocated[v] && (drop[v] == '0) && config_kind;
-      head_waiting[v] = present[v] && !allocated[v] && (drop[v] == '0) && !config_kind;
-      bypass_head[v] = bypass[v] && !allocated[v] && (drop[v] == '0)
+      drop_request[v] = !allocated[v] && dropping[v] && !response[v] && available[v];
+      config_request[v] = present[v] && !allocated[v] && !dropping[v] && config_kind;
+      head_waiting[v] = present[v] && !allocated[v] && !dropping[v] && !config_kind;
+      bypass_head[v] = bypass[v] && !allocated[v] && !dropping[v]
                     && !(host && arrival_flit[KIND_BIT]);
-      landing_head[v] = refill[v] && !allocated[v] && (drop[v] == '0)
-                     && !(host && ram_data[KIND_BIT]);
+      landing_slot[v] = refill[v] && !allocated[v] && !dropping[v];
+      landing_head[v] = landing_slot[v] && !(host && ram_data[KIND_BIT]);
     end
   end
 
@@ -222,6 +234,7 @@ module rtr_input_port
                     && (front_flit[v][OPCODE_LSB +: 4] == OP_STATUS);
       departing[v] = granted[v] && !status_read[v];
     end
+    response_start = status_read;
     execute = (pick & config_request) != '0;
     execute_flit = front_flit[encode_4(pick)] & {FLIT_BITS{execute}};
   end
@@ -263,7 +276,7 @@ module rtr_input_port
       leaving <= '0;
       refill <= '0;
       allocated <= '0;
-      response <= '0;
+      responding <= '0;
       last_pick <= '0;
       local_last <= 1'b0;
       for (int v = 0; v < VCS; v++) begin
@@ -305,7 +318,7 @@ module rtr_input_port
           remaining[v] <= remaining[v] - 1'b1;
           if (remaining[v] == 4'd1) begin
             allocated[v] <= 1'b0;
-            response[v] <= 1'b0;
+            responding[v] <= 1'b0;
           end
         end
 
@@ -321,7 +334,7 @@ module rtr_input_port
         end
 
         if (status_read[v]) begin
-          response[v] <= 1'b1;
+          responding[v] <= 1'b1;
         end
       end
     end

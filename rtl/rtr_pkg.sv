@@ -58,9 +58,23 @@ package rtr_pkg;
     end
   endfunction
 
-  // lowest set bit
+  // lowest set bit. The 24-bit pick is taken in groups of four, so that
+  // it has no carry chain through all of its bits
   function automatic logic [HEADS-1:0] first_24(input logic [HEADS-1:0] request);
-    return request & (~request + 1'b1);
+    logic [5:0] group_any;
+    logic [5:0] group_below;
+    logic [HEADS-1:0] pick;
+    for (int g = 0; g < 6; g++) begin
+      group_any[g] = (request[g * 4 +: 4] != '0);
+    end
+    group_below[0] = 1'b0;
+    for (int g = 1; g < 6; g++) begin
+      group_below[g] = (group_any & ((6'(1) << g) - 1'b1)) != '0;
+    end
+    for (int g = 0; g < 6; g++) begin
+      pick[g * 4 +: 4] = first_4(request[g * 4 +: 4]) & {4{!group_below[g]}};
+    end
+    return pick;
   endfunction
 
   function automatic logic [PORTS-1:0] first_6(input logic [PORTS-1:0] request);

@@ -18,9 +18,13 @@ module rtr_route_unit
   input  logic [13:0]          arrival_head,
   input  logic [VCS-1:0]       head_waiting,
   input  logic [VCS-1:0]       bypass_head,
+  input  logic                 arrival_present,
   input  logic [VCS-1:0]       landing_head,
+  input  logic [VCS-1:0]       landing_slot,
   input  logic [13:0]          landing_fields,
   input  logic [VCS-1:0]       response,
+  input  logic [VCS-1:0]       response_start,
+  input  logic [VCS*FLOW_BITS-1:0] next_flows,
 
   output logic                 read_valid,
   output logic [VCS-1:0]       read_vc,
@@ -42,6 +46,7 @@ module rtr_route_unit
   input  logic [VCS-1:0]       va_grant,
   output logic [VCS-1:0]       choice_valid,
   output logic [VCS*3-1:0]     choice_ports,
+  output logic [VCS*PORTS-1:0] choice_onehots,
   output logic [VCS*2-1:0]     choice_vcs,
   output logic [VCS-1:0]       choice_escape,
   output logic [VCS-1:0]       choice_adaptive
@@ -51,6 +56,7 @@ module rtr_route_unit
   logic [2:0]  view_port [VCS];
   logic [1:0]  view_vc [VCS];
   logic [2:0]  choice_port [VCS];
+  logic [PORTS-1:0] choice_onehot [VCS];
   logic [1:0]  choice_vc [VCS];
 
   always_comb begin
@@ -59,6 +65,7 @@ module rtr_route_unit
       view_port[v] = view_ports[v * 3 +: 3];
       view_vc[v] = view_vcs[v * 2 +: 2];
       choice_ports[v * 3 +: 3] = choice_port[v];
+      choice_onehots[v * PORTS +: PORTS] = choice_onehot[v];
       choice_vcs[v * 2 +: 2] = choice_vc[v];
     end
   end
@@ -101,7 +108,9 @@ module rtr_route_unit
 
   // one lookup a cycle: a head waiting in its front register first, else
   // a head bypassing into one or landing in one from the macro, else a
-  // refresh of a waiting head's pin
+  // refresh of a waiting head's pin. The waiting head and the refresh are
+  // chosen at the edge before, with their flow, so that the flow-table
+  // read index comes from registers or straight from the arriving flit
   logic [VCS-1:0] routed;
   logic [VCS-1:0] last_refresh;
   logic [VCS-1:0] slot;
@@ -110,6 +119,9 @@ module rtr_route_unit
   logic [5:0]     lookup_mask;
   logic [2:0]     lookup_escape;
   logic           lookup_single;
+  logic [VCS-1:0] queued;
+  logic           queued_lookup;
+  logic [FLOW_BITS-1:0] queued_flow;
 
   // unknown destinations go to the host port on VC 3
   function automatic logic [9:0] table_read(input logic [6:0] dest, input logic responding);
@@ -144,41 +156,50 @@ module rtr_route_unit
   endfunction
 
   // the table is read for each kind of head in parallel, and the slot
-  // picks one result
+  // picks one result. The flow-table read index is chosen by registers
+  // and the landing state alone: a waiting head's flow, else the flow of
+  // a head landing from the macro, else that of a flit in the input
+  // register, else the refresh's. A flit in the input register that is no
+  // head to look up leaves the read idle for that cycle. A landing
+  // configuration head on the host input takes the slot without a lookup,
+  // so that its kind bit stays off the select
   always_comb begin
-    logic [VCS-1:0] pending;
-    logic [VCS-1:0] front_slot;
     logic [13:0]    front_source;
     logic [9:0]     front_entry;
     logic [9:0]     arrival_entry;
     logic [9:0]     landing_entry;
     logic [9:0]     entry;
-    pending = head_waiting & ~routed;
-    front_slot = first_4(pending);
-    front_source = front_head[encode_4(front_slot)];
-    front_entry = table_read(front_source[DEST_LSB +: 7], (front_slot & response) != '0);
+    logic           take_landing;
+    logic           take_arrival;
+    front_source = front_head[encode_4(queued)];
+    front_entry = table_read(front_source[DEST_LSB +: 7], (queued & response) != '0);
     arrival_entry = table_read(arrival_head[DEST_LSB +: 7], (bypass_head & response) != '0);
     landing_entry = table_read(landing_fields[DEST_LSB +: 7], (landing_head & response) != '0);
-    if (pending != '0) begin
-      slot = front_slot;
+    take_landing = !queued_lookup && (landing_slot != '0);
+    take_arrival = !queued_lookup && (landing_slot == '0) && arrival_present;
+    if (queued_lookup) begin
+      slot = queued;
       lookup = 1'b1;
-      flow = front_source[FLOW_LSB +: FLOW_BITS];
       entry = front_entry;
-    end else if (bypass_head != '0) begin
-      slot = bypass_head;
-      lookup = 1'b1;
-      flow = arrival_head[FLOW_LSB +: FLOW_BITS];
-      entry = arrival_entry;
-    end else if (landing_head != '0) begin
+    end else if (take_landing) begin
       slot = landing_head;
-      lookup = 1'b1;
-      flow = landing_fields[FLOW_LSB +: FLOW_BITS];
+      lookup = (landing_head != '0);
       entry = landing_entry;
+    end else if (take_arrival) begin
+      slot = bypass_head;
+      lookup = (bypass_head != '0);
+      entry = arrival_entry;
     end else begin
-      slot = rotate_4(head_waiting & routed, last_refresh);
+      slot = queued & head_waiting & routed;
       lookup = 1'b0;
-      flow = front_head[encode_4(slot)][FLOW_LSB +: FLOW_BITS];
       entry = front_entry;
+    end
+    if (take_landing) begin
+      flow = landing_fields[FLOW_LSB +: FLOW_BITS];
+    end else if (take_arrival) begin
+      flow = arrival_head[FLOW_LSB +: FLOW_BITS];
+    end else begin
+      flow = queued_flow;
     end
     read_valid = (slot != '0);
     read_vc = slot;
@@ -186,6 +207,49 @@ module rtr_route_unit
     lookup_single = entry[9];
     lookup_mask = entry[8:3];
     lookup_escape = entry[2:0];
+  end
+
+  // the next cycle's waiting head or refresh. A head that enters its front
+  // register without a lookup, or a status response, waits there until it
+  // has one. A head granted in this cycle may be picked for a refresh,
+  // which is then dropped
+  logic [VCS-1:0] served;
+  logic [VCS-1:0] pending_next;
+  logic [VCS-1:0] refresh_last;
+  logic [VCS-1:0] queued_next;
+  logic [FLOW_BITS-1:0] queued_flow_next;
+
+  always_comb begin
+    served = slot & {VCS{lookup}};
+    pending_next = ((head_waiting & ~routed) | bypass_head | landing_head | response_start) & ~served;
+    if (!lookup && (slot != '0)) begin
+      refresh_last = slot;
+    end else begin
+      refresh_last = last_refresh;
+    end
+    if (pending_next != '0) begin
+      queued_next = first_4(pending_next);
+    end else begin
+      queued_next = rotate_4(routed | served, refresh_last);
+    end
+    queued_flow_next = '0;
+    for (int v = 0; v < VCS; v++) begin
+      queued_flow_next = queued_flow_next | (next_flows[v * FLOW_BITS +: FLOW_BITS] & {FLOW_BITS{queued_next[v]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued <= '0;
+      queued_lookup <= 1'b0;
+    end else begin
+      queued <= queued_next;
+      queued_lookup <= (pending_next != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queued_flow <= queued_flow_next;
   end
 
   logic [5:0]  route_mask [VCS];
@@ -201,9 +265,7 @@ module rtr_route_unit
         wait_count[v] <= '0;
       end
     end else begin
-      if (!lookup && (slot != '0)) begin
-        last_refresh <= slot;
-      end
+      last_refresh <= refresh_last;
       // the wait counter runs on through the grant cycle, which keeps the
       // grant off its enable, and the next lookup clears it
       for (int v = 0; v < VCS; v++) begin
@@ -233,6 +295,7 @@ module rtr_route_unit
   // route selection, recomputed every cycle until the grant
   logic [VCS-1:0] select_valid;
   logic [2:0]     select_port [VCS];
+  logic [PORTS-1:0] select_onehot [VCS];
   logic [1:0]     select_vc [VCS];
   logic [VCS-1:0] select_escape;
   logic [VCS-1:0] select_adaptive;
@@ -304,19 +367,23 @@ module rtr_route_unit
       if ((v == ESCAPE_VC) || (view_pinned[v] && timed_out)) begin
         select_valid[v] = 1'b1;
         select_port[v] = escape;
+        select_onehot[v] = onehot_6(escape);
         select_vc[v] = 2'(ESCAPE_VC);
         select_escape[v] = 1'b1;
       end else if (view_pinned[v]) begin
         select_valid[v] = 1'b1;
         select_port[v] = view_port[v];
+        select_onehot[v] = onehot_6(view_port[v]);
         select_vc[v] = view_vc[v];
       end else if (((route_mask[v] & ~congested_now) == '0) && escape_ready) begin
         select_valid[v] = 1'b1;
         select_port[v] = escape;
+        select_onehot[v] = onehot_6(escape);
         select_vc[v] = 2'(ESCAPE_VC);
       end else begin
         select_valid[v] = (candidates != '0);
         select_port[v] = port;
+        select_onehot[v] = port_onehot;
         select_vc[v] = '0;
         select_adaptive[v] = 1'b1;
       end
@@ -371,11 +438,13 @@ module rtr_route_unit
     for (int v = 0; v < VCS; v++) begin
       if (fast_valid && slot[v]) begin
         choice_port[v] <= fast_port;
+        choice_onehot[v] <= onehot_6(fast_port);
         choice_vc[v] <= fast_vc;
         choice_escape[v] <= fast_escape;
         choice_adaptive[v] <= fast_adaptive;
       end else begin
         choice_port[v] <= select_port[v];
+        choice_onehot[v] <= select_onehot[v];
         choice_vc[v] <= select_vc[v];
         choice_escape[v] <= select_escape[v];
         choice_adaptive[v] <= select_adaptive[v];

@@ -6,6 +6,7 @@ module rtr_vc_alloc
 
   input  logic [HEADS-1:0]     choice_valid,
   input  logic [2:0]           choice_port [HEADS],
+  input  logic [PORTS-1:0]     choice_onehot [HEADS],
   input  logic [1:0]           choice_vc [HEADS],
   input  logic [HEADS-1:0]     choice_escape,
   input  logic [HEADS-1:0]     choice_adaptive,
@@ -41,8 +42,6 @@ module rtr_vc_alloc
   logic [HEADS-1:0] request;
   logic [HEADS-1:0] take;
   logic [1:0]       assigned [HEADS];
-  logic [31:0]      owned_padded;
-  logic [127:0]     room_padded;
 
   function automatic logic [1:0] lowest_3(input logic [2:0] vcs);
     if (vcs[0]) begin
@@ -55,9 +54,6 @@ module rtr_vc_alloc
       return 2'd0;
     end
   endfunction
-
-  assign owned_padded = {8'hff, owned};
-  assign room_padded = {32'd0, room};
 
   // the adaptive VC of each port handed out at a grant, for each need: the
   // lowest free one with room for the whole packet
@@ -83,22 +79,36 @@ module rtr_vc_alloc
     end
   end
 
-  // pin check against the table as updated by every earlier grant
+  // pin check against the table as updated by every earlier grant. The
+  // choice comes with its port in one-hot form as well, so that the port
+  // selects need no decode
   always_comb begin
     for (int h = 0; h < HEADS; h++) begin
       logic on_port;
       logic on_pin;
       logic vc_free;
-      logic [4:0] index;
-      logic [NEEDS-1:0] vc_room;
-      index = {choice_port[h], choice_vc[h]};
-      vc_room = room_padded[{index, 2'd0} +: NEEDS];
+      logic [VCS-1:0] fixed_free;
+      logic [1:0] port_assigned;
+      logic adaptive_free;
+      port_assigned = '0;
+      adaptive_free = 1'b0;
+      fixed_free = '0;
+      for (int o = 0; o < PORTS; o++) begin
+        for (int c = 0; c < VCS; c++) begin
+          fixed_free[c] = fixed_free[c] || (choice_onehot[h][o] && !owned[o * VCS + c]
+                                            && room[(o * VCS + c) * NEEDS + int'(head_need[h])]);
+        end
+        if (choice_onehot[h][o]) begin
+          port_assigned = port_assigned | port_vc[o][head_need[h]];
+        end
+        adaptive_free = adaptive_free || (choice_onehot[h][o] && port_free[o][head_need[h]]);
+      end
       if (choice_adaptive[h]) begin
-        assigned[h] = port_vc[choice_port[h]][head_need[h]];
-        vc_free = port_free[choice_port[h]][head_need[h]];
+        assigned[h] = port_assigned;
+        vc_free = adaptive_free;
       end else begin
         assigned[h] = choice_vc[h];
-        vc_free = !owned_padded[index] && vc_room[head_need[h]];
+        vc_free = fixed_free[choice_vc[h]];
       end
       head_vc[h * 2 +: 2] = assigned[h];
       on_port = (view_port[h] == choice_port[h]);
@@ -110,35 +120,34 @@ module rtr_vc_alloc
     end
   end
 
-  // one head of a flow in a cycle, the lowest index first
+  // one head of a flow in a cycle. A head waits while a lower head of its
+  // flow holds a choice, whether or not that head can be granted, which
+  // keeps the other heads' checks off the request
   always_comb begin
     for (int h = 0; h < HEADS; h++) begin
-      request[h] = early[h] && ((early & same_flow[h]) == '0);
+      request[h] = early[h] && ((choice_valid & same_flow[h]) == '0);
     end
   end
 
   logic [HEADS-1:0] last [PORTS];
   logic [HEADS-1:0] winner [PORTS];
+  logic [PORTS-1:0] port_granted;
 
   always_comb begin
     head_grant = '0;
     take = '0;
     for (int o = 0; o < PORTS; o++) begin
       logic [HEADS-1:0] port_request;
-      logic [1:0] vc;
       for (int h = 0; h < HEADS; h++) begin
-        port_request[h] = request[h] && (choice_port[h] == 3'(o));
+        port_request[h] = request[h] && choice_onehot[h][o];
       end
+      port_granted[o] = (port_request != '0);
       winner[o] = rotate_24(port_request, last[o]);
       head_grant = head_grant | winner[o];
-      vc = '0;
       for (int h = 0; h < HEADS; h++) begin
-        if (winner[o][h]) begin
-          vc = vc | assigned[h];
+        for (int c = 0; c < VCS; c++) begin
+          take[o * VCS + c] = take[o * VCS + c] || (winner[o][h] && (assigned[h] == 2'(c)));
         end
-      end
-      if (winner[o] != '0) begin
-        take[o * VCS + int'(vc)] = 1'b1;
       end
     end
   end
@@ -162,10 +171,10 @@ module rtr_vc_alloc
       grant_valid <= '0;
     end else begin
       for (int o = 0; o < PORTS; o++) begin
-        if (winner[o] != '0) begin
+        if (port_granted[o]) begin
           last[o] <= winner[o];
         end
-        grant_valid[o] <= (winner[o] != '0);
+        grant_valid[o] <= port_granted[o];
       end
     end
   end

@@ -204,11 +204,15 @@ module wenchi_rtr
   logic [HEADS*FLOW_BITS-1:0]     next_flows;
   logic [HEADS-1:0]               head_waiting;
   logic [HEADS-1:0]               bypass_head;
+  logic [PORTS-1:0]               arrival_present;
   logic [HEADS-1:0]               landing_head;
+  logic [HEADS-1:0]               landing_slot;
   logic [PORTS*14-1:0]            landing_fields;
   logic [HEADS-1:0]               response;
+  logic [HEADS-1:0]               response_start;
   logic [HEADS-1:0]               head_grant;
   logic [HEADS*3-1:0]             choice_ports;
+  logic [HEADS*PORTS-1:0]         choice_onehots;
   logic [HEADS*2-1:0]             choice_vcs;
   logic [HEADS-1:0]               choice_valid;
   logic [HEADS-1:0]               choice_escape;
@@ -260,9 +264,12 @@ module wenchi_rtr
     .next_flows          (next_flows),
     .head_waiting        (head_waiting),
     .bypass_head         (bypass_head),
+    .arrival_present     (arrival_present),
     .landing_head        (landing_head),
+    .landing_slot        (landing_slot),
     .landing_fields      (landing_fields),
     .response            (response),
+    .response_start      (response_start),
     .va_grant            (head_grant),
     .va_port             (choice_ports),
     .va_vc               (head_vcs),
@@ -340,9 +347,13 @@ module wenchi_rtr
     .arrival_head     (arrival_heads),
     .head_waiting     (head_waiting),
     .bypass_head      (bypass_head),
+    .arrival_present  (arrival_present),
     .landing_head     (landing_head),
+    .landing_slot     (landing_slot),
     .landing_fields   (landing_fields),
     .response         (response),
+    .response_start   (response_start),
+    .next_flows       (next_flows),
     .read_valid       (read_valid),
     .read_vc          (read_vcs),
     .read_flow        (read_flows),
@@ -360,6 +371,7 @@ module wenchi_rtr
     .va_grant         (head_grant),
     .choice_valid     (choice_valid),
     .choice_ports     (choice_ports),
+    .choice_onehots   (choice_onehots),
     .choice_vcs       (choice_vcs),
     .choice_escape    (choice_escape),
     .choice_adaptive  (choice_adaptive)
@@ -369,6 +381,7 @@ module wenchi_rtr
   logic [2:0]           view_port [HEADS];
   logic [1:0]           view_vc [HEADS];
   logic [2:0]           choice_port [HEADS];
+  logic [PORTS-1:0]     choice_onehot [HEADS];
   logic [1:0]           choice_vc [HEADS];
   logic [HEADS-1:0]     same_flow [HEADS];
   logic [VCS-1:0]       read_vc [PORTS];
@@ -395,6 +408,7 @@ module wenchi_rtr
       view_ports[h * 3 +: 3] = view_port[h];
       view_vcs[h * 2 +: 2] = view_vc[h];
       choice_port[h] = choice_ports[h * 3 +: 3];
+      choice_onehot[h] = choice_onehots[h * PORTS +: PORTS];
       choice_vc[h] = choice_vcs[h * 2 +: 2];
     end
     for (int p = 0; p < PORTS; p++) begin
@@ -440,6 +454,7 @@ module wenchi_rtr
     .rst_n             (core_rst_n),
     .choice_valid      (choice_valid),
     .choice_port       (choice_port),
+    .choice_onehot     (choice_onehot),
     .choice_vc         (choice_vc),
     .choice_escape     (choice_escape),
     .choice_adaptive   (choice_adaptive),
