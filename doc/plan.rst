@@ -477,6 +477,11 @@ Threshold voltages
 
 SLVT cells may make up at most 35% of the cells. The base revision is closed with LVT and RVT cells, and SLVT is used only where they cannot close a path, with a working limit of 10%. Synthesis maps to all three (18.5% SLVT in r01), and the placement of r02 holds 12.2%, so the working limit is not yet met. The 25 points between the working limit and the cap are about 42,800 of r02's 171,314 cells, far more than the ECO's instance limit lets it change.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 21a499e. Its last changes came from the placed timing of runs r05 and r06 (run r07). A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded in runs/ with that reason. From the freeze on, coverage runs with every landing, and the figures of the bench, coverage and mutant checks refer to this RTL. The outline is still set by the floorplan generator from the synthesized netlist (296.35 by 211.68 um in r07), and is written into the floorplan settings with the first routed run of the frozen RTL.
+
 Revisions
 ---------
 

@@ -57,3 +57,85 @@ flow-table read and the VC allocation loop. The worst path is 65 ps worse than
 in r05 and runs 123 um, against 98 um, since the placer put the read
 multiplexers of input 0 further from its packet state. Synthesis took 26
 minutes, the floorplan 8 and placement 50.
+
+Clock tree
+----------
+
+The step took 89 minutes, 68 of them in timing repair::
+
+   pre_cts: 24 macro clock pins taken off the clock net
+   [INFO RSZ-0099] Repairing 303 out of 3039 (10.00%) violating endpoints...
+       final |  15 | 2626 | 129 | 12 | 100 | +0.1% | -38.308 | -719.7 | -2988.0 | 372 | link2_rx_credit_valid
+   [INFO RSZ-0051] Resized 2626 instances: 432 up, 0 up match, 0 down, 2194 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 6514 hold buffers.
+       final |   0 | 6514 |   0 | +1.5% |  10.005 |   0.000 | u_route[5].g_entry[16].valid_bit/SI
+
+Timed again from the committed constraints of this commit with the tree
+built and clocks propagated, both corners loaded::
+
+   worst slack max -72.0
+   tns max -9509.7
+   worst slack min -34.2
+   link2_rx_credit_valid (output)               714.29  786.33  -72.05 (VIOLATED)   path delay
+   u_flow.absorb_count[935]/D                  1637.23 1678.40  -41.17 (VIOLATED)   clk
+   u_route[0].g_entry[6].mask[3]/SI             331.68  297.43  -34.24 (VIOLATED)   hold
+
+=========================  ==============  ==============
+figure, after the tree     r04             r06
+=========================  ==============  ==============
+setup WNS, clk group       -38.2 ps        -41.2 ps
+setup WNS, path delays     -71.0 ps        -72.0 ps
+TNS, all groups            -7420 ps        -9510 ps
+hold WNS                   -50.9 ps        -34.2 ps
+hold buffers               2982            6514
+=========================  ==============  ==============
+
+The path-delay misses are the maximum delay from ``rst_n`` to the gated
+outputs, which the constraints of this commit measure from a reference
+register, so that the tree's latency is added to an input that no clock
+launches. The frozen RTL's constraints (commit 21a499e) name ``clk`` without
+the register, and the same paths met the bound by 164 ps at placement in r07.
+The hold misses are again scan inputs of destination-table flops behind their
+clock gates. The flow's hold repair reports them met with 10 ps to spare, and
+the timing run above, from the same database and constraints, finds them
+34 ps short. The cause of the difference has not been found.
+
+Global route
+------------
+
+Pin access found every macro pin, and global routing finished without
+overflow after 23 extra iterations. The step took 62 minutes, 39 of them in
+routing::
+
+   Took 542 seconds: pin_access
+   M2   1557836   901771   57.89%   0 / 0 / 0
+   M7    781147    72044    9.22%   0 / 0 / 0
+   Total 8632317 3561161  41.25%   0 / 0 / 0
+   [INFO GRT-0018] Total wirelength: 2515863 um
+   [INFO ANT-0002] Found 0 net violations.
+
+The last overflow lay at the pin face of the host pair's inner macro (x = 80
+to 85 um, y = 9 to 47 um), where its 210 pins on M4 meet the host port's
+wires. The M7 reservation leaves the block 9% of M7 in use.
+
+Detailed route
+--------------
+
+Detailed routing was stopped by the kernel's memory limit one fifth into its
+first pass, at 8 threads, on a machine of 47 GB that a landing-check run and
+a placement shared::
+
+   [INFO DRT-0194] Start detail routing.
+       Completing 10% with 0 violations.
+       elapsed time = 00:04:55, memory = 21108.01 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:10:45, memory = 39099.38 (MB).
+   Command terminated by signal 9
+   Out of memory: Killed process 23434 (openroad.bin) total-vm:45985728kB, anon-rss:45229680kB
+
+The router's memory grows with its threads and the area each one holds. At
+213,000 placed cells, four times the specification's estimate, 8 threads do
+not fit the machine. A second attempt at 4 threads, with nothing else of the
+flow running, is the next step. No routed database, GDS, abstract, IR drop or
+whole sign-off run exists from this pass.

@@ -4,3 +4,9 @@ r02_first_placement,29cd738+818ffad,3_place,-370.8,-368477,-9.0,1.85% tiles (pla
 r03_placement_after_rtl_rounds,443decb (checkout da55c61),3_place,-187.5,-120676,-7.7,,,274.4x196.0,183143
 r04_full_size_after_protocol_fixes,a1a7ef4 (constraints 6e5bed6),3_place,-125.7,-29245,-10.5,,,294.8x210.6,213675
 r05_placement_after_read_and_switch_changes,c1cc4e3,3_place,-182.8,-37738,-8.2,,,294.1x210.1,207645
+r06_first_full_pass,77eb3ad (RTL c1cc4e3),3_place,-248.2,-59595,-12.6,,,294.1x210.1,213031
+r06_first_full_pass,77eb3ad (RTL c1cc4e3),4_cts (committed constraints),-72.0,-9510,-34.2,,,294.1x210.1,
+r06_first_full_pass,77eb3ad (RTL c1cc4e3),5_1_grt,,,,0,,294.1x210.1,
+r06_first_full_pass,77eb3ad (RTL c1cc4e3),5_2_route stopped (out of memory),,,,,,294.1x210.1,
+r07_t2,first part of 21a499e,3_place,-81.2,-3167,-11.2,,,296.4x211.7,206695
+r07_t3,21a499e,3_place,-99.8,-9418,-11.1,,,296.4x211.7,205126

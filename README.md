@@ -5,32 +5,34 @@ Wenchi-RTR is the adaptive pass-through router of a memory-fabric expander. The 
 
 ![placed block](runs/wenchi_rtr_place.png)
 
-The placed block of run r03: the register-file macros in blue, two deep at their ports' edges, the soft blockages of their channels hatched, and the M7 tracks reserved for the crossing bus in red.
+The placed block of run r06: the register-file macros in blue, the link pairs two deep at the west and east edges and the host and memory pairs upright on the south edge, the soft blockages of their channels hatched, and the M7 tracks reserved for the crossing bus in red.
 
-**The block is not signed off.** It has been synthesized, placed and taken through the clock tree with timing repair at full size, but not yet routed, so no whole sign-off run exists. The table gives each target of the specification against what has been measured, with the run and commit behind each figure. Run records are in `runs/` (r01 to r05), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
+**The block is not signed off.** The full-size block of run r06 has been taken through placement, the clock tree with timing repair and global routing without overflow. Its detailed routing had not finished when these figures were taken, so no GDS, abstract or whole sign-off run exists yet. The RTL is frozen at commit 21a499e (see the plan's chapter RTL freeze), whose placement (r07) is the latest timing figure. The table gives each target of the specification against what has been measured, with the run and commit behind each figure. Run records are in `runs/` (r01 to r07), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
 
-What is closed: the interface and plan, the protocol and reference models, the RTL of every unit, all 12 bench runs with the throughput and latency targets, coverage and the mutant check, the four-state check, the constraints of both modes, scan insertion with 17 stitched chains, the floorplan with its checks, and the clock tree stage with the register-file clock pins on the register tree.
+What is closed: the interface and plan, the protocol and reference models, the RTL of every unit, all 12 bench runs with the throughput and latency targets, coverage and the mutant check, the four-state check, the constraints of both modes, scan insertion with 17 stitched chains, the floorplan with its checks, the clock tree stage with the register-file clock pins on the register tree, and global routing.
 
 What is open:
 
-- Timing at 770 MHz: after the clock tree and repair, r04 misses setup by 38.2 ps on `clk` and by 71.0 ps on the maximum delay from `rst_n` to the reset-gated outputs, and hold by 50.9 ps on scan inputs behind clock gates (runs/r04_full_size_after_protocol_fixes.rst). At placement r04 gave -125.7 ps and r05 -182.8 ps, where the flow-table read index and the VC allocation loop remain (runs/r05_placement_after_read_and_switch_changes.rst).
-- Global routing of r04 stops in pin access on a register-file output pin (DRT-0073), so routing, the GDS, the LEF abstract with its M7 check, static IR drop and a whole sign-off run have not been done. The flow stages and `make signoff` are written (see Use).
-- Size: the synthesized netlist has 200,242 cells in r04 and 198,952 in r05, against 1.5 times the specification's planned 100,000 (design review DR-16). The early release on a pin move added about a sixth to it.
-- Design review SR-6: a move that needs a third run waits for a downstream release.
+- Timing at 770 MHz. At placement, the frozen RTL gives -99.8 ps (r07) against the aim of about -65 ps, with one queue-state register of link 0 placed between its macro, the switch requests and the credit state. The RTL before it (c1cc4e3) gave -248.2 ps at placement in r06 and -38.3 ps after the clock tree and repair, in the flow's own timing with the constraints read again after the tree. No timing from routed parasitics exists yet.
+- Detailed routing, the GDS, the LEF abstract with its M7 check, static IR drop, the routed clock-tree figures and a whole sign-off run. `make signoff` ran from a clean checkout through global routing in r06 (runs/r06_first_full_pass.rst).
+- Size: 203,233 cells after synthesis of the frozen RTL (r07), against 1.5 times the specification's planned 100,000 (design review DR-16). The flow-ordering table is about 117,000 generic cells of it.
+- Design review SR-6 (a move that needs a third run waits for a downstream release) and DR-22 (the pipeline model does not yet carry the allocator's one-head-per-flow rule).
+- CI takes about 78 minutes, against the aim of 20, because synthesis and global placement of the full-size netlist take about 60 of them.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | -38.2 ps on `clk`, -71.0 ps on the `rst_n` maximum delay, after the clock tree and repair, before routing | r04, RTL a1a7ef4 |
-| hold at SS and FF | slack at least 0 | -50.9 ps after the clock tree and hold repair (2,982 buffers), before routing | r04, RTL a1a7ef4 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | -99.8 ps at placement; -38.3 ps after the clock tree and repair on the earlier RTL (flow's timing) | r07, RTL 21a499e; r06, RTL c1cc4e3 |
+| hold at SS and FF | slack at least 0 | +10.0 ps after hold repair in the flow's timing (6,514 buffers), before routing | r06, RTL c1cc4e3 |
 | setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc` | |
 | link port budgets | 45% of the period (584 ps) | as constrained | |
 | local port budgets | 40% of the period (520 ps) | as constrained | |
-| starting utilization | 46% | 43.8% at the floorplan, by the generator's sizing of the r04 netlist | r04, RTL a1a7ef4 |
-| SLVT share | at most 35% of cells | 13.7% after placement | r04, RTL a1a7ef4 |
+| starting utilization | 46% | 46.0% at the floorplan (25,019 um2 of cells and 3,371 um2 of macros in 294.08 by 210.06 um), 48.4% after global placement with the scan flops | r06, RTL c1cc4e3 |
+| SLVT share | at most 35% of cells | 15.8% after placement | r07, RTL 21a499e |
+| global route overflow | none | 0 on M2 to M7, 2.52 m of wire, no antenna violation | r06, RTL c1cc4e3 |
 | static IR drop | at most 3% per rail, 3 mW per macro | not measured, no routed database yet | |
-| pass-through latency, link to link | at most 8 cycles | 5 cycles | bench `+test=latency`, RTL c1cc4e3 |
-| uniform random throughput | at least 0.70 flits per port per cycle | 0.710 (single-flit packets alone: 0.646) | bench `+test=workload`, RTL c1cc4e3 |
-| placed cells | about 50,000 (estimate) | 213,675 (200,242 after synthesis), at `DEST_ENTRIES` = 32 | r04, RTL a1a7ef4 |
+| pass-through latency, link to link | at most 8 cycles | 5 cycles | bench `+test=latency`, RTL 21a499e |
+| uniform random throughput | at least 0.70 flits per port per cycle | 0.710 (single-flit packets alone: 0.643) | bench `+test=workload`, RTL 21a499e |
+| placed cells | about 50,000 (estimate) | 205,126 (203,233 after synthesis), at `DEST_ENTRIES` = 32 | r07, RTL 21a499e |
 | ECO changes | at most 3% of instances | ECO not started | |
 
 Open items are listed in `signoff/pending`, each with its figure and the run behind it.
@@ -51,7 +53,7 @@ Use
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: sign-off's function checks on the RTL (lock, design, bench, coverage and mutants), the reference model's tests and the four-state check, about 12 minutes (CI runs this through `.ci/run`) |
+| `make test` | the landing checks: sign-off's function checks on the RTL (lock, design, bench, coverage and mutants), the reference model's tests, the four-state check, and the flow through global placement with the floorplan check, its bad case and the early sign-off, about 78 minutes (CI runs this through `.ci/run`) |
 | `make signoff` | the level from the RTL to GDS and its abstract, the whole sign-off run in both modes at every corner with `--record runs/signoff.csv`, and the project's own checks on the final database (clock tree, cell mix, M7 reservation, abstract, scan shift) |
 | `make flow-checks` | the floorplan check, its bad case and the early sign-off on the placed database |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
