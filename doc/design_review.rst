@@ -156,11 +156,11 @@ Run r03 placed the RTL of commit 443decb, which holds the changes of DR-18 to DR
      - r01 (32-entry variant, floorplan check), every bench run writes all 32 entries
      - covered
    * - DR-16
-     - medium
-     - The design is about three times the specification's estimate of 50,000 cells even at ``DEST_ENTRIES`` = 32 (148,321 cells in r01). The flow-ordering table dominates it. A generic synthesis of the RTL of commit 3d50aab gives 91,680 of the design's 164,893 cells, and 6,630 flops, to that unit alone, because each of its 128 entries is updated from the six grant, six release and six send decoders and is read by six inputs every cycle.
-     - None, because the table's 128 entries and its per-cycle updates follow from the specification and the interface, and the size is the specification's estimate, not a limit. The outline follows the netlist, and the ECO's instance limit and the SLVT share are counted on the real cell count.
-     - r01 (cell count). No run record gives the mapped cell count of the present RTL.
-     - open
+     - high
+     - The design is about four times the specification's estimate of 50,000 cells even at ``DEST_ENTRIES`` = 32: 203,233 cells after synthesis of the frozen RTL and 205,126 placed (r07), against the sign-off limit of 1.5 times the planned 100,000. The flow-ordering table dominates it, with about 117,000 generic cells, mostly the four 8-bit counters of each of its 128 entries, updated from the six grant, six release and six send decoders, and the six 128-to-1 read multiplexers. At this size the block cannot be routed on the project's machine: in r06 the detailed router passed 45 GB a fifth of the way into its first pass and was stopped by the memory limit, at 8 threads and at 4.
+     - None yet. The table's 128 entries and its per-cycle updates follow from the specification and the interface, so a smaller table needs a different organization of the same function, such as entries held in a register file with fewer update ports. The outline follows the netlist, and the ECO's instance limit and the SLVT share are counted on the real cell count.
+     - r01 and r07 (cell counts), r06 (detailed route stopped by memory)
+     - open, and it stops detailed routing
    * - DR-17
      - high
      - ``P_tx_ready`` drives only the hold of the output port's registers, to stay within the port budget, and the switch allocator sees only the port's registered occupancy. When ready falls, the flit in ST and the flit granted in that cycle still arrive at the held output register, and one of them is lost.

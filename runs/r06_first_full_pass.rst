@@ -134,8 +134,16 @@ a placement shared::
    Command terminated by signal 9
    Out of memory: Killed process 23434 (openroad.bin) total-vm:45985728kB, anon-rss:45229680kB
 
-The router's memory grows with its threads and the area each one holds. At
-213,000 placed cells, four times the specification's estimate, 8 threads do
-not fit the machine. A second attempt at 4 threads, with nothing else of the
-flow running, is the next step. No routed database, GDS, abstract, IR drop or
-whole sign-off run exists from this pass.
+A second attempt at 4 threads reached a tenth of the first pass at 20.3 GB,
+against 21.1 GB at 8 threads, and was stopped before the limit::
+
+       Completing 10% with 0 violations.
+       elapsed time = 00:08:40, memory = 20304.39 (MB).
+
+The router's memory therefore follows the part of the block already routed,
+not its thread count, and at this rate the first pass alone would need several
+times the machine's memory. The block has 213,000 placed cells, four times the
+specification's estimate of about 50,000, and the design review's finding on
+size (DR-16) now stops the flow: a flat block of this size cannot be routed on
+this machine. No routed database, GDS, abstract, IR drop or whole sign-off run
+exists from this pass.

@@ -7,22 +7,22 @@ Wenchi-RTR is the adaptive pass-through router of a memory-fabric expander. The 
 
 The placed block of run r06: the register-file macros in blue, the link pairs two deep at the west and east edges and the host and memory pairs upright on the south edge, the soft blockages of their channels hatched, and the M7 tracks reserved for the crossing bus in red.
 
-**The block is not signed off.** The full-size block of run r06 has been taken through placement, the clock tree with timing repair and global routing without overflow. Its detailed routing had not finished when these figures were taken, so no GDS, abstract or whole sign-off run exists yet. The RTL is frozen at commit 21a499e (see the plan's chapter RTL freeze), whose placement (r07) is the latest timing figure. The table gives each target of the specification against what has been measured, with the run and commit behind each figure. Run records are in `runs/` (r01 to r07), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
+**The block is not signed off.** The full-size block of run r06 has been taken through placement, the clock tree with timing repair and global routing without overflow. Its detailed routing was stopped by the machine's memory limit (47 GB) a fifth of the way into the first pass, so no GDS, abstract or whole sign-off run exists yet. At 213,000 placed cells, four times the specification's estimate, the flat block does not route on this machine (design review DR-16). The RTL is frozen at commit 21a499e (see the plan's chapter RTL freeze), whose placement (r07) is the latest timing figure. The table gives each target of the specification against what has been measured, with the run and commit behind each figure. Run records are in `runs/` (r01 to r07), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
 
 What is closed: the interface and plan, the protocol and reference models, the RTL of every unit, all 12 bench runs with the throughput and latency targets, coverage and the mutant check, the four-state check, the constraints of both modes, scan insertion with 17 stitched chains, the floorplan with its checks, the clock tree stage with the register-file clock pins on the register tree, and global routing.
 
 What is open:
 
-- Timing at 770 MHz. At placement, the frozen RTL gives -99.8 ps (r07) against the aim of about -65 ps, with one queue-state register of link 0 placed between its macro, the switch requests and the credit state. The RTL before it (c1cc4e3) gave -248.2 ps at placement in r06 and -38.3 ps after the clock tree and repair, in the flow's own timing with the constraints read again after the tree. No timing from routed parasitics exists yet.
-- Detailed routing, the GDS, the LEF abstract with its M7 check, static IR drop, the routed clock-tree figures and a whole sign-off run. `make signoff` ran from a clean checkout through global routing in r06 (runs/r06_first_full_pass.rst).
-- Size: 203,233 cells after synthesis of the frozen RTL (r07), against 1.5 times the specification's planned 100,000 (design review DR-16). The flow-ordering table is about 117,000 generic cells of it.
+- Timing at 770 MHz. At placement, the frozen RTL gives -99.8 ps (r07) against the aim of about -65 ps, with one queue-state register of link 0 placed between its macro, the switch requests and the credit state. The RTL before it (c1cc4e3) gave -248.2 ps at placement in r06, and after the clock tree and repair -41.2 ps on `clk`, -72.0 ps on the `rst_n` maximum delay (a fault of those constraints, corrected with the frozen RTL) and -34.2 ps of hold on scan inputs behind clock gates, timed from the committed constraints. No timing from routed parasitics exists yet.
+- Detailed routing, the GDS, the LEF abstract with its M7 check, static IR drop, the routed clock-tree figures and a whole sign-off run. `make signoff` ran from a clean checkout through global routing in r06, and detailed routing ran out of memory at 8 threads, and at 4 threads was on the same course when it was stopped (runs/r06_first_full_pass.rst).
+- Size: 203,233 cells after synthesis of the frozen RTL (r07), against 1.5 times the specification's planned 100,000 (design review DR-16). The cell count has to come down before the block can be routed, and the flow-ordering table, about 117,000 generic cells, needs a smaller organization of the same function.
 - Design review SR-6 (a move that needs a third run waits for a downstream release) and DR-22 (the pipeline model does not yet carry the allocator's one-head-per-flow rule).
 - CI takes about 78 minutes, against the aim of 20, because synthesis and global placement of the full-size netlist take about 60 of them.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | -99.8 ps at placement; -38.3 ps after the clock tree and repair on the earlier RTL (flow's timing) | r07, RTL 21a499e; r06, RTL c1cc4e3 |
-| hold at SS and FF | slack at least 0 | +10.0 ps after hold repair in the flow's timing (6,514 buffers), before routing | r06, RTL c1cc4e3 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | -99.8 ps at placement; on the earlier RTL after the clock tree and repair, -41.2 ps on `clk` and -72.0 ps on the `rst_n` maximum delay | r07, RTL 21a499e; r06, RTL c1cc4e3 |
+| hold at SS and FF | slack at least 0 | -34.2 ps after the clock tree and hold repair (6,514 buffers), before routing; the flow's own repair reports +10.0 ps on the same database | r06, RTL c1cc4e3 |
 | setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc` | |
 | link port budgets | 45% of the period (584 ps) | as constrained | |
 | local port budgets | 40% of the period (520 ps) | as constrained | |
