@@ -17,7 +17,7 @@ What is open:
 - Detailed routing, the GDS, the LEF abstract with its M7 check, static IR drop, the routed clock-tree figures and a whole sign-off run. `make signoff` ran from a clean checkout through global routing in r06, and detailed routing ran out of memory at 8 threads, and at 4 threads was on the same course when it was stopped (runs/r06_first_full_pass.rst).
 - Size: 203,233 cells after synthesis of the frozen RTL (r07), against 1.5 times the specification's planned 100,000 (design review DR-16). The cell count has to come down before the block can be routed, and the flow-ordering table, about 117,000 generic cells, needs a smaller organization of the same function.
 - Design review SR-6 (a move that needs a third run waits for a downstream release) and DR-22 (the pipeline model does not yet carry the allocator's one-head-per-flow rule).
-- CI takes about 78 minutes, against the aim of 20, because synthesis and global placement of the full-size netlist take about 60 of them.
+- CI takes 78 to 86 minutes, against the aim of 20, because synthesis and global placement of the full-size netlist take about 60 of them.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -53,7 +53,7 @@ Use
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: sign-off's function checks on the RTL (lock, design, bench, coverage and mutants), the reference model's tests, the four-state check, and the flow through global placement with the floorplan check, its bad case and the early sign-off, about 78 minutes (CI runs this through `.ci/run`) |
+| `make test` | the landing checks: sign-off's function checks on the RTL (lock, design, bench, coverage and mutants), the reference model's tests, the four-state check, and the flow through global placement with the floorplan check, its bad case and the early sign-off, about 80 minutes (CI runs this through `.ci/run`) |
 | `make signoff` | the level from the RTL to GDS and its abstract, the whole sign-off run in both modes at every corner with `--record runs/signoff.csv`, and the project's own checks on the final database (clock tree, cell mix, M7 reservation, abstract, scan shift) |
 | `make flow-checks` | the floorplan check, its bad case and the early sign-off on the placed database |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
