@@ -14,8 +14,9 @@ Global routing of r04 stopped in its pin-access step::
 
    [ERROR DRT-0073] No access point for u_in\[4\].u_ram.u_high/rdata_out[0] (fakeregfile_128x64).
 
-The macro's 210 signal pins are 24 nm squares on M4 along its left edge, one
-M4 pitch (48 nm) apart, and M1 to M4 are blocked over the rest of it. Upright
+The macro's 210 signal pins are 24 nm squares on M4 along its left edge,
+144 nm (three M4 pitches) apart, and M1 to M4 are blocked over the rest of it
+from 100 nm inside the edge. Upright
 (R0 or MY) each pin lies on its own horizontal M4 track and is reached along
 it. The south pairs lay on their side (R270), which put every pin of a macro on
 one horizontal M4 track, where no wire along M4 can reach one pin without
