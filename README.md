@@ -29,7 +29,8 @@ What is open:
 | starting utilization | 46% | 46.0% at the floorplan (25,019 um2 of cells and 3,371 um2 of macros in 294.08 by 210.06 um), 48.4% after global placement with the scan flops | r06, RTL c1cc4e3 |
 | SLVT share | at most 35% of cells | 15.8% after placement | r07, RTL 21a499e |
 | global route overflow | none | 0 on M2 to M7, 2.52 m of wire, no antenna violation | r06, RTL c1cc4e3 |
-| static IR drop | at most 3% per rail, 3 mW per macro | not measured, no routed database yet | |
+| static IR drop | at most 3% per rail, 3 mW per macro | not measured: detailed routing of r06 ran out of memory | r06, RTL c1cc4e3 |
+| clock insertion delay and skew | as the clock plan sets | not measured on a routed database; the tree step's own report gives 210 ps of setup skew to a clock gate | r06, RTL c1cc4e3 |
 | pass-through latency, link to link | at most 8 cycles | 5 cycles | bench `+test=latency`, RTL 21a499e |
 | uniform random throughput | at least 0.70 flits per port per cycle | 0.710 (single-flit packets alone: 0.643) | bench `+test=workload`, RTL 21a499e |
 | placed cells | about 50,000 (estimate) | 205,126 (203,233 after synthesis), at `DEST_ENTRIES` = 32 | r07, RTL 21a499e |
