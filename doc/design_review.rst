@@ -195,8 +195,14 @@ Run r03 placed the RTL of commit 443decb, which holds the changes of DR-18 to DR
      - medium
      - In run r05 the VC allocation loop missed setup by 85.8 ps, from a route choice through the pin and VC checks, the check that only the lowest requesting head of a flow asks, and the per-port arbitration to the ownership bits. The one-head-per-flow check waited on the other heads' pin and VC checks, so the two ran in series.
      - A head does not request while a head of its flow with a lower number holds a registered route choice, whether or not that head can be granted, so the check reads registers only. The lower head never waits on the higher one, because it waits only for an output VC, credits, the flow's runs or its pin, none of which the higher head holds while it is not granted (chapter Flow-ordering table and releases). The choice's port is also registered in one-hot form.
-     - all 12 bench runs (``+test=flow_order`` and ``+test=congestion`` among them), the placed timing of the allocation loop. The pipeline model of ``make model`` still has the earlier rule and has not been run with this one.
-     - open until the pipeline model carries the rule
+     - all 12 bench runs (``+test=flow_order`` and ``+test=congestion`` among them), the placed timing of the allocation loop, ``make model`` (``pipeline`` and ``pipeline_host_escape`` with the rule, ``pipeline_two_grants`` fails without it and ``pipeline_unordered_wait`` when a head waits for higher heads too)
+     - covered
+   * - DR-23
+     - low
+     - A lower head that a grant from another input has made ineligible keeps its route choice, so it holds back the higher heads of its flow until the route unit refreshes its entry. A refresh needs a cycle in which its input register holds no flit and nothing lands, so the wait of a higher head can depend on unrelated traffic at the lower head's input. The wait counter of a held-back head keeps running, so ``PIN_WAIT`` can expire and move the pin of a head that only waited behind a lower one.
+     - None yet. Neither wait is a deadlock: the refresh comes once the lower input has a free cycle, and a pin move is allowed at any time and counted.
+     - the pipeline model of ``make model`` allows both and passes; no bench run measures how long such a wait lasts
+     - open
    * - SR-1
      - high
      - Four routers form a ring and each sends 9-flit packets two hops clockwise on VC 0. A head may take a free adaptive VC that holds a single credit, and a port with a nearly full VC 0 is not congested while it has 96 of its 128 credits free. Each head then takes the last slot of the next VC 0 queue while its body stays at the front of its own queue. Every queue is full with a body flit at its front, and neither the escape VC nor ``PIN_WAIT``, which act on heads only, can free the ring. A bench with one router and draining receivers never shows it.

@@ -56,7 +56,7 @@ Pipeline model
 
 One router holds three head slots of flow F: host VC 0, host VC 1 and link0 VC 3. A slot that receives a head passes RC in that cycle, RS in the next and VA from the cycle after, and stays in VA, with RS recomputing its request every cycle, until it is granted. The outputs are X on VCs 0 and 1 and Y on VC 0, the two minimal candidates, and the escape port E on VC 3. Each output VC has one credit. In each cycle the environment may choose a new head in an empty slot, one credit return, one release of F captured in the input register, the rotation of the candidate order, the first slot in the allocator's rotating order, a ``PIN_WAIT`` expiry for one pinned head waiting in VA, and a grant of another flow on X, which takes X's port for that cycle. At most two packets of F are in flight or waiting.
 
-In each cycle VA checks every request in rotating order against the flow entry as updated by earlier cycles' grants. It grants at most one head of F and at most one head per output port, and only with a credit. The count is then written once with the cycle's grant and the release held in the input register. RC copies the entry as registered at the start of its cycle. RS takes the pin from the entry as registered at the start of its cycle and otherwise the first candidate VC with a credit, or the escape port when none has one. A VC 3 head always asks for E on VC 3.
+In each cycle VA checks every request in rotating order against the flow entry as updated by earlier cycles' grants. A head does not request while a head of F with a lower number is in VA, whether or not that head can be granted in the cycle. The slots carry the router's head numbers (input port times four plus VC), 3 for link0 VC 3, 16 for host VC 0 and 17 for host VC 1, so at most one head of F requests in a cycle. VA grants at most one head per output port, and only with a credit. The count is then written once with the cycle's grant and the release held in the input register. RC copies the entry as registered at the start of its cycle. RS takes the pin from the entry as registered at the start of its cycle and otherwise the first candidate VC with a credit, or the escape port when none has one. A VC 3 head always asks for E on VC 3.
 
 .. list-table::
    :header-rows: 1
@@ -68,14 +68,14 @@ In each cycle VA checks every request in rotating order against the flow entry a
    * - count
      - the in-flight count equals grants minus releases (invariant)
    * - no lost cycle on a free pin
-     - a head in VA that is not granted although its allowed output (the pin, or its request if the flow is unpinned) has a credit and no other grant on that port or of F in that cycle may wait one such cycle, not two
+     - a head in VA that is not granted although its allowed output (the pin, or its request if the flow is unpinned) has a credit and no other grant on that port or of F in that cycle may wait one such cycle, not two. A cycle in which a lower head of F is in VA is not counted. The lowest head is always counted, so a head that waits for a higher one fails the check
    * - release only for a packet in flight
      - as in the message model
 
 Runs
 ----
 
-Each configuration is the model with the named switches set false and the named constants set to the value given. The figures are from one ``make model -j2`` run on the build host, with four threads per run, except ``message_early_release``, which ran alone through ``make model-long``. The pass runs must report no error, and every other run must report the error listed, which shows that each check can fail. The counts of the runs that stop at an error vary from run to run with the threads' order.
+Each configuration is the model with the named switches set false and the named constants set to the value given. The figures are from one ``make model`` run on the build host, one configuration at a time with four threads each, except ``message_early_release``, which ran alone through ``make model-long``. The pass runs must report no error, and every other run must report the error listed, which shows that each check can fail. The counts of the runs that stop at an error vary from run to run with the threads' order.
 
 .. list-table::
    :header-rows: 1
@@ -89,56 +89,56 @@ Each configuration is the model with the named switches set false and the named 
      - none
      - no error
      - 5,238,835
-     - 191 s
+     - 171 s
    * - ``message_no_pin_wait``
      - ``PIN_FALLBACK``
      - no error, see "What the models leave out"
      - 533,308
-     - 21 s
+     - 17 s
    * - ``message_one_input``
      - ``RELEASE_PER_INPUT``
      - release sent to a port with no unreleased packet
-     - 26,128
+     - 20,775
      - 0 s
    * - ``message_flow_order``
      - ``MATCH_PER_OUTPUT``
      - deadlock
-     - 4,758,112
-     - 175 s
+     - 4,772,973
+     - 158 s
    * - ``message_dropped_release``
      - ``RELEASE_PER_INPUT``, ``CHECK_RELEASE_PORTS``, ``ZERO_COUNT_IS_ERROR``
      - deadlock
-     - 8,146,506
-     - 121 s
+     - 8,166,000
+     - 116 s
    * - ``message_escape_keeps_pin``
      - ``ESCAPE_MOVES_PIN``
      - pinned flow in flight on one output only
-     - 469
+     - 2,347
      - 0 s
    * - ``message_hop_release``
      - ``END_TO_END_RELEASE``
      - flow delivered out of order
-     - 39,147
+     - 39,257
      - 1 s
    * - ``message_two_runs``
      - ``RUN_LIMIT`` = 2
      - escape head waits for a release from downstream
-     - 13,632
-     - 0 s
+     - 17,020
+     - 1 s
    * - ``message_two_runs_stuck``
      - ``RUN_LIMIT`` = 2, ``ESCAPE_WAIT_IS_ERROR``
      - no error, see PM-5
      - 5,059,291
-     - 151 s
+     - 132 s
    * - ``message_three_runs``
      - ``RUN_LIMIT`` = 3
      - no error
      - 5,238,835
-     - 177 s
+     - 169 s
    * - ``message_early_release_one_run``
      - ``RUN_LIMIT`` = 1, ``EARLY_RELEASE`` = true
      - escape head waits for a release from downstream
-     - 240
+     - 268
      - 0 s
    * - ``message_early_release``
      - ``RUN_LIMIT`` = 2, ``EARLY_RELEASE`` = true
@@ -148,30 +148,40 @@ Each configuration is the model with the named switches set false and the named 
    * - ``pipeline``
      - none
      - no error
-     - 15,458
-     - 21 s
+     - 13,618
+     - 17 s
    * - ``pipeline_rc_pin``
      - ``RS_READS_TABLE``
      - head not granted although its output is free
-     - 1,369
+     - 1,001
      - 1 s
    * - ``pipeline_no_va_check``
      - ``VA_CHECKS_PIN``
      - pinned flow granted on one port and VC only
-     - 359
+     - 165
      - 0 s
+   * - ``pipeline_host_escape``
+     - ``ESCAPE_NUMBER`` = 19
+     - no error
+     - 13,994
+     - 16 s
    * - ``pipeline_two_grants``
-     - ``ONE_GRANT_PER_FLOW``
+     - ``LOWER_HEAD_FIRST``
      - pinned flow granted on one port and VC only
-     - 571
-     - 0 s
+     - 303
+     - 1 s
+   * - ``pipeline_unordered_wait``
+     - ``ORDERED_WAIT``
+     - head not granted although its output is free
+     - 771
+     - 1 s
    * - ``pipeline_split_write``
      - ``MERGED_COUNT_WRITE``
      - in-flight count equals grants minus releases
-     - 268
+     - 355
      - 0 s
 
-The runs without a switch show that the fixes of the design review hold at this size. ``message`` and ``message_three_runs`` explore the same states, so three runs are the most that any flow needs at one router here. The VC 3 head moves the pin (``message_escape_keeps_pin`` breaks ownership without it). Releases are chained end to end (``message_hop_release`` reorders a flow without a counted event when each hop releases as the packet leaves its buffer). VA checks the pin against the current entry and grants one head of a flow per cycle (``pipeline_no_va_check`` and ``pipeline_two_grants`` pin a flow to two outputs). The count is written once with the grant and the release of the same cycle (``pipeline_split_write`` loses the grant when the release write wins).
+The runs without a switch show that the fixes of the design review hold at this size. ``message`` and ``message_three_runs`` explore the same states, so three runs are the most that any flow needs at one router here. The VC 3 head moves the pin (``message_escape_keeps_pin`` breaks ownership without it). Releases are chained end to end (``message_hop_release`` reorders a flow without a counted event when each hop releases as the packet leaves its buffer). VA checks the pin against the current entry (``pipeline_no_va_check`` pins a flow to two outputs). A head waits while a lower head of its flow is in VA, which keeps a flow to one grant a cycle. Without the rule, the host VC 1 head on X VC 1 and the link0 VC 3 head on E are granted in one cycle (``pipeline_two_grants``), and a head that waits for every other head of its flow, not only the lower ones, never leaves VA (``pipeline_unordered_wait``). ``pipeline_host_escape`` numbers the VC 3 head 19, as on the host input, so that the escape head waits behind the adaptive heads rather than ahead of them. The count is written once with the grant and the release of the same cycle (``pipeline_split_write`` loses the grant when the release write wins).
 
 Findings
 --------
@@ -235,7 +245,8 @@ The plan leaves the following open, and each model takes the reading given here.
 - A credit or a release crosses a link in the same step as it is sent. Release channels never hold a release back.
 - In the pipeline model, RC and RS read the entry as registered at the start of their cycle, with no bypass from the same cycle's grant, because the plan states only the bypass into VA. One lost cycle after each change of the entry is therefore allowed.
 - A release captured in the input register changes the count at the same edge as that cycle's grants, in one write.
-- The deadlock check uses Rumur's stuck-state detection rather than its liveness check, which did not finish within five minutes at this size.
+- In the pipeline model, a cycle in which a lower head of F is in VA is not a lost cycle for a higher head, because VA holds the higher head back by design. Counted, such cycles fail the check on the design, because the host VC 0 head waits with Y VC 0 free while the link0 VC 3 head waits for the credit of E VC 3.
+- The deadlock check uses Rumur's stuck-state detection rather than its liveness check, which did not finish within five minutes at this size. The pipeline model can always take a cycle in which the environment does nothing, so none of its states is stuck, and the lost-cycle check stands in for the deadlock check there.
 - An entry sends from its oldest run that owes, as the plan's entry offers its older run first. With every run taken, an unpinned head waits too, as the table's read word allows no input then.
 - A head on VC 3 that waits for downstream releases is an error even where no state is stuck, because the escape network's freedom from deadlock assumes that such a head moves whenever its output VC holds a credit.
 
@@ -244,7 +255,7 @@ What the models leave out
 
 The pinned ring of the design review's DR-2 cannot form here. With two-packet queues, the later packet of each flow is blocked at the head of a queue only if its earlier packet sits behind the head of the next queue, and the order in which the queues were filled rules that out for every ring. The cycle needs queues of three packets and nine packets in flight, which exceeds five minutes. ``message_no_pin_wait`` therefore passes, and the need for the ``PIN_WAIT`` fallback rests on the bench run with a blocked pinned VC.
 
-The models also leave out multi-flit packets and the holding of an output VC by a packet's body, the congestion unit and the group averages, configuration packets and their releases, resets, the in-flight count's width and the wait at 255, a third input port for one flow, and the ordering of heads of one flow across VCs. The pipeline model has one flow entry, stops at VA and treats other flows only as a grant on X.
+The models also leave out multi-flit packets and the holding of an output VC by a packet's body, the congestion unit and the group averages, configuration packets and their releases, resets, the in-flight count's width and the wait at 255, a third input port for one flow, and the ordering of heads of one flow across VCs. The pipeline model has one flow entry, stops at VA and treats other flows only as a grant on X. Every slot holds F, so the pairing of heads by flow is not exercised, and the port's one-hot form is the same choice as its number. Every head passes RS, including those that the router gives a choice in their lookup cycle (a VC 3 head and a single uncongested candidate). The model has no head copies of the entry. A head that a grant from another input has made ineligible still holds a choice, so it holds back the higher heads of its flow until its refresh, which waits for a cycle in which its input register is empty and nothing lands. Neither that wait nor the wait of a lower head for a run, which spans routers, is checked with the rule, because the message model grants a router's heads in any order.
 
 The run bounds hold at two packets per flow only. With four packets, two of them on the run to NEXT before the move, the returning packets and new host packets can alternate on the escape port, and each change of input starts a run. The second returning packet then waits on VC 3 for downstream releases with two runs in flight, under the early release and under a third run alike, and a longer alternation defeats any fixed number of runs. At this size that wait still ends, because the packets ahead of it reach their memory without it. A scheme that never lets a VC 3 head wait, for example one that releases every packet granted after a move at its grant, was not modelled. Four packets per flow exceed five minutes.
 

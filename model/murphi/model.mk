@@ -22,7 +22,9 @@ MURPHI_RUNS := \
   pipeline:pipeline:none:pass \
   pipeline_rc_pin:pipeline:RS_READS_TABLE:head_not_granted_although_its_output_is_free \
   pipeline_no_va_check:pipeline:VA_CHECKS_PIN:pinned_flow_granted_on_one_port_and_VC_only \
-  pipeline_two_grants:pipeline:ONE_GRANT_PER_FLOW:pinned_flow_granted_on_one_port_and_VC_only \
+  pipeline_host_escape:pipeline:ESCAPE_NUMBER=19:pass \
+  pipeline_two_grants:pipeline:LOWER_HEAD_FIRST:pinned_flow_granted_on_one_port_and_VC_only \
+  pipeline_unordered_wait:pipeline:ORDERED_WAIT:head_not_granted_although_its_output_is_free \
   pipeline_split_write:pipeline:MERGED_COUNT_WRITE:in-flight_count_equals_grants_minus_releases
 
 # runs past 300 s with four threads, so kept out of model and run with a longer MURPHI_TIMEOUT

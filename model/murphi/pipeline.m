@@ -2,7 +2,8 @@ const
   -- fixed design, each switch set true
   RS_READS_TABLE: true;
   VA_CHECKS_PIN: true;
-  ONE_GRANT_PER_FLOW: true;
+  LOWER_HEAD_FIRST: true;
+  ORDERED_WAIT: true;
   MERGED_COUNT_WRITE: true;
 
   MAX_IN_FLIGHT: 2;
@@ -11,6 +12,7 @@ const
   -- head slots of flow F: host VC 0, host VC 1 and link0 VC 3
   SLOTS: 3;
   ESCAPE_SLOT: 2;
+  ESCAPE_NUMBER: 3;
 
   -- output VCs: X VC 0, X VC 1, Y VC 0 and the escape port E on VC 3
   OUTPUTS: 4;
@@ -56,6 +58,13 @@ begin
   if o < 2 then return 0; end;
   if o = 2 then return 1; end;
   return E;
+end;
+
+-- input port times four plus VC, with the host on port 4
+function number(h: slotindex): 0..23;
+begin
+  if h = ESCAPE_SLOT then return ESCAPE_NUMBER; end;
+  return 16 + h;
 end;
 
 function total(): 0..OUTPUTS*MAX_IN_FLIGHT;
@@ -133,6 +142,8 @@ ruleset arrival: 0..SLOTS; refill: 0..OUTPUTS; next_release: 0..PORTS;
   ==>
   var
     granted: array [slotindex] of boolean;
+    blocked: array [slotindex] of boolean;
+    behind: array [slotindex] of boolean;
     port_taken: array [port] of boolean;
     flow_granted: boolean;
     grants: 0..SLOTS;
@@ -157,6 +168,23 @@ ruleset arrival: 0..SLOTS; refill: 0..OUTPUTS; next_release: 0..PORTS;
       port_taken[port_of(other)] := true;
     end;
 
+    -- a lower head of F with a choice holds back every higher one
+    for k: slotindex do
+      behind[k] := false;
+      blocked[k] := false;
+      for g: slotindex do
+        if slots[g].st = VA & number(g) < number(k) then
+          behind[k] := true;
+        end;
+        if slots[g].st = VA & g != k & !ORDERED_WAIT then
+          blocked[k] := true;
+        end;
+      end;
+      if LOWER_HEAD_FIRST & behind[k] then
+        blocked[k] := true;
+      end;
+    end;
+
     -- VA with the pin check against the current table
     for n: 0..SLOTS-1 do
       h := (first + n) % SLOTS;
@@ -166,7 +194,7 @@ ruleset arrival: 0..SLOTS; refill: 0..OUTPUTS; next_release: 0..PORTS;
         if VA_CHECKS_PIN & cnt > 0 & h != ESCAPE_SLOT then
           legal := o = pin;
         end;
-        if ONE_GRANT_PER_FLOW & flow_granted then legal := false; end;
+        if blocked[h] then legal := false; end;
         if legal & credit[o] & !port_taken[port_of(o)] then
           granted[h] := true;
           port_taken[port_of(o)] := true;
@@ -193,7 +221,7 @@ ruleset arrival: 0..SLOTS; refill: 0..OUTPUTS; next_release: 0..PORTS;
         else
           o := slots[k].request;
         end;
-        if credit[o] & !port_taken[port_of(o)] & !flow_granted then
+        if credit[o] & !port_taken[port_of(o)] & !flow_granted & !behind[k] then
           slots[k].waited := slots[k].waited + 1;
           assert slots[k].waited <= WAIT_LIMIT "head not granted although its output is free";
         else
