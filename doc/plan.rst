@@ -431,7 +431,9 @@ The long paths inside the block are these:
 
 A path of 24 cells at the slow corner already exceeds the period, so every register-to-register path is held to about 20 cells, and fewer where its ends are far apart (the allocation paths that cross the block carry about 480 ps of repeaters). Three rules keep the long paths within this. A returned credit only selects between next values worked out from registers, for a return and for none: the VC counts, room bits, port totals and congested flags in the congestion unit, and the free VC with room that route selection sees. The VC allocator reads registered counts only. A switch request of an allocated VC has no credit check at all, because its head was granted the output VC only with credits for the whole packet and no other packet uses that VC until the tail has been sent. The output VC ownership bits are kept in the VC allocator, next to the grant that sets them, and no output port holds them. The switch allocator settles its wavefront for all six starting diagonals at once and lets the rotation pick one result, and the route unit reads its destination table for each kind of head in parallel. The flow-table read index is a register, the input register or the macro's read data, and VA's check of one head per flow reads registered choices only (see "Flow-ordering table and releases").
 
-These rules follow from the first placement (r02), which ran on the RTL of commit 29cd738 and missed 770 MHz at the slow corner by 370.8 ps on ``clk``, with a TNS of −368,477 ps. Its failing paths were 26 to 37 cells deep.
+Each input port keeps its packet state twice: the allocated flags, the flits left in each packet, the drop counts and response flags of the host input, and the last local pick and slot. The switch request and its preferred VC are formed from one copy, and the grant taken at the input, the refill read that follows it and the route unit's lookup signals from the other, so that the placer can put one copy by the switch allocator and the other by the macros. A single register with both sets of loads lands between them, and its first cells drive long wires on both paths. Both copies are stepped by the same logic, each from its own registers, so they agree in every cycle, and synthesis keeps both because it merges registers only when their inputs are identical. The output port and VC of an allocated packet are read only on the switch side and are kept once.
+
+The three rules follow from the first placement (r02), which ran on the RTL of commit 29cd738 and missed 770 MHz at the slow corner by 370.8 ps on ``clk``, with a TNS of −368,477 ps. Its failing paths were 26 to 37 cells deep.
 
 .. list-table:: Failing path groups of r02 and the RTL changes since
    :header-rows: 1
@@ -480,7 +482,7 @@ SLVT cells may make up at most 35% of the cells. The base revision is closed wit
 RTL freeze
 ----------
 
-The RTL is frozen at commit 21a499e. Its last changes came from the placed timing of runs r05 and r06 (run r07). A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded in runs/ with that reason. From the freeze on, coverage runs with every landing, and the figures of the bench, coverage and mutant checks refer to this RTL. The outline is still set by the floorplan generator from the synthesized netlist (296.35 by 211.68 um in r07), and is written into the floorplan settings with the first routed run of the frozen RTL.
+The RTL is frozen at commit 21a499e. Its last changes came from the placed timing of runs r05 and r06 (run r07). A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded in runs/ with that reason. The switch-side copy of each input's packet state is the first such change (run r09), for the worst path of r07 and r08. From the freeze on, coverage runs with every landing, and the figures of the bench, coverage and mutant checks refer to this RTL. The outline is still set by the floorplan generator from the synthesized netlist (296.35 by 211.68 um in r07), and is written into the floorplan settings with the first routed run of the frozen RTL.
 
 Revisions
 ---------

@@ -195,6 +195,8 @@ The same checks pass on the RTL of commit c1cc4e3, which takes the flow-table re
 
 They pass as well on the RTL that chooses a waiting head's flow-table lookup at the edge before and checks one head per flow on registered route choices (see the chapter Plan): workload 0.710, single-flit 0.643, latency 5 cycles, lines 99.1% (1,111 of 1,121), branches 97.3% (250 of 257), mutants 29 of 30 (two more proved equivalent, one set aside) and 17 of 20. The draw follows the text of the changed lines. Mutant 18 is no longer drawn, and 105, the same fault as 104 on another input, takes the place of 104, so the survivors are 8, 91, 93 and 105.
 
+They pass on the RTL that keeps a switch-side copy of each input's packet state (run r09): workload 0.710, single-flit 0.643, latency 5 cycles, lines 99.1% (1,163 of 1,173), branches 97.5% (270 of 277), mutants 28 of 30 (two proved equivalent) and 17 of 20. The draw follows the changed lines and takes mutant 25 in the input port, which survives with 8, 91, 93 and 105.
+
 The runs take about 13 s of simulation together. ``flow_order`` is the longest at about 39,000 cycles, with its flow-table sweep over all 128 flow IDs.
 
 The lines that coverage leaves are the hand-over of a newer run at a move while it still has packets in flight on another output (``rtl/rtr_flow_table.sv`` lines 258, 259, 319 and 320), which the RTL reaches only when both runs are live on different outputs at a move, the saturation of ``pin_timeouts`` and ``escape_moves`` at 65,535, and the saturation of an interval's cycle count.
@@ -214,6 +216,9 @@ Mutant survivors
    * - 18
      - bit 0 of the OR chain into ``grant_vc`` stuck at 0 in the VC allocator
      - equivalent in practice: at most one head wins an output, so that input is zero whenever the result is used
+   * - 25
+     - the first copy's ``responding`` cleared by any granted flit of an allocated packet, not only by the tail
+     - equivalent on every reachable state: a status response always has length 1, so ``remaining`` is 1 whenever ``responding`` is set. The tool did not prove it
    * - 91
      - room bit 0 of flow 24's read word stuck at 0
      - the flow's 255th unreleased packet would wait one packet early, and only flow 97 is driven to the limit. A sweep of the limit over every flow takes about 33,000 packets and is not written

@@ -1,0 +1,74 @@
+r09: switch-side copy of the packet state
+=========================================
+
+An RTL change after the freeze, with its reason from the placed timing of r07
+and the clock-tree timing of r08.
+
+Reason
+------
+
+The worst path of the frozen RTL at placement (r07, -99.8 ps) starts at one
+VC's ``allocated`` register of link 0. The same register feeds the switch
+request in the block centre and the refill read that ends on its own macro's
+read address at the west edge, and the placer put it between the two on long,
+weakly driven wires. After the clock tree and timing repair of r08 the path is
+still the worst of ``clk``, timed from the committed constraints with the
+clock wires on M5::
+
+   u_in[0].u_ram.u_high/raddr_in[0] (fakeregfile_128x64) 1653.17 1660.66   -7.50 (VIOLATED)
+   u_in[0].u_ram.u_high/raddr_in[3] (fakeregfile_128x64) 1653.17 1659.09   -5.92 (VIOLATED)
+
+   Startpoint: u_in[0].allocated[3]$_SDFFE_PN0P_
+
+Change
+------
+
+Each input keeps a second copy of the packet state that the switch request
+reads: ``allocated``, the remaining flit count, the host input's drop count and
+response flag, the rotating pick and the local-slot flag. The copy steps by the
+same logic from its own registers and drives the switch request, its preferred
+VC and its last-flit flag. The first copy still drives the grant taken at the
+input, the refill read, the macro's read address and enable, configuration and
+the route unit. One copy can then be placed at the switch allocator and the
+other at the macros.
+
+Flat synthesis merges registers only when their inputs are equal. Each copy's
+next state is computed from its own registers, so the copies never have equal
+inputs and both survive: the flat netlist holds, for example, both
+``u_in[0].allocated[3]`` and ``u_in[0].switch_allocated[3]``. A ``keep``
+attribute would not have served, because ``read_slang`` puts it on the wire and
+not on the register.
+
+Checks
+------
+
+* A scratch lockstep bench (not kept in the repository) ran the frozen
+  ``wenchi_rtr`` beside the changed one under all 12 bench runs and compared
+  every output in every cycle, and each copy with its original: 151,398 cycles,
+  no difference. With ``switch_last_pick`` never updated, 10 of the 12 runs
+  failed it, while the project bench alone passed all 12.
+* A Yosys equivalence check of ``rtr_input_port`` against the frozen module
+  (``equiv_make``, each copy paired with its original, ``equiv_simple``,
+  ``equiv_induct``) proved all 2,511 equivalence cells from equal register
+  states, which the reset gives. With the same fault, four cells stayed
+  unproven and ``equiv_status -assert`` failed.
+* ``signoff run --only lock,design,bench``: all 12 runs pass with the frozen
+  figures (throughput 0.710, single-flit 0.643, latency 5 cycles).
+  ``--only coverage,mutants``: lines 99.1%, branches 97.5%, mutants 28 of 30
+  and 17 of 20. The new survivor, mutant 25, is equivalent on every reachable
+  state (see the verification chapter), which the tool did not prove.
+* The four-state check passes.
+
+=========================  ==========  ==========
+figure                     21a499e     this change
+=========================  ==========  ==========
+flops after synthesis      19,103      19,248
+cells after synthesis      203,233     204,428
+cell area after synthesis  27,411 um2  27,553 um2
+=========================  ==========  ==========
+
+Not yet run
+-----------
+
+The changed RTL has not been placed, so its effect on the path above is not
+measured.
