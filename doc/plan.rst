@@ -213,7 +213,31 @@ The pin is checked in the VA cycle against the table as updated by every earlier
 
 Without more, the wait for a third run deadlocks the release path of the chapter Protocol models (PM-1, DR-21). There router B holds flow F as an older run from its host to the next router, whose release waits there, and a newer run from its host to the escape port after ``PIN_WAIT``. The packet that the next router's escape route sends back on VC 3 needs a third run, and the older run is released only after that packet's own delivery. The table therefore releases early on a pin move. At a grant that carries a ``PIN_WAIT`` expiry or a VC 3 move, every run with packets in flight on another output hands its in-flight count to the absorb count, which keeps that output, and owes its whole unreleased count upstream at once. Its in-flight count is cleared, so the run is freed by the entry's own sends, one a cycle, and the returning head waits only for those. Later releases from the absorb port are taken by the absorb count and owe nothing. Both runs can be on the old output, so the absorb count has 9 bits. A move while the absorb count is held waits, which happens only when one router's tables give one destination two escape ports. The early release adds 1,560 flops (12 bits an entry and a move flag in each of the 24 head copies) and, in a generic synthesis of the unit alone, took it from 91,680 to 118,173 cells.
 
-The table is the largest unit of the design. A generic synthesis of the RTL of commit 3d50aab gives it 91,680 of the design's 164,893 cells and 6,630 flops, because each of the 128 entries is updated from the shared decoders of six grants, six releases and six sends and is read by six inputs in every cycle.
+The table is the largest unit of the design. A generic Yosys synthesis of the unit alone gives the RTL of commit 21a499e 116,529 cells, 8,205 of them flops, because each of the 128 entries is updated from the shared decoders of six grants, six releases and six sends and is read by six inputs in every cycle. One entry synthesized alone is 640 cells, 58 of them flops. The cost of each function was measured by synthesizing the unit without it.
+
+.. list-table:: Generic cells of the flow-ordering table by function (RTL 21a499e)
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - early release on a pin move
+     - 24,678
+   * - read word and the six 128-to-1 multiplexers
+     - 24,755
+   * - owed releases
+     - 12,926
+   * - pairs of heads of one flow and the heads' comparison with the grants
+     - 9,262
+   * - check for unmatched releases
+     - 7,190
+   * - room in the read word
+     - 6,592
+   * - input and VC of each grant
+     - 4,499
+   * - choice of the owed release to send
+     - 3,910
+
+Restructurings of the same function, each proved equivalent by Yosys, saved at most 1.2% in all. A count width of 6, 5 or 4 bits in place of 8 would save 10.6%, 16.1% or 21.6% of the unit, and lower the limit of unreleased packets per run from 255 to 63, 31 or 15, which the interface states. None of these brings the design near the estimate, so the width stays at 8 (design review DR-16).
 
 Size
 ----

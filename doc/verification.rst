@@ -232,6 +232,11 @@ Mutant survivors
      - bit 0 of a link 0 head's room copy stuck at 1
      - as for mutant 104. The limit run of ``flow_order`` sends flow 97 from link 0 on one VC, so no second head of the flow spends room from a copy, and a refresh between two grants reads the room afresh
 
+Bench gaps found outside the draw
+---------------------------------
+
+A scratch variant of the flow table, with three small restructurings that Yosys proved equivalent to the RTL of commit 21a499e, changed the text from which the mutants are drawn. Three of the new mutants survived the bench: the room threshold stuck at 1, bit 9 of the read word's movable flag stuck at 1 in a read multiplexer, and the grant of flow 21 inverted on the write of the newer run's input. The same faults written into the committed RTL are expected to survive as well, because the two versions are equivalent. No test for them has been written yet, so they stand as known gaps of the bench.
+
 Earlier results
 ---------------
 
