@@ -65,7 +65,7 @@ Every run first writes all 32 entries of every input's destination table on host
 
 Entries 26 to 28 are rewritten by the runs that need a particular mask. Destination IDs 32 to 127 lie beyond the table and go to the host port on VC 3.
 
-Random traffic draws 75% of its destinations from entries 0 to 17, 17% from entries 18 to 25 and 8% from IDs 26 to 127, most of which lie beyond the table. Flow IDs 0 to 107 are data flows, 18 for each source port, and a flow keeps one source and one destination until the router has released its last packet, as the Interface chapter requires. A packet takes a flow of its source that already carries its destination, or else a free one. Packets on VC 3 keep flows of their own for each escape port, so that they move no pin. Random traffic leaves six flows of each source free for the directed packets, and skips a packet when none is left. Flows 108 to 127 are configuration flows, and each is held by one configuration packet until the router releases it, so a status read always uses a flow with nothing else in flight. The flow-table sweep of ``flow_order`` lends each of them in turn to data packets while no configuration packet holds it, and checks it as a data flow until it is handed back.
+Random traffic draws 75% of its destinations from entries 0 to 17, 17% from entries 18 to 25 and 8% from IDs 26 to 127, most of which lie beyond the table. Flow IDs 0 to 107 are data flows, 18 for each source port, and a flow keeps one source and one destination until the router has released its last packet, as the Interface chapter requires. A packet takes a flow of its source that already carries its destination, or else a free one. Packets on VC 3 keep flows of their own for each escape port, so that they move no pin. Random traffic leaves six flows of each source free for the directed packets, and skips a packet when none is left. Flows 108 to 127 are configuration flows, and each is held by one configuration packet until the router releases it, so a status read always uses a flow with nothing else in flight. The limit and flow-table sweeps of ``flow_order`` lend each of them in turn to data packets while no configuration packet holds it, and check it as a data flow until it is handed back.
 
 Scoreboard
 ----------
@@ -86,7 +86,7 @@ A head that leaves more than ``PIN_WAIT`` cycles after its transfer on ``P_rx_fl
 
 The Interface chapter does not give the delay from a release on ``P_tx_release_*`` to the lower in-flight count. The bench takes a release to count from the edge after the one that captures it. A release driven in the cycle before a head's transfer therefore reaches the input registers at the same edge as the head, and the head may still follow the pin that the release ends.
 
-Every failed check prints a line that starts with ``ERROR`` and gives the cycle, the time and the packet. A run that fails ends with ``BENCH FAIL``. It also stops at the 25th error or when its watchdog expires (60,000 cycles by default, or ``+watchdog=N``). Every run ends by waiting until all packets are delivered and all credits and releases have returned. It then reads the status and checks every packet, credit and release count. Only then does it print ``BENCH PASS``, and only if no check failed. ``+trace`` prints every accepted head, every departure, every release and the packet that each receiver release is matched to.
+Every failed check prints a line that starts with ``ERROR`` and gives the cycle, the time and the packet. A run that fails ends with ``BENCH FAIL``. It also stops at the 25th error or when its watchdog expires (60,000 cycles by default and 90,000 in ``flow_order``, or ``+watchdog=N``). Every run ends by waiting until all packets are delivered and all credits and releases have returned. It then reads the status and checks every packet, credit and release count. Only then does it print ``BENCH PASS``, and only if no check failed. ``+trace`` prints every accepted head, every departure, every release and the packet that each receiver release is matched to.
 
 Runs
 ----
@@ -118,7 +118,7 @@ The protocol model chapter's findings are named PM-1 to PM-4.
      -
      -
    * - ``flow_order``
-     - Heads of one flow at once on VCs 0 to 2 of each of four inputs, a flow for each input, with releases delayed 150 to 300 cycles. One destination from three inputs whose tables point to different ports, a flow for each input, each leaving by its own table. A pinned VC with no credit left, with ``PIN_WAIT`` at 40, must move the next head to its escape port on VC 3 and count one ``pin_timeouts``. With ``PIN_WAIT`` at 300 and the receiver holding 28 flits of the pinned VC, a five-flit head must wait 60 cycles and leave on that VC once one more slot is freed, with no event counted. A single-flit head must then leave with one free slot, and wait with none. A head freed by a credit must not leave before the fourth edge after that credit was driven, since the credit counts two cycles after it arrives and the flit leaves through the output register. A head on VC 3 of a pinned flow must move the pin and count one ``escape_moves``. A pinned flow must keep its output when its entry is rewritten to another port and when the entry is made invalid. 255 packets of one flow go out with their releases held, and the 256th must wait until a release returns. Last, a sweep takes every flow ID from 0 to 127 twice, first pinned on an adaptive VC and then on its escape port on VC 3, with its releases held (entry 26 gives input *i* the candidates *i* + 1 and *i* + 2 and the escape port *i* + 3). Two packets of input *a* and two of an even input *b* must follow the first packet's port and VC exactly, the second of *b* while both runs hold packets. A head of a third input must still wait 30 cycles later. Once the releases return, *a* and *b* must each get two and the third input one. A packet of *a* then pins the flow again, and a VC 3 head of *b* must move it to *b*'s escape port and count one ``escape_moves``. The packet of *a* on the old output must be released upstream at once, unless the move stays on that port, and a later head of *b* must follow the new pin. The old output's release must then be absorbed, *b* must get two releases, and a last head of *a* must take *a*'s entry, which does not hold *b*'s escape port, since the flow is no longer pinned. The status read after the sweep must show no ``release_error``.
+     - Heads of one flow at once on VCs 0 to 2 of each of four inputs, a flow for each input, with releases delayed 150 to 300 cycles. One destination from three inputs whose tables point to different ports, a flow for each input, each leaving by its own table. A pinned VC with no credit left, with ``PIN_WAIT`` at 40, must move the next head to its escape port on VC 3 and count one ``pin_timeouts``. With ``PIN_WAIT`` at 300 and the receiver holding 28 flits of the pinned VC, a five-flit head must wait 60 cycles and leave on that VC once one more slot is freed, with no event counted. A single-flit head must then leave with one free slot, and wait with none. A head freed by a credit must not leave before the fourth edge after that credit was driven, since the credit counts two cycles after it arrives and the flit leaves through the output register. A head on VC 3 of a pinned flow must move the pin and count one ``escape_moves``. A pinned flow must keep its output when its entry is rewritten to another port and when the entry is made invalid. Every flow ID is then taken to the limit of a run, six flows at a time. Flow *f* sends 256 single-flit packets from input *f* mod 6 to the next port, on VCs 0 to 2, with its releases held. Exactly 255 of them must leave, in any order across the VCs, and the last only once the releases return. Last, a sweep takes every flow ID from 0 to 127 twice, first pinned on an adaptive VC and then on its escape port on VC 3, with its releases held (entry 26 gives input *i* the candidates *i* + 1 and *i* + 2 and the escape port *i* + 3). Two packets of input *a* and two of input *b*, an even input in the first pass and an odd one in the second, must follow the first packet's port and VC exactly, the second of *b* while both runs hold packets. A head of a third input must still wait 30 cycles later. Once the releases return, *a* and *b* must each get two and the third input one. A packet of *a* then pins the flow again, and a VC 3 head of *b* must move it to *b*'s escape port and count one ``escape_moves``. The packet of *a* on the old output must be released upstream at once, unless the move stays on that port, and a later head of *b* must follow the new pin. The old output's release must then be absorbed, *b* must get two releases, and a last head of *a* must take *a*'s entry, which does not hold *b*'s escape port, since the flow is no longer pinned. The status read after the sweep must show no ``release_error``.
      - DR-2, DR-3, DR-4, DR-5
      -
    * - ``config``
@@ -150,7 +150,7 @@ The protocol model chapter's findings are named PM-1 to PM-4.
      - DR-5, PM-3
      -
 
-The runs take about 13 to 14 seconds together on the RTL, about 3.5 of them in ``workload``, 3.5 in ``flow_order`` and 2.5 in ``congestion``.
+The runs take about 18 to 23 seconds together on the RTL, about 4.5 of them in ``workload``, 5.5 in ``flow_order`` and 3.5 in ``congestion``.
 
 Throughput figure
 -----------------
@@ -197,9 +197,11 @@ They pass as well on the RTL that chooses a waiting head's flow-table lookup at 
 
 They pass on the RTL that keeps a switch-side copy of each input's packet state (run r09): workload 0.710, single-flit 0.643, latency 5 cycles, lines 99.1% (1,163 of 1,173), branches 97.5% (270 of 277), mutants 28 of 30 (two proved equivalent) and 17 of 20. The draw follows the changed lines and takes mutant 25 in the input port, which survives with 8, 91, 93 and 105.
 
-The runs take about 13 s of simulation together. ``flow_order`` is the longest at about 39,000 cycles, with its flow-table sweep over all 128 flow IDs.
+The bench that takes every flow ID to its limit and gives the flow-table sweep's second pass an odd input passes on the same RTL (commit 9e4e322): lock and design pass, all 12 runs pass in 49 s with the build, workload 0.710 (153,262 flits in 36,000 cycles), single-flit 0.643, latency 5 cycles, lines 99.1% (1,163 of 1,173), branches 97.5% (270 of 277), mutants 29 of 30 (two proved equivalent, one set aside) and 18 of 20. The limit sweep catches mutant 91. The tool sets mutant 25 aside by its rule, without proof, so the survivors are 8, 93 and 105.
 
-The lines that coverage leaves are the hand-over of a newer run at a move while it still has packets in flight on another output (``rtl/rtr_flow_table.sv`` lines 258, 259, 319 and 320), which the RTL reaches only when both runs are live on different outputs at a move, the saturation of ``pin_timeouts`` and ``escape_moves`` at 65,535, and the saturation of an interval's cycle count.
+The runs take about 18 s of simulation together. ``flow_order`` is the longest at about 58,600 cycles and 36,800 packets, with its limit sweep and its flow-table sweep over all 128 flow IDs.
+
+The lines that coverage leaves are the hand-over of a newer run at a move while it still has packets in flight on another output (``rtl/rtr_flow_table.sv`` lines 254, 255, 315 and 316), which the RTL reaches only when both runs are live on different outputs at a move, the saturation of ``pin_timeouts`` and ``escape_moves`` at 65,535, and the saturation of an interval's cycle count.
 
 Mutant survivors
 ----------------
@@ -218,24 +220,38 @@ Mutant survivors
      - equivalent in practice: at most one head wins an output, so that input is zero whenever the result is used
    * - 25
      - the first copy's ``responding`` cleared by any granted flit of an allocated packet, not only by the tail
-     - equivalent on every reachable state: a status response always has length 1, so ``remaining`` is 1 whenever ``responding`` is set. The tool did not prove it
-   * - 91
-     - room bit 0 of flow 24's read word stuck at 0
-     - the flow's 255th unreleased packet would wait one packet early, and only flow 97 is driven to the limit. A sweep of the limit over every flow takes about 33,000 packets and is not written
+     - equivalent on every reachable state: a status response always has length 1, so ``remaining`` is 1 whenever ``responding`` is set. The tool did not prove it, and the last draw sets it aside by rule
    * - 93
      - "no input allowed" read as "any input" while both runs owe releases and hold nothing in flight
      - a third input's head is granted a cycle or two early, in a window that the Interface chapter defines only by internal state
    * - 104
      - bit 0 of a memory-port head's room copy stuck at 1
-     - needs several heads of one flow from the memory port near the 255 limit, as for mutant 91
+     - needs a memory-port head that reads its flow's entry when the run holds exactly 253 unreleased packets and is then passed by two grants of its flow before it reads the entry again
    * - 105
      - bit 0 of a link 0 head's room copy stuck at 1
-     - as for mutant 104. The limit run of ``flow_order`` sends flow 97 from link 0 on one VC, so no second head of the flow spends room from a copy, and a refresh between two grants reads the room afresh
+     - as for mutant 104. The limit sweep of ``flow_order`` sends each flow on three VCs of one input, but the head on the faulty VC must read the entry at exactly 253 unreleased packets and be passed twice before its next read, which the bench does not arrange from the ports
 
 Bench gaps found outside the draw
 ---------------------------------
 
-A scratch variant of the flow table, with three small restructurings that Yosys proved equivalent to the RTL of commit 21a499e, changed the text from which the mutants are drawn. Three of the new mutants survived the bench: the room threshold stuck at 1, bit 9 of the read word's movable flag stuck at 1 in a read multiplexer, and the grant of flow 21 inverted on the write of the newer run's input. The same faults written into the committed RTL are expected to survive as well, because the two versions are equivalent. No test for them has been written yet, so they stand as known gaps of the bench.
+A scratch variant of the flow table, with three small restructurings that Yosys proved equivalent to the RTL of commit 21a499e, changed the text from which the mutants are drawn. Three of the new mutants survived the bench of commit 9e4e322. Each acts on one flow or on one node of one input's read multiplexer, and the first two show only near the limit of 255 unreleased packets, which that bench reached with flow 97 from link 0 alone. The faults were written into copies of the committed RTL, at flow 61, at input 3 for flow IDs 16 to 23, and at flow 21. Every run of that bench passes on each copy, and ``flow_order`` now fails on each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - fault
+     - effect at the ports
+     - caught by
+   * - the near-limit test of one flow's room stuck at 1
+     - the room reads 3 minus the two low bits of the count at every count, so a head of the flow waits whenever its run holds 3, 7, 11 (and so on) unreleased packets, until a release returns. Under random traffic this is only a delay
+     - the limit sweep of ``flow_order``. With its releases held, flow 61 stops after 3 packets, and at least 255 must leave
+   * - bit 9 of the read word (the upper room bit) stuck at 1 in one node of one input's read multiplexer, which serves eight flow IDs
+     - a run of those flows from that input reads room at 254 and 255 unreleased packets, so its 256th head is granted and the count wraps
+     - the limit sweep. Eight consecutive flow IDs come from all six inputs, so every such node is reached from every input, and with the fault all 256 packets of flow 21 leave link 3
+   * - the grant of flow 21 inverted on the write of the newer run's input
+     - the field is left unchanged by flow 21's grants and is written in every other cycle with the input granted on output 0 in the cycle before, which is 0 while output 0 is idle. Releases of the newer run are then owed to link 0, and a head of the newer run's own input is not allowed to join it
+     - the second pass of the flow-table sweep, whose newer run comes from an odd input. The second head of link 1 must follow the pin while both runs hold packets, and waits instead. The first pass used link 0 for flow 21, the value that the fault leaves
 
 Earlier results
 ---------------
@@ -253,7 +269,8 @@ Weak and missing checks
 * The pin check compares packets whose times from head departure to release overlap at the pins. Two packets of a flow that are both in flight inside the router only between a release and the next departure are not compared.
 * The rotating order among equal candidates, and which free adaptive VC a head takes, are left free by the Interface chapter and are not checked. The whole-packet credit rule is checked at every head against the receiver's free slots, which can exceed the router's count by the credits in flight, so a grant one credit short is seen only where the receiver holds its credits, as in ``flow_order``.
 * The count of early releases on a pin move is checked only in ``release_return_path`` and in the flow-table sweep of ``flow_order``. Elsewhere the scoreboard bounds the releases sent upstream by those owed, so an early release that is sent late, when the receiver's release comes back, is not seen.
-* The sweep moves a flow only while one run holds packets. With both runs in flight on one output, a VC 3 head of the newer run's input needs a third run and waits for a downstream release, as the Interface chapter now states (design review SR-6). That wait is not timed.
+* The limit sweep takes each flow ID to 255 unreleased packets from one input only (*f* mod 6). A fault in a node of one input's read multiplexer that serves fewer than six flow IDs is reached only from the inputs of those IDs.
+* The flow-table sweep moves a flow only while one run holds packets. With both runs in flight on one output, a VC 3 head of the newer run's input needs a third run and waits for a downstream release, as the Interface chapter now states (design review SR-6). That wait is not timed.
 * ``flow_order`` no longer sends a pinned flow's head to a destination beyond the table, because a flow keeps one destination. That row of the routing table is reached for a pinned flow only with an invalid entry.
 * The use of a credit from the second cycle after it arrives is checked exactly only for heads that wait on an escape VC, in ``congestion``, and as a lower bound for pinned heads in ``flow_order``. A credit that clears a port's congested flag, and one that gives an adaptive port room, are checked only through the choices that follow, with several cycles of settling.
 * The order in which owed releases leave, and in which heads of one flow on different VCs are granted, is free, and only the counts are checked.

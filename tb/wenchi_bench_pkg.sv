@@ -1726,8 +1726,10 @@ package wenchi_bench_pkg;
     endtask
 
     // one entry of the flow table through two runs, then through a move and its absorbed releases. Input a starts
-    // the flow, pinned on an adaptive VC or on its escape port on VC 3, and input b (even) joins it. Entry 26 gives
-    // each input i the candidates i + 1 and i + 2 and the escape port i + 3, so a and b have different escape ports.
+    // the flow, pinned on an adaptive VC or on its escape port on VC 3, and input b joins it, an even input in the
+    // first pass and an odd one in the second, so that each flow's newer run comes from two different inputs. Entry 26
+    // gives each input i the candidates i + 1 and i + 2 and the escape port i + 3, so a and b have different escape
+    // ports.
     task sweep_flow(int flow, bit escape_pin);
       int a;
       int b;
@@ -1742,7 +1744,7 @@ package wenchi_bench_pkg;
       logic [23:0] pin;
       logic [23:0] entry_a;
       a = flow % PORTS;
-      b = 2 * ((flow / PORTS) % 3);
+      b = 2 * ((flow / PORTS) % 3) + int'(escape_pin);
       if (b == a) b = (b + 2) % PORTS;
       entry_a = adaptive_outputs(6'((1 << ((a + 1) % PORTS)) | (1 << ((a + 2) % PORTS)))) |
                 output_bit((a + 3) % PORTS, ESCAPE_VC);
@@ -1767,7 +1769,8 @@ package wenchi_bench_pkg;
       wait_delivered(id, 40);
 
       // a head of a third input would need a third run, so it waits while both runs hold packets
-      c = (b + 1 != a) ? b + 1 : (b + 3) % PORTS;
+      c = (b + 1) % PORTS;
+      if (c == a) c = (b + 3) % PORTS;
       c_before = router_rel[c][flow];
       third = create_packet(c, (flow + 1) % 3, 26, flow, 1, 1'b0, -1, 1'b1);
       tick(30);
@@ -1821,6 +1824,57 @@ package wenchi_bench_pkg;
       wait_drained("flow sweep, probe", 400);
       event_flow[flow] = 1'b0;
       return_flow(flow);
+    endtask
+
+    function int departed(int first, int count);
+      int n;
+      n = 0;
+      for (int id = first; id < first + count; id++) n += (pkts[id].tx_cycle >= 0);
+      return n;
+    endfunction
+
+    // every flow up to its limit of 255 unreleased packets, six flows at a time, flow f from input f mod 6 to the next
+    // port on VCs 0 to 2 with its releases held. 255 of its 256 packets must leave, in any order across the VCs, and
+    // the last must wait for a release.
+    task limit_sweep();
+      for (int base = 0; base < FLOWS; base += PORTS) begin
+        int first [PORTS];
+        int flows;
+        longint start;
+        bit behind;
+        flows = (FLOWS - base < PORTS) ? FLOWS - base : PORTS;
+        for (int i = 0; i < flows; i++) begin
+          lend_flow(base + i);
+          hold_flow[base + i] = 1'b1;
+          for (int k = 0; k < 256; k++) begin
+            int id;
+            id = data_packet(i, k % 3, (i + 1) % PORTS, 1, base + i);
+            if (k == 0) first[i] = id;
+          end
+        end
+
+        start = cycle;
+        do begin
+          tick();
+          behind = 1'b0;
+          for (int i = 0; i < flows; i++) behind |= (departed(first[i], 256) < 255);
+        end while (behind && cycle - start < 2000);
+        for (int i = 0; i < flows; i++) begin
+          if (departed(first[i], 256) < 255)
+            fail($sformatf("flow %0d from %s: %0d packets left in %0d cycles with none released, 255 may", base + i,
+                           port_name(i), departed(first[i], 256), cycle - start));
+        end
+
+        tick(60);
+        for (int i = 0; i < flows; i++) begin
+          if (departed(first[i], 256) > 255)
+            fail($sformatf("flow %0d from %s: all 256 packets left with none released, beyond the limit of 255",
+                           base + i, port_name(i)));
+          hold_flow[base + i] = 1'b0;
+        end
+        wait_drained("in-flight limit", 4000);
+        for (int i = 0; i < flows; i++) return_flow(base + i);
+      end
     endtask
 
     task flow_sweep();
@@ -1974,19 +2028,7 @@ package wenchi_bench_pkg;
       write_entry(1, 1'b0, 2, 1'b1, 6'b000100, 3'd2);
       wait_drained("pin ahead of the entry", 4000);
 
-      // 255 packets in flight is the limit, and the next head waits for a release
-      hold_release[MEMORY] = 1'b1;
-      for (int k = 0; k < 256; k++) begin
-        id = data_packet(0, 0, 5, 1, 97);
-        if (k == 0) first = id;
-      end
-      wait_delivered(first + 254, 1000);
-      tick(60);
-      if (pkts[id].state != IN_ROUTER)
-        fail($sformatf("packet 256 of flow 97 left with 255 in flight: %s", packet_text(id)));
-      hold_release[MEMORY] = 1'b0;
-      wait_delivered(id, 400);
-      wait_drained("in-flight limit", 2000);
+      limit_sweep();
 
       set_receivers(0, 3, 20, 120);
       background(30, '1);
@@ -2555,7 +2597,7 @@ package wenchi_bench_pkg;
       test_name = "workload";
       void'($value$plusargs("test=%s", test_name));
       trace = $test$plusargs("trace");
-      watchdog_cycles = 60000;
+      watchdog_cycles = (test_name == "flow_order") ? 90000 : 60000;
       void'($value$plusargs("watchdog=%d", watchdog_cycles));
       $display("run %s, clk period %0.4f ns", test_name, period_ns);
       case (test_name)
