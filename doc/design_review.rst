@@ -157,10 +157,10 @@ Run r03 placed the RTL of commit 443decb, which holds the changes of DR-18 to DR
      - covered
    * - DR-16
      - high
-     - The design is about four times the specification's estimate of 50,000 cells even at ``DEST_ENTRIES`` = 32: 203,233 cells after synthesis of the frozen RTL and 205,126 placed (r07), against the sign-off limit of 1.5 times the planned 100,000. The flow-ordering table dominates it, with about 117,000 generic cells, mostly the four 8-bit counters of each of its 128 entries, updated from the six grant, six release and six send decoders, and the six 128-to-1 read multiplexers. At this size the block cannot be routed on the project's machine: in r06 the detailed router passed 45 GB a fifth of the way into its first pass and was stopped by the memory limit, at 8 threads and at 4.
-     - None yet. The table's 128 entries and its per-cycle updates follow from the specification and the interface, so a smaller table needs a different organization of the same function, such as entries held in a register file with fewer update ports. The outline follows the netlist, and the ECO's instance limit and the SLVT share are counted on the real cell count.
-     - r01 and r07 (cell counts), r06 (detailed route stopped by memory)
-     - open, and it stops detailed routing
+     - The design is about four times the specification's estimate of 50,000 cells even at ``DEST_ENTRIES`` = 32: 203,233 cells after synthesis of the frozen RTL and 205,126 placed (r07, r08), against the sign-off limit of 1.5 times the planned 100,000. The flow-ordering table dominates it, with 116,529 generic cells. Its early release on a pin move and its six read multiplexers take about 25,000 each, and the owed releases about 13,000 (chapter Flow-ordering table and releases). At this size the detailed router needs about 47 GB. In r06 it was killed by the machine's 47 GB memory limit a fifth of the way into its first pass. With a 48 GB swap file in r08 its memory levelled off at 43 to 47 GB, but the first pass would have taken about 67 minutes at 8 threads and left more than 54,000 violations for the later passes.
+     - None yet. Restructurings of the table that keep its function, proved equivalent, saved 1.2% of the unit, and counts of 4 to 6 bits would save 11% to 22% of it while lowering the limit that the interface states. A smaller table needs a different organization of the same function, such as entries held in a register file with fewer update ports. The outline follows the netlist, and the ECO's instance limit and the SLVT share are counted on the real cell count.
+     - r01, r07 and r08 (cell counts), r06 and r08 (detailed route), the table's synthesis by function
+     - open, and detailed routing needs about 50 GB of memory and several hours
    * - DR-17
      - high
      - ``P_tx_ready`` drives only the hold of the output port's registers, to stay within the port budget, and the switch allocator sees only the port's registered occupancy. When ready falls, the flit in ST and the flit granted in that cycle still arrive at the held output register, and one of them is lost.

@@ -197,7 +197,7 @@ They pass as well on the RTL that chooses a waiting head's flow-table lookup at 
 
 They pass on the RTL that keeps a switch-side copy of each input's packet state (run r09): workload 0.710, single-flit 0.643, latency 5 cycles, lines 99.1% (1,163 of 1,173), branches 97.5% (270 of 277), mutants 28 of 30 (two proved equivalent) and 17 of 20. The draw follows the changed lines and takes mutant 25 in the input port, which survives with 8, 91, 93 and 105.
 
-The bench that takes every flow ID to its limit and gives the flow-table sweep's second pass an odd input passes on the same RTL (commit 9e4e322): lock and design pass, all 12 runs pass in 49 s with the build, workload 0.710 (153,262 flits in 36,000 cycles), single-flit 0.643, latency 5 cycles, lines 99.1% (1,163 of 1,173), branches 97.5% (270 of 277), mutants 29 of 30 (two proved equivalent, one set aside) and 18 of 20. The limit sweep catches mutant 91. The tool sets mutant 25 aside by its rule, without proof, so the survivors are 8, 93 and 105.
+The bench that takes every flow ID to its limit and gives the flow-table sweep's second pass an odd input passes on the same RTL (commit 9e4e322): lock and design pass, all 12 runs pass in 49 s with the build, workload 0.710 (153,262 flits in 36,000 cycles), single-flit 0.643, latency 5 cycles, lines 99.1% (1,163 of 1,173), branches 97.5% (270 of 277), mutants 29 of 30 (two proved equivalent, one set aside) and 18 of 20. The limit sweep catches mutant 91. In that run the tool set mutant 25 aside by its rule, without proof. In the landing checks of commit 2a0ca26, which ran the same bench and RTL, it counted 25 as a survivor, so the figures there are 28 of 30 (two proved equivalent) and 18 of 20, with the survivors 8, 25, 93 and 105.
 
 The runs take about 18 s of simulation together. ``flow_order`` is the longest at about 58,600 cycles and 36,800 packets, with its limit sweep and its flow-table sweep over all 128 flow IDs.
 
@@ -220,7 +220,7 @@ Mutant survivors
      - equivalent in practice: at most one head wins an output, so that input is zero whenever the result is used
    * - 25
      - the first copy's ``responding`` cleared by any granted flit of an allocated packet, not only by the tail
-     - equivalent on every reachable state: a status response always has length 1, so ``remaining`` is 1 whenever ``responding`` is set. The tool did not prove it, and the last draw sets it aside by rule
+     - equivalent on every reachable state: a status response always has length 1, so ``remaining`` is 1 whenever ``responding`` is set. The tool did not prove it. One run set it aside by rule and the landing checks count it as a survivor
    * - 93
      - "no input allowed" read as "any input" while both runs owe releases and hold nothing in flight
      - a third input's head is granted a cycle or two early, in a window that the Interface chapter defines only by internal state

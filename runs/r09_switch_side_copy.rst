@@ -67,8 +67,51 @@ cells after synthesis      203,233     204,428
 cell area after synthesis  27,411 um2  27,553 um2
 =========================  ==========  ==========
 
+Placement
+---------
+
+The changed RTL was synthesized, floorplanned and globally placed by the
+landing checks of commit 717a7cc, and resized and detail placed from there
+(flow variant base, 4 threads)::
+
+   204428 2.76E+04 cells
+   core 297.11 x 212.22 um, cells 25653 um2, macros 3371 um2
+   scan_swap: 19244 flops replaced by SDFH, 4 asynchronous-reset flops left out of scan
+   place: cells 207919, SLVT 17.5%, cell area 26291 um2, core 297.1 x 212.2 um
+   worst slack max -64.5
+   tns max -7549.1
+   worst slack min -10.7
+
+The failing endpoints grouped by unit (make place-report)::
+
+   u_in[3] -> u_flow      33  -64.5  20 cells  u_ram rdata_out[7] -> copy_any (135 um)
+   u_in[5] -> u_in[3]     15  -54.0  25 cells  front_flit[0][15] -> switch_remaining (34 um)
+   u_in[5] -> u_route[5]  13  -53.5  24 cells  front_flit[0][15] -> choice_valid (47 um)
+   u_in[5] -> u_vca       65  -45.5  24 cells  front_flit[0][15] -> grant_flow (88 um)
+
+No path from a packet-state register fails any more. The worst path is the
+flow-table read of a head that lands from link 3's macro into the head copies
+in the centre, which was -57.4 ps in r07. Behind it, bit 15 of the host input's
+VC 0 front register, a bit of the packet length, reaches the switch-side
+remaining counts, the route choices and the VC allocator of every input. The
+placed setup slack is within 5% of the period (64.9 ps) for the first time. One
+placement is no margin, since where the placer puts a register that feeds
+distant units moved the worst slack by about 100 ps between RTL versions
+(r05 to r07).
+
+=========================  ==========  ==========
+figure                     r07 (t3)    r09
+=========================  ==========  ==========
+RTL                        21a499e     717a7cc
+cells after synthesis      203,233     204,428
+placed cells               205,126     207,919
+SLVT share                 15.8%       17.5%
+setup WNS, slow            -99.8 ps    -64.5 ps
+TNS                        -9,418 ps   -7,549 ps
+hold WNS (ideal clocks)    -11.1 ps    -10.7 ps
+=========================  ==========  ==========
+
 Not yet run
 -----------
 
-The changed RTL has not been placed, so its effect on the path above is not
-measured.
+CTSPLACEHOLDER

@@ -10,3 +10,9 @@ r06_first_full_pass,77eb3ad (RTL c1cc4e3),5_1_grt,,,,0,,294.1x210.1,
 r06_first_full_pass,77eb3ad (RTL c1cc4e3),5_2_route stopped (out of memory),,,,,,294.1x210.1,
 r07_t2,first part of 21a499e,3_place,-81.2,-3167,-11.2,,,296.4x211.7,206695
 r07_t3,21a499e,3_place,-99.8,-9418,-11.1,,,296.4x211.7,205126
+r08_frozen_rtl_to_detailed_route,21a499e (flow 2708f9b),3_place,-99.8,-9418,-11.1,,,296.4x211.7,205126
+r08_frozen_rtl_to_detailed_route,21a499e (flow 2708f9b),4_cts (func.sdc; M5 clock RC),-7.5,-30.6,8.4,,,296.4x211.7,
+r08_frozen_rtl_to_detailed_route,21a499e (flow 2708f9b),4_cts (flow SDC; platform clock RC),-98.4,-1365,-27.4,,,296.4x211.7,
+r08_frozen_rtl_to_detailed_route,21a499e (flow 2708f9b),5_1_grt,,,,0,,296.4x211.7,
+r08_frozen_rtl_to_detailed_route,21a499e (flow 2708f9b),5_2_route stopped at 70% of the first pass,,,,,54061 (router's count at 70%),296.4x211.7,
+r09_switch_side_copy,717a7cc,3_place,-64.5,-7549,-10.7,,,297.1x212.2,207919
