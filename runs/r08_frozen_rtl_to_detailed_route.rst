@@ -40,7 +40,7 @@ propagated and the clock wires on M5 as the flow estimates them::
    u_in[0].u_ram.u_high/raddr_in[3] (fakeregfile_128x64) 1653.17 1659.09   -5.92 (VIOLATED)
    u_in[1].u_ram.u_low/raddr_in[3] (fakeregfile_128x64) 1612.71 1616.82   -4.11 (VIOLATED)
 
-Every port bound is met in the functional mode. The worst path starts at link
+These paths end at register-file address pins, whose model is typical only, so the slacks are estimates. Every port bound is met in the functional mode. The worst path starts at link
 0's ``allocated[3]``, the register that r07 found between its macro and the
 switch allocator, and is the reason for the change of r09.
 

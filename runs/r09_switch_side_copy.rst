@@ -89,7 +89,7 @@ The failing endpoints grouped by unit (make place-report)::
    u_in[5] -> u_route[5]  13  -53.5  24 cells  front_flit[0][15] -> choice_valid (47 um)
    u_in[5] -> u_vca       65  -45.5  24 cells  front_flit[0][15] -> grant_flow (88 um)
 
-No path from a packet-state register fails any more. The worst path is the
+No path from a packet-state register fails any more. The worst path starts at a register file's read data, whose model is typical only, so its slack is an estimate. The worst path is the
 flow-table read of a head that lands from link 3's macro into the head copies
 in the centre, which was -57.4 ps in r07. Behind it, bit 15 of the host input's
 VC 0 front register, a bit of the packet length, reaches the switch-side

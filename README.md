@@ -7,7 +7,7 @@ Wenchi-RTR is the adaptive pass-through router of a memory-fabric expander. The 
 
 The placed block of run r09: the register-file macros in blue, the link pairs two deep at the west and east edges and the host and memory pairs upright on the south edge, the soft blockages of their channels hatched, and the M7 tracks reserved for the crossing bus in red.
 
-**The block is not signed off.** The frozen RTL (commit 21a499e) has been taken through placement, the clock tree with timing repair and global routing without overflow in run r08. With the clock tree built it misses setup at the slow corner by 7.5 ps, timed from `constraints/func.sdc` with placement parasitics. Its detailed routing needs about 47 GB of memory, which the machine's 47 GB reach only with a swap file, and its first pass would take over an hour and leave more than 54,000 violations. It was stopped at 70% of that pass, so no GDS, abstract or whole sign-off run exists yet. At 205,000 placed cells the block is four times the specification's estimate (design review DR-16). One RTL change has been made since the freeze, with its reason recorded (run r09): each input keeps a switch-side copy of its packet state, which takes placed setup from -99.8 ps to -64.5 ps. The table gives each target of the specification against what has been measured, with the run and commit behind each figure. Run records are in `runs/` (r01 to r09), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
+**The block is not signed off.** The frozen RTL (commit 21a499e) has been taken through placement, the clock tree with timing repair and global routing without overflow in run r08. With the clock tree built it misses setup at the slow corner by 7.5 ps, timed from `constraints/func.sdc` with placement parasitics. That path ends at a register file's read address, so the figure is an estimate on the macro's typical-only model. Its detailed routing needs about 47 GB of memory, more than the 47 GB machine holds without a swap file, and its first pass would take over an hour and leave more than 54,000 violations. It was stopped at 70% of that pass, so no GDS, abstract or whole sign-off run exists yet. At 205,000 placed cells the block is four times the specification's estimate (design review DR-16). One RTL change has been made since the freeze, with its reason recorded (run r09): each input keeps a switch-side copy of its packet state, which takes placed setup from -99.8 ps to -64.5 ps (an estimate, since that path starts at a register file's read data). The table gives each target of the specification against what has been measured, with the run and commit behind each figure. Run records are in `runs/` (r01 to r09), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
 
 What is closed: the interface and plan, the protocol and reference models, the RTL of every unit, all 12 bench runs with the throughput and latency targets, coverage and the mutant check, the four-state check, the constraints of both modes, scan insertion with 17 stitched chains, the floorplan with its checks, placed setup within 5% of the period (r09), the clock tree stage with the register-file clock pins on the register tree, and global routing.
 
@@ -21,7 +21,7 @@ What is open:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | -64.5 ps at placement; on the frozen RTL after the clock tree and repair, -7.5 ps (placement parasitics, clock wires on M5) | r09, RTL 717a7cc; r08, RTL 21a499e |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | -64.5 ps at placement; on the frozen RTL after the clock tree and repair, -7.5 ps (placement parasitics, clock wires on M5); both paths end at a register file, so both are estimates | r09, RTL 717a7cc; r08, RTL 21a499e |
 | hold at SS and FF | slack at least 0 | +8.4 ps after the clock tree and hold repair (6,538 buffers) with the clock wires on M5, -27.4 ps with the platform's clock wire estimate, before routing | r08, RTL 21a499e |
 | setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc` | |
 | link port budgets | 45% of the period (584 ps) | as constrained | |
