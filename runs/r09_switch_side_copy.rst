@@ -111,7 +111,54 @@ TNS                        -9,418 ps   -7,549 ps
 hold WNS (ideal clocks)    -11.1 ps    -10.7 ps
 =========================  ==========  ==========
 
+Clock tree
+----------
+
+The clock tree was built on this placement with the flow of r08, in 25
+minutes, 22 of them in timing repair::
+
+   [INFO RSZ-0094] Found 2434 endpoints with setup violations.
+       final |  6 | 685 | 30 | 0 | 11 | +0.0% | -59.568 | -59.6 | -514.2 | 17 | link0_tx_valid
+   [INFO RSZ-0032] Inserted 6504 hold buffers.
+
+Timed again from ``constraints/func.sdc`` as in r08 (placement parasitics,
+clock wires on M5)::
+
+   worst slack max -36.3
+   tns max -42.6
+   worst slack min 9.6
+   u_in[2].u_ram.u_high/raddr_in[0] (fakeregfile_128x64) 1647.13 1683.42  -36.29 (VIOLATED)
+   u_in[5].u_ram.u_low/raddr_in[1] (fakeregfile_128x64) 1609.95 1612.38   -2.44 (VIOLATED)
+
+The worst path runs from link 0's ``refill[2]`` through its switch request and
+the switch allocator to input 2's read address, and its last 135 ps are two
+hold buffers that the hold repair put in front of the macro pin::
+
+   2   10.3   82.9   60.0 1603.0 ^ hold58935/Y (BUFx2_ASAP7_75t_R)
+   1    8.8   74.0   75.2 1678.2 ^ hold56030/Y (BUFx2_ASAP7_75t_R)
+                56.3    5.3 1683.4 ^ u_in[2].u_ram.u_high/raddr_in[0] (fakeregfile_128x64)
+
+The read address is formed from the switch grant, so the pin has a long path
+and, through the pointer registers, a short one. The hold buffers serve the
+short path and delay the long one as well. The frozen RTL gave -7.5 ps at the
+same point of its flow (r08), also at a read address, so the copy gains 35 ps
+at placement and loses 29 ps after the tree. Whether the hold buffers of r08
+sat on its worst path was not looked at. A hold fix on the short branch alone,
+ahead of the point where it joins the grant, would keep the delay off the
+long path, and has not been tried.
+
+=========================  ==========  ==========
+after the tree, func.sdc   r08         r09
+=========================  ==========  ==========
+setup WNS                  -7.5 ps     -36.3 ps
+TNS                        -30.6 ps    -42.6 ps
+hold WNS                   +8.4 ps     +9.6 ps
+hold buffers               6,538       6,504
+=========================  ==========  ==========
+
+Both setup figures end at a register file's address and are estimates.
+
 Not yet run
 -----------
 
-CTSPLACEHOLDER
+Global and detailed routing of this RTL.

@@ -16,3 +16,4 @@ r08_frozen_rtl_to_detailed_route,21a499e (flow 2708f9b),4_cts (flow SDC; platfor
 r08_frozen_rtl_to_detailed_route,21a499e (flow 2708f9b),5_1_grt,,,,0,,296.4x211.7,
 r08_frozen_rtl_to_detailed_route,21a499e (flow 2708f9b),5_2_route stopped at 70% of the first pass,,,,,54061 (router's count at 70%),296.4x211.7,
 r09_switch_side_copy,717a7cc,3_place,-64.5,-7549,-10.7,,,297.1x212.2,207919
+r09_switch_side_copy,717a7cc,4_cts (func.sdc; M5 clock RC),-36.3,-42.6,9.6,,,297.1x212.2,

@@ -13,7 +13,7 @@ What is closed: the interface and plan, the protocol and reference models, the R
 
 What is open:
 
-- Timing at 770 MHz. Placed setup is -64.5 ps (r09). After the clock tree and repair the frozen RTL misses by 7.5 ps on `clk` (r08), on the path that r09 changed. Hold is +8.4 ps with the clock wires estimated on M5, as the flow repairs them, and -27.4 ps with the platform's estimate (r08). No timing from routed parasitics exists yet.
+- Timing at 770 MHz. Placed setup is -64.5 ps (r09). After the clock tree and repair it misses by 36.3 ps on `clk` (r09), on a register file's read address behind two hold buffers, and the frozen RTL by 7.5 ps (r08). Hold is +8.4 ps with the clock wires estimated on M5, as the flow repairs them, and -27.4 ps with the platform's estimate (r08). No timing from routed parasitics exists yet.
 - Detailed routing, the GDS, the LEF abstract with its M7 check, static IR drop, the routed clock-tree figures and a whole sign-off run (runs/r08_frozen_rtl_to_detailed_route.rst).
 - Size: 204,428 cells after synthesis (r09), against 1.5 times the specification's planned 100,000 (design review DR-16). The flow-ordering table takes 116,529 generic cells. Restructurings of the same function saved 1.2% of it, so the table needs a smaller organization of the same function.
 - Design review SR-6 (a move that needs a third run waits for a downstream release) and DR-23 (a lower head that has lost its eligibility holds back the higher heads of its flow until its refresh).
@@ -21,7 +21,7 @@ What is open:
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | -64.5 ps at placement; on the frozen RTL after the clock tree and repair, -7.5 ps (placement parasitics, clock wires on M5); both paths end at a register file, so both are estimates | r09, RTL 717a7cc; r08, RTL 21a499e |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | -64.5 ps at placement, -36.3 ps after the clock tree and repair (placement parasitics, clock wires on M5); the frozen RTL -7.5 ps after the tree; all three paths meet a register file, so all are estimates | r09, RTL 717a7cc; r08, RTL 21a499e |
 | hold at SS and FF | slack at least 0 | +8.4 ps after the clock tree and hold repair (6,538 buffers) with the clock wires on M5, -27.4 ps with the platform's clock wire estimate, before routing | r08, RTL 21a499e |
 | setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc` | |
 | link port budgets | 45% of the period (584 ps) | as constrained | |
