@@ -158,7 +158,26 @@ hold buffers               6,538       6,504
 
 Both setup figures end at a register file's address and are estimates.
 
+Global route
+------------
+
+Global routing of this clock-tree database started with the flow of r08 and
+was still in its extra iterations when the results were recorded. The
+congestion reports, counted as overflowing edges every fifth iteration, show
+it converging more slowly than r08:
+
+=================  ======  ======
+extra iteration    r08     r09
+=================  ======  ======
+5                  774     1,340
+10                 347     675
+15                 79      307
+20                 39      --
+25                 12      --
+30 (final)         0       --
+=================  ======  ======
+
 Not yet run
 -----------
 
-Global and detailed routing of this RTL.
+The end of global routing, and detailed routing, of this RTL.
