@@ -7,17 +7,17 @@ Wenchi-RTR is the adaptive pass-through router of a memory-fabric expander. The 
 
 The placed block of run r09: the register-file macros in blue, the link pairs two deep at the west and east edges and the host and memory pairs upright on the south edge, the soft blockages of their channels hatched, and the M7 tracks reserved for the crossing bus in red.
 
-**The block is not signed off.** The frozen RTL (commit 21a499e) has been taken through placement, the clock tree with timing repair and global routing without overflow in run r08. With the clock tree built it misses setup at the slow corner by 7.5 ps, timed from `constraints/func.sdc` with placement parasitics. That path ends at a register file's read address, so the figure is an estimate on the macro's typical-only model. Its detailed routing needs about 47 GB of memory, more than the 47 GB machine holds without a swap file, and its first pass would take over an hour and leave more than 54,000 violations. It was stopped at 70% of that pass, so no GDS, abstract or whole sign-off run exists yet. At 205,000 placed cells the block is four times the specification's estimate (design review DR-16). One RTL change has been made since the freeze, with its reason recorded (run r09): each input keeps a switch-side copy of its packet state, which takes placed setup from -99.8 ps to -64.5 ps (an estimate, since that path starts at a register file's read data). The table gives each target of the specification against what has been measured, with the run and commit behind each figure. Run records are in `runs/` (r01 to r09), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
+**The block is not signed off.** The frozen RTL (commit 21a499e) has been taken through placement, the clock tree with timing repair and global routing without overflow in run r08. With the clock tree built it misses setup at the slow corner by 7.5 ps, timed from `constraints/func.sdc` with placement parasitics. That path ends at a register file's read address, so the figure is an estimate on the macro's typical-only model. Its detailed routing needs about 47 GB of memory, more than the 47 GB machine holds without a swap file, and its first pass would take over an hour and leave more than 54,000 violations. It was stopped at 70% of that pass, so no GDS, abstract or whole sign-off run exists yet. At 205,000 placed cells the block is four times the specification's estimate (design review DR-16). One RTL change has been made since the freeze, with its reason recorded (run r09): each input keeps a switch-side copy of its packet state, which takes placed setup from -99.8 ps to -64.5 ps (an estimate, since that path starts at a register file's read data). The table gives each target of the specification against what has been measured, with the run and commit behind each figure. The figures below come from the runs and commits named with them. The RTL of main is that of 717a7cc, and the testbench that of 2a0ca26. Run records are in `runs/` (r01 to r09), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
 
 What is closed: the interface and plan, the protocol and reference models, the RTL of every unit, all 12 bench runs with the throughput and latency targets, coverage and the mutant check, the four-state check, the constraints of both modes, scan insertion with 17 stitched chains, the floorplan with its checks, placed setup within 5% of the period (r09), the clock tree stage with the register-file clock pins on the register tree, and global routing.
 
 What is open:
 
-- Timing at 770 MHz. Placed setup is -64.5 ps (r09). After the clock tree and repair it misses by 36.3 ps on `clk` (r09), on a register file's read address behind two hold buffers, and the frozen RTL by 7.5 ps (r08). Hold is +8.4 ps with the clock wires estimated on M5, as the flow repairs them, and -27.4 ps with the platform's estimate (r08). No timing from routed parasitics exists yet.
-- Detailed routing, the GDS, the LEF abstract with its M7 check, static IR drop, the routed clock-tree figures and a whole sign-off run (runs/r08_frozen_rtl_to_detailed_route.rst).
-- Size: 204,428 cells after synthesis (r09), against 1.5 times the specification's planned 100,000 (design review DR-16). The flow-ordering table takes 116,529 generic cells. Restructurings of the same function saved 1.2% of it, so the table needs a smaller organization of the same function.
+- Timing at 770 MHz. Placed setup is -64.5 ps (r09, RTL 717a7cc). After the clock tree and repair it misses by 36.3 ps on `clk` (r09), on a register file's read address behind two hold buffers, and the frozen RTL by 7.5 ps (r08, RTL 21a499e). Hold is +8.4 ps with the clock wires estimated on M5, as the flow repairs them, and -27.4 ps with the platform's estimate (r08, RTL 21a499e). No timing from routed parasitics exists yet.
+- Detailed routing, the GDS, the LEF abstract with its M7 check, static IR drop, the routed clock-tree figures and a whole sign-off run (runs/r08_frozen_rtl_to_detailed_route.rst). Global routing of the present RTL (r09) had not finished when its figures were recorded: 307 overflowing edges remained after 15 extra iterations.
+- Size: 204,428 cells after synthesis (r09, RTL 717a7cc), against 1.5 times the specification's planned 100,000 (design review DR-16). The flow-ordering table takes 116,529 generic cells. Restructurings of the same function saved 1.2% of it, so the table needs a smaller organization of the same function.
 - Design review SR-6 (a move that needs a third run waits for a downstream release) and DR-23 (a lower head that has lost its eligibility holds back the higher heads of its flow until its refresh).
-- CI takes about 88 minutes, against the aim of 20, because synthesis and global placement of the full-size netlist take about 60 of them.
+- CI takes about 88 minutes (dry run of commit 717a7cc), against the aim of 20, because synthesis and global placement of the full-size netlist take about 60 of them.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
