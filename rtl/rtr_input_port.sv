@@ -136,18 +136,6 @@ module rtr_input_port
   logic [VCS-1:0] responding;
   logic [VCS-1:0] last_pick;
 
-  // switch side copy of the packet state. the switch request reads it in
-  // the centre, and the refill read and the route unit read the first copy
-  // at the macros, so that no register is placed between the two on long
-  // wires. each copy steps from its own registers by the same logic, so
-  // they stay equal but never have equal inputs for synthesis to merge
-  logic [VCS-1:0] switch_allocated;
-  logic [3:0]     switch_remaining [VCS];
-  logic [3:0]     switch_drop [VCS];
-  logic [VCS-1:0] switch_responding;
-  logic [VCS-1:0] switch_last_pick;
-  logic           switch_local_last;
-
   logic           ram_write;
   logic [6:0]     ram_write_address;
   logic           ram_read;
@@ -186,10 +174,17 @@ module rtr_input_port
     ram_write_address = {arrival_vc, write_pointer[arrival_vc]};
   end
 
-  // what the flit at the front of each VC asks for. only the host input
-  // executes configuration, so the drop counts and response flags of the
-  // other inputs are gated off and fall away in synthesis rather than
-  // standing as registers that never leave zero
+  // what the flit at the front of each VC asks for. A flit of an allocated
+  // VC needs no credit check: its head was granted the output VC only with
+  // credits for the whole packet, and no other packet uses that VC until
+  // the tail has been sent
+  logic [7:0]  space_padded;
+
+  assign space_padded = {2'd0, space};
+
+  // only the host input executes configuration, so the drop counts and
+  // response flags of the other inputs are gated off and fall away in
+  // synthesis rather than standing as registers that never leave zero
   logic [VCS-1:0] dropping;
 
   always_comb begin
@@ -198,6 +193,7 @@ module rtr_input_port
       dropping[v] = host && (drop[v] != '0);
       response[v] = host && responding[v];
       config_kind = host && front_flit[v][KIND_BIT] && !response[v];
+      data_request[v] = allocated[v] && available[v] && space_padded[out_port[v]];
       drop_request[v] = !allocated[v] && dropping[v] && !response[v] && available[v];
       config_request[v] = present[v] && !allocated[v] && !dropping[v] && config_kind;
       head_waiting[v] = present[v] && !allocated[v] && !dropping[v] && !config_kind;
@@ -222,52 +218,12 @@ module rtr_input_port
     local_pick = rotate_4(local_request, last_pick);
     local_slot = (local_request != '0) && !(local_last && ((allocated & available) != '0));
     pick = local_pick & {VCS{local_slot}};
-  end
-
-  // switch request, from the switch side copy. A flit of an allocated VC
-  // needs no credit check: its head was granted the output VC only with
-  // credits for the whole packet, and no other packet uses that VC until
-  // the tail has been sent
-  logic [7:0]     space_padded;
-  logic [VCS-1:0] switch_dropping;
-  logic [VCS-1:0] switch_response;
-  logic [VCS-1:0] switch_drop_request;
-  logic [VCS-1:0] switch_config_request;
-  logic [VCS-1:0] switch_local_request;
-  logic [VCS-1:0] switch_local_pick;
-  logic           switch_local_slot;
-  logic [VCS-1:0] switch_pick;
-  logic [VCS-1:0] switch_granted;
-  logic [VCS-1:0] switch_status_read;
-
-  assign space_padded = {2'd0, space};
-
-  always_comb begin
+    sa_preferred = rotate_4(data_request, last_pick);
     for (int v = 0; v < VCS; v++) begin
-      logic config_kind;
-      switch_dropping[v] = host && (switch_drop[v] != '0);
-      switch_response[v] = host && switch_responding[v];
-      config_kind = host && front_flit[v][KIND_BIT] && !switch_response[v];
-      data_request[v] = switch_allocated[v] && available[v] && space_padded[out_port[v]];
-      switch_drop_request[v] = !switch_allocated[v] && switch_dropping[v]
-                            && !switch_response[v] && available[v];
-      switch_config_request[v] = present[v] && !switch_allocated[v]
-                              && !switch_dropping[v] && config_kind;
-    end
-    switch_local_request = switch_drop_request | switch_config_request;
-    switch_local_pick = rotate_4(switch_local_request, switch_last_pick);
-    switch_local_slot = (switch_local_request != '0)
-                     && !(switch_local_last && ((switch_allocated & available) != '0));
-    switch_pick = switch_local_pick & {VCS{switch_local_slot}};
-    sa_preferred = rotate_4(data_request, switch_last_pick);
-    for (int v = 0; v < VCS; v++) begin
-      sa_request[v] = data_request[v] && !switch_local_slot;
+      sa_request[v] = data_request[v] && !local_slot;
       sa_port[v * 3 +: 3] = out_port[v];
       sa_vc[v * 2 +: 2] = out_vc[v];
-      sa_last[v] = (switch_remaining[v] == 4'd1);
-      switch_granted[v] = switch_local_slot ? switch_pick[v] : sa_grant[v];
-      switch_status_read[v] = switch_pick[v] && switch_config_request[v]
-                           && (front_flit[v][OPCODE_LSB +: 4] == OP_STATUS);
+      sa_last[v] = (remaining[v] == 4'd1);
     end
   end
 
@@ -379,55 +335,6 @@ module rtr_input_port
 
         if (status_read[v]) begin
           responding[v] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // switch side copy, stepped like the first
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      switch_allocated <= '0;
-      switch_responding <= '0;
-      switch_last_pick <= '0;
-      switch_local_last <= 1'b0;
-      for (int v = 0; v < VCS; v++) begin
-        switch_remaining[v] <= '0;
-        switch_drop[v] <= '0;
-      end
-    end else begin
-      switch_local_last <= switch_local_slot;
-      if (switch_granted != '0) begin
-        switch_last_pick <= switch_granted;
-      end
-      for (int v = 0; v < VCS; v++) begin
-        if (va_grant[v]) begin
-          switch_allocated[v] <= 1'b1;
-          if (front_flit[v][LENGTH_LSB +: 4] == '0) begin
-            switch_remaining[v] <= 4'd1;
-          end else begin
-            switch_remaining[v] <= front_flit[v][LENGTH_LSB +: 4];
-          end
-        end else if (switch_granted[v] && switch_allocated[v]) begin
-          switch_remaining[v] <= switch_remaining[v] - 1'b1;
-          if (switch_remaining[v] == 4'd1) begin
-            switch_allocated[v] <= 1'b0;
-            switch_responding[v] <= 1'b0;
-          end
-        end
-
-        if (switch_granted[v] && switch_config_request[v]) begin
-          if (front_flit[v][LENGTH_LSB +: 4] == '0) begin
-            switch_drop[v] <= '0;
-          end else begin
-            switch_drop[v] <= front_flit[v][LENGTH_LSB +: 4] - 1'b1;
-          end
-        end else if (switch_granted[v] && switch_drop_request[v]) begin
-          switch_drop[v] <= switch_drop[v] - 1'b1;
-        end
-
-        if (switch_status_read[v]) begin
-          switch_responding[v] <= 1'b1;
         end
       end
     end
