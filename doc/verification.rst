@@ -199,6 +199,8 @@ They pass on the RTL that keeps a switch-side copy of each input's packet state 
 
 The bench that takes every flow ID to its limit and gives the flow-table sweep's second pass an odd input passes on the same RTL (commit 9e4e322): lock and design pass, all 12 runs pass in 49 s with the build, workload 0.710 (153,262 flits in 36,000 cycles), single-flit 0.643, latency 5 cycles, lines 99.1% (1,163 of 1,173), branches 97.5% (270 of 277), mutants 29 of 30 (two proved equivalent, one set aside) and 18 of 20. The limit sweep catches mutant 91. In that run the tool set mutant 25 aside by its rule, without proof. In the landing checks of commit 2a0ca26, which ran the same bench and RTL, it counted 25 as a survivor, so the figures there are 28 of 30 (two proved equivalent) and 18 of 20, with the survivors 8, 25, 93 and 105.
 
+With that copy taken back (commit 5401d53, the RTL text of 21a499e) the same bench passes: lock, design and all 12 runs, workload 0.710, single-flit 0.643, latency 5 cycles, lines 99.1% (1,111 of 1,121), branches 97.3% (250 of 257), mutants 29 of 30 (two proved equivalent, one set aside) and 18 of 20, with the survivors 8, 93 and 105. Mutant 25 lay in the copy and is no longer drawn.
+
 The runs take about 18 s of simulation together. ``flow_order`` is the longest at about 58,600 cycles and 36,800 packets, with its limit sweep and its flow-table sweep over all 128 flow IDs.
 
 The lines that coverage leaves are the hand-over of a newer run at a move while it still has packets in flight on another output (``rtl/rtr_flow_table.sv`` lines 254, 255, 315 and 316), which the RTL reaches only when both runs are live on different outputs at a move, the saturation of ``pin_timeouts`` and ``escape_moves`` at 65,535, and the saturation of an interval's cycle count.
@@ -206,7 +208,7 @@ The lines that coverage leaves are the hand-over of a newer run at a move while 
 Mutant survivors
 ----------------
 
-.. list-table:: Survivors of the run above
+.. list-table:: Survivors of the runs above (the run of commit 5401d53 leaves 8, 93 and 105)
    :header-rows: 1
 
    * - mutant
