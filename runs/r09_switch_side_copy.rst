@@ -181,3 +181,10 @@ Not yet run
 -----------
 
 The end of global routing, and detailed routing, of this RTL.
+
+Outcome
+-------
+
+The change was taken back in commit 5401d53: after the tree it missed by
+36.3 ps against 7.5 ps for the frozen RTL, and its global route converged more
+slowly, while r08's had already finished. Run r10 routes r08's database.
