@@ -165,9 +165,14 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/grt.inputs
 $(FLOW_RESULTS)/route.inputs: $(FLOW_RESULTS)/5_1_grt.odb FLOW_FORCE
 	$(call flow_hash,$(FLOW_COMMON) $(FLOW_ROUTE_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb)
 
+# the router runs with jemalloc (Debian's libjemalloc2): with glibc's allocator
+# it held 43 to 47 GB at 8 threads and swapped (runs r08 and r10)
+FLOW_ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/route.inputs
+	@test -r $(FLOW_ROUTE_MALLOC) || { echo "flow: $(FLOW_ROUTE_MALLOC) is missing (apt install libjemalloc2)"; exit 1; }
 	rm -f $(FLOW_RESULTS)/5_2_route.odb
-	$(FLOW_ORFS) do-5_2_route
+	LD_PRELOAD=$(FLOW_ROUTE_MALLOC) $(FLOW_ORFS) do-5_2_route
 
 # fill, final report and GDS; the register file has no layout and is
 # streamed as an empty cell (GDS_ALLOW_EMPTY)
