@@ -1,5 +1,9 @@
 include = "signoff/wenchi_rtr.limits.toml"
 design = "design.json"
+# the level is flat with about 205,000 placed cells, four times the estimate
+# (design review DR-16), so every tool of the run is given three times its
+# time-out
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/wenchi_rtr/base/1_2_yosys.v"
