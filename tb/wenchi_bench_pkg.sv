@@ -1741,6 +1741,11 @@ package wenchi_bench_pkg;
       int c_before;
       int third;
       int early;
+      int backlog;
+      int others [3];
+      int last;
+      longint a_free;
+      longint start;
       logic [23:0] pin;
       logic [23:0] entry_a;
       a = flow % PORTS;
@@ -1773,14 +1778,40 @@ package wenchi_bench_pkg;
       if (c == a) c = (b + 3) % PORTS;
       c_before = router_rel[c][flow];
       third = create_packet(c, (flow + 1) % 3, 26, flow, 1, 1'b0, -1, 1'b1);
+
+      // in the first pass three flows of a in other groups of eight are released with this one, so that a's release
+      // port is busy and a's run still owes upstream after the receiver has released both runs
+      backlog = 0;
+      if (!escape_pin) begin
+        for (int p = 0; p < PORTS && backlog < 3; p++) begin
+          if (p == a || p == pkts[first].out_port) continue;
+          others[backlog] = ((flow / 8 + 2 * backlog + 1) % 13) * 8 + flow % 8;
+          hold_flow[others[backlog]] = 1'b1;
+          for (int k = 0; k < 5; k++) last = data_packet(a, backlog, p, 1, others[backlog]);
+          backlog++;
+        end
+      end
       tick(30);
       if (pkts[third].state != IN_ROUTER)
         fail($sformatf("flow %0d granted a head from %s while runs from %s and %s held packets: %s", flow, port_name(c),
                        port_name(a), port_name(b), packet_text(third)));
+      if (backlog > 0) wait_delivered(last, 60);
       a_before = router_rel[a][flow];
       b_before = router_rel[b][flow];
       hold_flow[flow] = 1'b0;
+      for (int k = 0; k < backlog; k++) hold_flow[others[k]] = 1'b0;
+
+      // a's run is the first to be free, once its last release has gone upstream, and only then may the third head go
+      a_free = -1;
+      start = cycle;
+      while (!drained() && cycle - start < 400) begin
+        tick();
+        if (a_free < 0 && router_rel[a][flow] >= a_before + 2) a_free = cycle;
+      end
       wait_drained("flow sweep, two runs", 400);
+      if (a_free < 0 || pkts[third].tx_cycle <= a_free)
+        fail($sformatf("flow %0d: the head from %s left at cycle %0d, before the run from %s had sent its last release upstream at cycle %0d",
+                       flow, port_name(c), pkts[third].tx_cycle, port_name(a), a_free));
       if (router_rel[a][flow] != a_before + 2 || router_rel[b][flow] != b_before + 2 || router_rel[c][flow] != c_before + 1)
         fail($sformatf("flow %0d with two runs of two packets and a third head released %0d on %s, %0d on %s and %0d on %s",
                        flow, router_rel[a][flow] - a_before, port_name(a), router_rel[b][flow] - b_before, port_name(b),
@@ -1875,6 +1906,80 @@ package wenchi_bench_pkg;
         wait_drained("in-flight limit", 4000);
         for (int i = 0; i < flows; i++) return_flow(base + i);
       end
+    endtask
+
+    task wait_departed(int first, string label, longint limit = 1000);
+      longint start;
+      start = cycle;
+      while (departed(first, packet_count - first) < packet_count - first) begin
+        if (cycle - start > limit)
+          finish_fail($sformatf("%s: %0d of %0d packets left in %0d cycles", label, departed(first, packet_count - first),
+                                packet_count - first, limit));
+        tick();
+      end
+    endtask
+
+    // the limit on the escape VC, where the VC 3 head of each input is passed by two lower heads of its flow. Input i
+    // pins flow i on VC 3 of port i + 1 and takes it to 253 unreleased packets, the last 32 with their credits withheld,
+    // and flow i + 6 waits on VC 2 behind credits withheld on the same port. Three credits are then returned, the heads
+    // on VCs 0 and 1 take the run to 255, and neither head on VC 3 may follow. The input looks up its four waiting heads
+    // in turn, so four offsets of the credits meet every phase of that turn.
+    task escape_limit(int offset);
+      int first;
+      int last;
+      first = packet_count;
+      for (int i = 0; i < PORTS; i++) begin
+        hold_flow[i] = 1'b1;
+        hold_flow[PORTS + i] = 1'b1;
+        void'(data_packet(i, ESCAPE_VC, (i + 1) % PORTS, 1, i));
+      end
+      wait_departed(first, "escape limit, pin", 40);
+      for (int k = 1; k < 221; k++) begin
+        for (int i = 0; i < PORTS; i++) void'(data_packet(i, (k % 3 == 2) ? ESCAPE_VC : k % 3, (i + 1) % PORTS, 1, i));
+      end
+      wait_departed(first, "escape limit, fill");
+
+      // credits withheld on both VCs
+      for (int p = 0; p < PORTS; p++) begin
+        withhold_vc_cap[p] = BUFFER_FLITS;
+        withhold_left[p] = 2 * BUFFER_FLITS;
+      end
+      for (int k = 221; k < 253; k++) begin
+        for (int i = 0; i < PORTS; i++) begin
+          void'(data_packet(i, (k % 3 == 2) ? ESCAPE_VC : k % 3, (i + 1) % PORTS, 1, i));
+          void'(data_packet(i, 2, (i + 1) % PORTS, 1, PORTS + i));
+        end
+      end
+      wait_departed(first, "escape limit, last credits");
+      for (int p = 0; p < PORTS; p++) begin
+        if (withheld[p][ESCAPE_VC] != BUFFER_FLITS || withheld_total(p) != 2 * BUFFER_FLITS)
+          fail($sformatf("escape limit: %s withholds %0d credits on vc3 and %0d in all, expected %0d and %0d", port_name(p),
+                         withheld[p][ESCAPE_VC], withheld_total(p), BUFFER_FLITS, 2 * BUFFER_FLITS));
+      end
+
+      last = packet_count;
+      for (int i = 0; i < PORTS; i++) begin
+        void'(data_packet(i, 0, (i + 1) % PORTS, 1, i));
+        void'(data_packet(i, 1, (i + 1) % PORTS, 1, i));
+        void'(data_packet(i, 2, (i + 1) % PORTS, 1, PORTS + i));
+        void'(data_packet(i, ESCAPE_VC, (i + 1) % PORTS, 1, i));
+        void'(data_packet(i, ESCAPE_VC, (i + 1) % PORTS, 1, i));
+      end
+      tick(24 + offset);
+      for (int p = 0; p < PORTS; p++) return_withheld(p, ESCAPE_VC, 3);
+      tick(40);
+      for (int i = 0; i < PORTS; i++) begin
+        int left;
+        left = 0;
+        for (int id = last; id < packet_count; id++) left += (pkts[id].flow == i && pkts[id].tx_cycle >= 0);
+        if (left != 2)
+          fail($sformatf("flow %0d from %s on %s/vc3: %0d packets left with none released, 255 may", i, port_name(i),
+                         port_name((i + 1) % PORTS), 253 + left));
+        hold_flow[i] = 1'b0;
+        hold_flow[PORTS + i] = 1'b0;
+      end
+      for (int p = 0; p < PORTS; p++) release_withheld(p);
+      wait_drained("escape limit", 4000);
     endtask
 
     task flow_sweep();
@@ -2029,6 +2134,7 @@ package wenchi_bench_pkg;
       wait_drained("pin ahead of the entry", 4000);
 
       limit_sweep();
+      for (int offset = 0; offset < 4; offset++) escape_limit(offset);
 
       set_receivers(0, 3, 20, 120);
       background(30, '1);
