@@ -118,7 +118,7 @@ The protocol model chapter's findings are named PM-1 to PM-4.
      -
      -
    * - ``flow_order``
-     - Heads of one flow at once on VCs 0 to 2 of each of four inputs, a flow for each input, with releases delayed 150 to 300 cycles. One destination from three inputs whose tables point to different ports, a flow for each input, each leaving by its own table. A pinned VC with no credit left, with ``PIN_WAIT`` at 40, must move the next head to its escape port on VC 3 and count one ``pin_timeouts``. With ``PIN_WAIT`` at 300 and the receiver holding 28 flits of the pinned VC, a five-flit head must wait 60 cycles and leave on that VC once one more slot is freed, with no event counted. A single-flit head must then leave with one free slot, and wait with none. A head freed by a credit must not leave before the fourth edge after that credit was driven, since the credit counts two cycles after it arrives and the flit leaves through the output register. A head on VC 3 of a pinned flow must move the pin and count one ``escape_moves``. A pinned flow must keep its output when its entry is rewritten to another port and when the entry is made invalid. Every flow ID is then taken to the limit of a run, six flows at a time. Flow *f* sends 256 single-flit packets from input *f* mod 6 to the next port, on VCs 0 to 2, with its releases held. Exactly 255 of them must leave, in any order across the VCs, and the last only once the releases return. Last, a sweep takes every flow ID from 0 to 127 twice, first pinned on an adaptive VC and then on its escape port on VC 3, with its releases held (entry 26 gives input *i* the candidates *i* + 1 and *i* + 2 and the escape port *i* + 3). Two packets of input *a* and two of input *b*, an even input in the first pass and an odd one in the second, must follow the first packet's port and VC exactly, the second of *b* while both runs hold packets. A head of a third input must still wait 30 cycles later. Once the releases return, *a* and *b* must each get two and the third input one. A packet of *a* then pins the flow again, and a VC 3 head of *b* must move it to *b*'s escape port and count one ``escape_moves``. The packet of *a* on the old output must be released upstream at once, unless the move stays on that port, and a later head of *b* must follow the new pin. The old output's release must then be absorbed, *b* must get two releases, and a last head of *a* must take *a*'s entry, which does not hold *b*'s escape port, since the flow is no longer pinned. The status read after the sweep must show no ``release_error``.
+     - Heads of one flow at once on VCs 0 to 2 of each of four inputs, a flow for each input, with releases delayed 150 to 300 cycles. One destination from three inputs whose tables point to different ports, a flow for each input, each leaving by its own table. A pinned VC with no credit left, with ``PIN_WAIT`` at 40, must move the next head to its escape port on VC 3 and count one ``pin_timeouts``. With ``PIN_WAIT`` at 300 and the receiver holding 28 flits of the pinned VC, a five-flit head must wait 60 cycles and leave on that VC once one more slot is freed, with no event counted. A single-flit head must then leave with one free slot, and wait with none. A head freed by a credit must not leave before the fourth edge after that credit was driven, since the credit counts two cycles after it arrives and the flit leaves through the output register. A head on VC 3 of a pinned flow must move the pin and count one ``escape_moves``. A pinned flow must keep its output when its entry is rewritten to another port and when the entry is made invalid. Every flow ID is then taken to the limit of a run, six flows at a time. Flow *f* sends 256 single-flit packets from input *f* mod 6 to the next port, on VCs 0 to 2, with its releases held. Exactly 255 of them must leave, in any order across the VCs, and the last only once the releases return. The limit is then met four times with a head on VC 3 that lower heads of its flow pass. Input *i* pins flow *i* on VC 3 of port *i* + 1 and takes it to 253 unreleased packets, the last 32 with their credits withheld, and flow *i* + 6 waits on VC 2 of *i* behind 32 credits withheld on the same port. Heads of flow *i* then wait on VCs 0, 1 and 3, three credits of VC 3 are returned, and exactly two of the heads may leave. The input looks up its four waiting heads in turn, so the credits are returned at four offsets one cycle apart, and in one of them the head on VC 3 is looked up at 253 packets and passed by both lower heads before its next lookup. Last, a sweep takes every flow ID from 0 to 127 twice, first pinned on an adaptive VC and then on its escape port on VC 3, with its releases held (entry 26 gives input *i* the candidates *i* + 1 and *i* + 2 and the escape port *i* + 3). Two packets of input *a* and two of input *b*, an even input in the first pass and an odd one in the second, must follow the first packet's port and VC exactly, the second of *b* while both runs hold packets. A head of a third input must still wait 30 cycles later. In the first pass three other flows of *a*, each in a group of eight flow IDs apart from this one's, hold five packets each to other ports, and their releases return together with the flow's. *a*'s release port is then busy, so *a*'s run still owes releases upstream after the receiver has released both runs. The third head must not leave before *a*'s last release has gone upstream, which frees the first run. Once the releases return, *a* and *b* must each get two and the third input one. A packet of *a* then pins the flow again, and a VC 3 head of *b* must move it to *b*'s escape port and count one ``escape_moves``. The packet of *a* on the old output must be released upstream at once, unless the move stays on that port, and a later head of *b* must follow the new pin. The old output's release must then be absorbed, *b* must get two releases, and a last head of *a* must take *a*'s entry, which does not hold *b*'s escape port, since the flow is no longer pinned. The status read after the sweep must show no ``release_error``.
      - DR-2, DR-3, DR-4, DR-5
      -
    * - ``config``
@@ -150,7 +150,7 @@ The protocol model chapter's findings are named PM-1 to PM-4.
      - DR-5, PM-3
      -
 
-The runs take about 18 to 23 seconds together on the RTL, about 4.5 of them in ``workload``, 5.5 in ``flow_order`` and 3.5 in ``congestion``.
+The runs take about 29 to 30 seconds of simulation together on the RTL in the sign-off runs of commits 944d5bd and 7c171d5, about 6.5 of them in ``workload``, 10 in ``flow_order`` and 4.5 in ``congestion``.
 
 Throughput figure
 -----------------
@@ -201,14 +201,16 @@ The bench that takes every flow ID to its limit and gives the flow-table sweep's
 
 With that copy taken back (commit 5401d53, the RTL text of 21a499e) the same bench passes: lock, design and all 12 runs, workload 0.710, single-flit 0.643, latency 5 cycles, lines 99.1% (1,111 of 1,121), branches 97.3% (250 of 257), mutants 29 of 30 (two proved equivalent, one set aside) and 18 of 20, with the survivors 8, 93 and 105. Mutant 25 lay in the copy and is no longer drawn.
 
-The runs take about 18 s of simulation together. ``flow_order`` is the longest at about 58,600 cycles and 36,800 packets, with its limit sweep and its flow-table sweep over all 128 flow IDs.
+On the same RTL the bench of commit 7c171d5 adds to ``flow_order`` the limit met with a head on VC 3 that lower heads of its flow pass, and the busy release port in the first pass of the flow-table sweep. It was checked with ``signoff run signoff/wenchi_rtr.toml --only lock,design,bench,mutants -j 3 --out build/signoff/mut1`` and ``--only lock,design,bench,coverage -j 3 --out build/signoff/cov1``. Lock, design and all 12 runs pass, with workload 0.710 (153,262 flits in 36,000 cycles), single-flit 0.643 and latency 5 cycles. Coverage gives lines 99.3% (1,113 of 1,121) and branches 97.7% (251 of 257). The mutant check catches 28 of 30 (two proved equivalent) and 20 of 20, and ``flow_order`` catches mutants 93 and 105. The survivors are 8 and 24. The mutant check took 1,042 s at three jobs (17.6 minutes for the whole command) and the coverage check 164 s. The same mutant check on the bench of commit 944d5bd gives 28 of 30 (two proved equivalent) and 18 of 20, with the survivors 8, 24, 93 and 105, in 1,123 s. Mutant 24 is the fault that the run of commit 5401d53 set aside by rule, so the count over all modules is 28 or 29 of 30 depending on whether the tool's analysis finishes.
+
+The runs take about 29 s of simulation together. ``flow_order`` is the longest at about 63,400 cycles and 45,600 packets, with its limit sweep, the limit passed on VC 3 and its flow-table sweep over all 128 flow IDs.
 
 The lines that coverage leaves are the hand-over of a newer run at a move while it still has packets in flight on another output (``rtl/rtr_flow_table.sv`` lines 254, 255, 315 and 316), which the RTL reaches only when both runs are live on different outputs at a move, the saturation of ``pin_timeouts`` and ``escape_moves`` at 65,535, and the saturation of an interval's cycle count.
 
 Mutant survivors
 ----------------
 
-.. list-table:: Survivors of the runs above (the run of commit 5401d53 leaves 8, 93 and 105)
+.. list-table:: Survivors of the mutant check on the bench of commit 7c171d5
    :header-rows: 1
 
    * - mutant
@@ -216,22 +218,17 @@ Mutant survivors
      - why it survives
    * - 8
      - output port 1, ``valid[0]`` stuck at 1 in the space count
-     - equivalent in practice: the skid entries fill from the bottom, so ``valid[0]`` is low only when the others are, and the sum stays at most 2 either way
-   * - 18
-     - bit 0 of the OR chain into ``grant_vc`` stuck at 0 in the VC allocator
-     - equivalent in practice: at most one head wins an output, so that input is zero whenever the result is used
-   * - 25
-     - the first copy's ``responding`` cleared by any granted flit of an allocated packet, not only by the tail
-     - equivalent on every reachable state: a status response always has length 1, so ``remaining`` is 1 whenever ``responding`` is set. The tool did not prove it. One run set it aside by rule and the landing checks count it as a survivor
-   * - 93
-     - "no input allowed" read as "any input" while both runs owe releases and hold nothing in flight
-     - a third input's head is granted a cycle or two early, in a window that the Interface chapter defines only by internal state
-   * - 104
-     - bit 0 of a memory-port head's room copy stuck at 1
-     - needs a memory-port head that reads its flow's entry when the run holds exactly 253 unreleased packets and is then passed by two grants of its flow before it reads the entry again
-   * - 105
-     - bit 0 of a link 0 head's room copy stuck at 1
-     - as for mutant 104. The limit sweep of ``flow_order`` sends each flow on three VCs of one input, but the head on the faulty VC must read the entry at exactly 253 unreleased packets and be passed twice before its next read, which the bench does not arrange from the ports
+     - equivalent. The output register and its two skid entries fill from the bottom and shift down at a pop, so from the reset ``valid`` holds only 000, 001, 011 or 111, and ``valid[0]`` is low only when all three bits are. The count is then ``push`` against 1 + ``push``, both at most 2, so ``space`` is 1 either way, and with ``valid[0]`` high the two counts are the same. A property-directed proof (SymbiYosys with ``abc pdr``, on a scratch copy outside the repository) of ``rtr_output_port`` against a copy with the fault, with every input free and from the reset, shows ``space`` equal in every cycle. The same proof fails, as it should, on a copy with ``valid[1]`` stuck at 1, and when the start is not the reset state. The sign-off tool's proof over the whole design does not finish in its time
+   * - 24
+     - host input, ``responding`` cleared by any granted flit of an allocated packet, not only by the last
+     - equivalent on every reachable state. ``responding`` is set only by a status read, on a VC that holds no allocated packet, and the request flit becomes the response with length 1. The next granted flit of an allocated packet on that VC is therefore the response, with ``remaining`` at 1, which clears ``responding`` under either condition. The run of commit 5401d53 set it aside by rule, without proof
+
+Mutants 93 and 105 survived the bench of commit 944d5bd, and ``flow_order`` catches both on the bench of commit 7c171d5.
+
+* Mutant 93 reads "no input allowed" as "any input" for flow 118 while both of its runs owe releases upstream and have nothing in flight. A third input's head is then granted and joins the newer run, whose releases are owed to that input from then on. In the first pass of the flow-table sweep the busy release port of input *a* keeps flow 118 in that state for several cycles. The head of link 3 leaves before the host input's run has sent its last release, and link 3 gets releases beyond the packets that it has sent.
+* Mutant 105 sets bit 0 of the room that the memory port's VC 3 head copies at its lookup, which the report names as ``read_room[0]`` of the flattened array. That head, looked up at 253 unreleased packets and passed by two grants of its flow, still reads one unit of room at 255 and is granted, and the run count wraps. In the limit passed on VC 3, flow 5 from the memory port sends 257 packets with none released. A scratch copy of the RTL with the same fault on the VC 3 head of each other input fails there too.
+
+Earlier survivors are described under Results. Mutants 18 and 25 are no longer drawn, 91 is caught by the limit sweep, and 104, a fault of the same kind as 105, is no longer drawn.
 
 Bench gaps found outside the draw
 ---------------------------------
@@ -272,10 +269,11 @@ Weak and missing checks
 * The rotating order among equal candidates, and which free adaptive VC a head takes, are left free by the Interface chapter and are not checked. The whole-packet credit rule is checked at every head against the receiver's free slots, which can exceed the router's count by the credits in flight, so a grant one credit short is seen only where the receiver holds its credits, as in ``flow_order``.
 * The count of early releases on a pin move is checked only in ``release_return_path`` and in the flow-table sweep of ``flow_order``. Elsewhere the scoreboard bounds the releases sent upstream by those owed, so an early release that is sent late, when the receiver's release comes back, is not seen.
 * The limit sweep takes each flow ID to 255 unreleased packets from one input only (*f* mod 6). A fault in a node of one input's read multiplexer that serves fewer than six flow IDs is reached only from the inputs of those IDs.
+* Near the limit, only a head on VC 3 is passed twice by lower heads of its flow between two of its lookups. With the same arrangement on VCs 0, 1 and 2 and the other flow on VC 3, the head on VC 2 is looked up again between the two grants, which are two cycles apart on one output VC, at every offset. A fault in the room copy of a head on VC 0, 1 or 2 is therefore not reached.
 * The flow-table sweep moves a flow only while one run holds packets. With both runs in flight on one output, a VC 3 head of the newer run's input needs a third run and waits for a downstream release, as the Interface chapter now states (design review SR-6). That wait is not timed.
 * ``flow_order`` no longer sends a pinned flow's head to a destination beyond the table, because a flow keeps one destination. That row of the routing table is reached for a pinned flow only with an invalid entry.
 * The use of a credit from the second cycle after it arrives is checked exactly only for heads that wait on an escape VC, in ``congestion``, and as a lower bound for pinned heads in ``flow_order``. A credit that clears a port's congested flag, and one that gives an adaptive port room, are checked only through the choices that follow, with several cycles of settling.
 * The order in which owed releases leave, and in which heads of one flow on different VCs are granted, is free, and only the counts are checked.
 * ``PIN_WAIT`` is 65,535 during random traffic, so timeouts under load are not exercised. The timeout is checked only in the directed cases with 16 and 40, and the default of 512 only in status reads.
-* The wait for a third run is checked only while both runs hold packets in flight. A head that arrives after the receivers' releases and before the runs have sent what they owe is not timed.
+* The wait for a third run is timed against the release that frees the first run only in the first pass of the flow-table sweep, where other flows keep that run's release port busy. A head that arrives after the receivers' releases and before the runs have sent what they owe is not timed.
 * Outputs are not checked while their valid bit is low, since the Interface chapter does not define them then.
