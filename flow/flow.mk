@@ -138,7 +138,7 @@ FLOW_GRT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,grt.mk post_global_route.tcl)
 FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/route.mk
 FLOW_FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final.mk pre_final_report.tcl)
 
-.PHONY: cts grt route final abstract route-image
+.PHONY: cts grt grt-report route final abstract route-image
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
@@ -160,6 +160,16 @@ $(FLOW_RESULTS)/grt.inputs: $(FLOW_RESULTS)/4_cts.odb FLOW_FORCE
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/grt.inputs
 	rm -f $(FLOW_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS) do-5_1_grt
+
+# functional timing with global-route parasitics, at the slow and the fast corner
+grt-report: $(FLOW_RESULTS)/5_1_grt.odb
+	for corner in slow fast; do \
+	  REPORT_CORNER=$$corner REPORT_ODB=$< REPORT_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	  REPORT_DIR=$(FLOW_WORK)/reports/asap7/wenchi_rtr/$(FLOW_VARIANT) \
+	  openroad -exit -no_splash $(FLOW_ROOT)/flow/report_grt.tcl \
+	    > $(FLOW_LOGS)/5_1_grt_report_$$corner.log 2>&1 || exit 1; \
+	  grep -A3 '^report_grt' $(FLOW_LOGS)/5_1_grt_report_$$corner.log; \
+	done
 
 # detailed route
 $(FLOW_RESULTS)/route.inputs: $(FLOW_RESULTS)/5_1_grt.odb FLOW_FORCE
