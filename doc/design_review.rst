@@ -157,9 +157,9 @@ Run r03 placed the RTL of commit 443decb, which holds the changes of DR-18 to DR
      - covered
    * - DR-16
      - high
-     - The design is about four times the specification's estimate of 50,000 cells even at ``DEST_ENTRIES`` = 32: 203,233 cells after synthesis of the frozen RTL and 205,126 placed (r07, r08), against the sign-off limit of 1.5 times the planned 100,000. The flow-ordering table dominates it, with 116,529 generic cells. Its early release on a pin move and its six read multiplexers take about 25,000 each, and the owed releases about 13,000 (chapter Flow-ordering table and releases). At this size the detailed router needs about 47 GB. In r06 it was killed by the machine's 47 GB memory limit a fifth of the way into its first pass. With a 48 GB swap file in r08 its memory levelled off at 43 to 47 GB, but the first pass would have taken about 67 minutes at 8 threads and left more than 54,000 violations for the later passes.
+     - The design is about four times the specification's estimate of 50,000 cells even at ``DEST_ENTRIES`` = 32: 203,233 cells after synthesis of the frozen RTL and 205,126 placed (r07, r08), against the sign-off limit of 1.5 times the planned 100,000. The flow-ordering table dominates it, with 116,529 generic cells. Its early release on a pin move and its six read multiplexers take about 25,000 each, and the owed releases about 13,000 (chapter Flow-ordering table and releases). At this size the detailed router needs about 47 GB. In r06 it was killed by the machine's 47 GB memory limit a fifth of the way into its first pass. With a 48 GB swap file in r08 its memory levelled off at 43 to 47 GB, but the first pass would have taken about 67 minutes at 8 threads and left more than 54,000 violations for the later passes. In r10 the first iteration took 76 to 80 minutes at 8 threads, held up to 48 GB and left 119,697 violations, most of them on M2, and the sign-off size check counts 184,580 cells with buffers and ties aside, against its limit of 150,000 (r10c).
      - None yet. Restructurings of the table that keep its function, proved equivalent, saved 1.2% of the unit, and counts of 4 to 6 bits would save 11% to 22% of it while lowering the limit that the interface states. A smaller table needs a different organization of the same function, such as entries held in a register file with fewer update ports. The outline follows the netlist, and the ECO's instance limit and the SLVT share are counted on the real cell count.
-     - r01, r07 and r08 (cell counts), r06 and r08 (detailed route), the table's synthesis by function
+     - r01, r07, r08 and r10c (cell counts), r06, r08 and r10 (detailed route), the table's synthesis by function
      - open, and detailed routing needs about 50 GB of memory and several hours
    * - DR-17
      - high

@@ -506,7 +506,7 @@ SLVT cells may make up at most 35% of the cells. The base revision is closed wit
 RTL freeze
 ----------
 
-The RTL is frozen at commit 21a499e. Its last changes came from the placed timing of runs r05 and r06 (run r07). A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded in runs/ with that reason. The switch-side copy of each input's packet state was the first such change (run r09), for the worst path of r07 and r08. It was taken back in commit 5401d53, because after the clock tree it missed by 36.3 ps against 7.5 ps for the frozen RTL, and its global route converged more slowly (307 overflowing edges after 15 extra iterations, against 79 for r08). The RTL is again the text of 21a499e, and run r10 routes r08's database. From the freeze on, coverage runs with every landing, and the figures of the bench, coverage and mutant checks refer to this RTL. The outline is still set by the floorplan generator from the synthesized netlist (296.35 by 211.68 um in r07), and is written into the floorplan settings with the first routed run of the frozen RTL.
+The RTL is frozen at commit 21a499e. Its last changes came from the placed timing of runs r05 and r06 (run r07). A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded in runs/ with that reason. The switch-side copy of each input's packet state was the first such change (run r09), for the worst path of r07 and r08. It was taken back in commit 5401d53, because after the clock tree it missed by 36.3 ps against 7.5 ps for the frozen RTL, and its global route converged more slowly (307 overflowing edges after 15 extra iterations, against 79 for r08). The RTL is again the text of 21a499e, and run r10 rebuilt it from a clean checkout to the same netlist and placement as r08. From the freeze on, coverage runs with every landing, and the figures of the bench, coverage and mutant checks refer to this RTL. The outline is still set by the floorplan generator from the synthesized netlist (296.35 by 211.68 um in r07), and is written into the floorplan settings with the first routed run of the frozen RTL.
 
 Revisions
 ---------
