@@ -116,3 +116,80 @@ This machine is slower than the one of r04 to r08. Synthesis took 47 minutes
    3_3_place_gp         55:51
    3_4_place_resized    14:51
    3_5_place_dp         11:48
+   4_1_cts            1:20:07
+
+The clock tree step took 80 minutes, 44 of them in timing repair, against 31
+and 26 in r08, and its repair ended at the same figures::
+
+   [INFO RSZ-0094] Found 877 endpoints with setup violations.
+       final |       4 |     292 |        9 |      0 |     4 |    +0.0% |  -56.525 |      -56.5 |     -247.8 |      9 | link0_tx_valid
+       final |       0 |    6538 |            0 |    +1.6% |  10.000 |   0.000 | u_route[1].g_entry[8].valid_bit$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 6538 hold buffers.
+   Took 2612 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -repair_tns 10 -verbose
+
+The 24 register-file clock pins were hung on the leaf nets of the nearest flops
+that the register tree reaches, 1.6 to 27.0 um away.
+
+Global route of r10c took 100 minutes (pin access 918 s, against 549 in r08),
+and gave the figures of r08: 774, 347 and 79 overflowing edges after 5, 10 and
+15 extra iterations, none after 30, and the same usage::
+
+   M2             1582202        896929           56.69%             0 /  0 /  0
+   Total          8760691       3540770           40.42%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2504353 um
+   [INFO GRT-0014] Routed nets: 215775
+   [INFO ANT-0002] Found 0 net violations.
+
+Timing with global-route parasitics
+-----------------------------------
+
+``make grt-report`` times the globally routed database from
+``constraints/func.sdc``, one corner a session, with the wires of the global
+routes (``flow/report_grt.tcl``). It shows that the estimate after the tree
+(-7.5 ps with placement parasitics, r08) was far too kind::
+
+   report_grt slow:
+   worst slack max -843.4
+   tns max -874439.0
+   worst slack min -79.2
+   report_grt fast:
+   worst slack max -146.6
+   tns max -4453.5
+   worst slack min -88.4
+
+The flow's own report of the stage, from its constraints, agrees (setup
+-843.4 ps, TNS -878,606 ps, hold -88.4 ps) and adds 1,893 nets over the
+slew limit and 2 over the capacitance limit. The worst path runs from input
+0's ``refill[1]`` to input 1's ``remaining[0][3]``, the read side of the
+register files that r07 to r09 worked on, and 886 ps of it lie in two stages
+whose delay is mostly the wire from the buffer before them::
+
+     5   60.7   32.1   40.0  609.1 v place49958/Y (BUFx5_ASAP7_75t_L)
+     6    4.9   69.1  466.1 1075.2 v _201782_/Y (AND5x1_ASAP7_75t_R)
+     6   83.8   79.6   35.5 1526.0 ^ place41587/Y (BUFx6f_ASAP7_75t_L)
+     4   11.1   63.5  419.8 1945.8 ^ place41586/Y (BUFx5_ASAP7_75t_L)
+                            -843.4   slack (VIOLATED)
+
+The cause is not yet traced. The placement estimate takes each net at the
+average resistance of the signal layers (32 ohm/um), while M2 and M3 carry 46
+and 36 ohm/um, so a net that is routed long on the lower layers, or detoured
+around the congestion that took 30 extra iterations to clear, is slower than
+estimated. Which of the two applies to these nets was not read from the
+routes. The slew misses point the same way. The flow's repair after global routing is off
+(``SKIP_INCREMENTAL_REPAIR``), because in r04 it ran for over three hours
+without converging, so nothing buffered these wires once they were routed.
+The hold misses at both corners are not yet traced. The figures rest on the
+register file's typical-only model where a path meets it, so they are
+estimates there.
+
+Not run
+-------
+
+At the stop the router was in pin access of r10c's detailed route, so no
+routed database exists from this pass. The final stage, the GDS, the
+abstract, IR drop, extraction, the routed clock-tree figures, the whole
+sign-off run and the project's checks on a final database have not run. The
+whole rebuild from an empty build to global routing took 5 hours 30 minutes
+on this machine, so ``make signoff`` from an empty build does not fit in one
+working session here. The flow resumes by its content hashes from the last
+stage that was kept.

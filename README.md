@@ -5,35 +5,35 @@ Wenchi-RTR is the adaptive pass-through router of a memory-fabric expander. The 
 
 ![placed block](runs/wenchi_rtr_place.png)
 
-The placed block of run r09: the register-file macros in blue, the link pairs two deep at the west and east edges and the host and memory pairs upright on the south edge, the soft blockages of their channels hatched, and the M7 tracks reserved for the crossing bus in red.
+The placed block of run r10c, on the frozen RTL: the register-file macros in blue, the link pairs two deep at the west and east edges and the host and memory pairs upright on the south edge, the soft blockages of their channels hatched, and the M7 tracks reserved for the crossing bus in red.
 
-**The block is not signed off.** The frozen RTL (commit 21a499e) has been taken through placement, the clock tree with timing repair and global routing without overflow in run r08. With the clock tree built it misses setup at the slow corner by 7.5 ps, timed from `constraints/func.sdc` with placement parasitics. That path ends at a register file's read address, so the figure is an estimate on the macro's typical-only model. Its detailed routing needs about 47 GB of memory, more than the 47 GB machine holds without a swap file, and its first pass would take over an hour and leave more than 54,000 violations. It was stopped at 70% of that pass, so no GDS, abstract or whole sign-off run exists yet. At 205,000 placed cells the block is four times the specification's estimate (design review DR-16). One RTL change has been made since the freeze, with its reason recorded (run r09): each input keeps a switch-side copy of its packet state, which takes placed setup from -99.8 ps to -64.5 ps (an estimate, since that path starts at a register file's read data). The table gives each target of the specification against what has been measured, with the run and commit behind each figure. The figures below come from the runs and commits named with them. The RTL of main is that of 717a7cc, and the testbench that of 2a0ca26. Run records are in `runs/` (r01 to r09), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
+**The block is not signed off.** The frozen RTL (commit 21a499e, restored in 5401d53) has been rebuilt from a clean checkout on an empty build through synthesis, the floorplan, placement, the clock tree and global routing (run r10c), with the same cell count and placed timing as run r08. Detailed routing is set to one iteration for this pass. Its first iteration takes 76 to 80 minutes at 8 threads, holds up to 48 GB and leaves 119,697 violations, most of them on M2 (runs r10a and r10b). No routed database has been kept yet, so no GDS, abstract, IR drop figure or whole sign-off run exists. The rebuild from the RTL to global routing took 5.5 hours on this machine, so `make signoff` from an empty build needs more than one working session. Timed with the global routes as wires, the block misses setup by 843 ps at the slow corner and hold by 88 ps, far from the placement estimates (run r10c). At about 205,000 placed cells the block is four times the specification's estimate, and the sign-off size check fails it (design review DR-16). The table gives each target of the specification against what has been measured, with the run and commit behind each figure. The RTL of main is that of 21a499e, and the testbench that of 7c171d5. Run records are in `runs/` (r01 to r10), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
 
-What is closed: the interface and plan, the protocol and reference models, the RTL of every unit, all 12 bench runs with the throughput and latency targets, coverage and the mutant check, the four-state check, the constraints of both modes, scan insertion with 17 stitched chains, the floorplan with its checks, placed setup within 5% of the period (r09), the clock tree stage with the register-file clock pins on the register tree, and global routing.
+What is closed: the interface and plan, the protocol and reference models, the RTL of every unit, all 12 bench runs with the throughput and latency targets, coverage and the mutant check (20 of 20 in control logic), the four-state check, the constraints of both modes, scan insertion with 17 stitched chains and their shift simulation, the floorplan with its checks, the clock tree stage with the register-file clock pins on the register tree, and global routing without overflow.
 
 What is open:
 
-- Timing at 770 MHz. Placed setup is -64.5 ps (r09, RTL 717a7cc). After the clock tree and repair it misses by 36.3 ps on `clk` (r09), on a register file's read address behind two hold buffers, and the frozen RTL by 7.5 ps (r08, RTL 21a499e). Hold is +8.4 ps with the clock wires estimated on M5, as the flow repairs them, and -27.4 ps with the platform's estimate (r08, RTL 21a499e). No timing from routed parasitics exists yet.
-- Detailed routing, the GDS, the LEF abstract with its M7 check, static IR drop, the routed clock-tree figures and a whole sign-off run (runs/r08_frozen_rtl_to_detailed_route.rst). Global routing of the present RTL (r09) had not finished when its figures were recorded: 307 overflowing edges remained after 15 extra iterations.
-- Size: 204,428 cells after synthesis (r09, RTL 717a7cc), against 1.5 times the specification's planned 100,000 (design review DR-16). The flow-ordering table takes 116,529 generic cells. Restructurings of the same function saved 1.2% of it, so the table needs a smaller organization of the same function.
+- Timing at 770 MHz. After the clock tree and repair the frozen RTL misses setup by 7.5 ps from `constraints/func.sdc` with placement parasitics and the clock wires on M5, at a register file's read address, so the figure is an estimate (r08). With global-route parasitics the same database misses setup by 843.4 ps (TNS -874,439 ps) at the slow corner and hold by 79.2 ps there and 88.4 ps at the fast corner, with 1,893 nets over the slew limit, and the worst path, on the register files' read side, spends 466 and 420 ps in two stages that are mostly wire (r10c, `make grt-report`). The flow's repair after global routing is off, since it did not converge in r04. No timing from extracted parasitics exists yet.
+- Detailed routing to a clean database, the GDS, the LEF abstract with its M7 check, static IR drop, the routed clock-tree figures and a whole sign-off run (runs/r10_first_routed_pass.rst).
+- Size: 184,580 cells after synthesis with buffers and ties aside, against the sign-off limit of 150,000, 1.5 times the planned 100,000 (r10c, design review DR-16). The flow-ordering table takes 116,529 generic cells. Restructurings of the same function saved 1.2% of it, so the table needs a smaller organization of the same function.
 - Design review SR-6 (a move that needs a third run waits for a downstream release) and DR-23 (a lower head that has lost its eligibility holds back the higher heads of its flow until its refresh).
-- CI takes about 88 minutes (dry run of commit 717a7cc), against the aim of 20, because synthesis and global placement of the full-size netlist take about 60 of them.
+- CI takes about 88 minutes (dry run of commit 717a7cc), against the aim of 20, because synthesis and global placement of the full-size netlist take most of it. On the machine of run r10c synthesis took 47 minutes and global placement 61.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | -64.5 ps at placement, -36.3 ps after the clock tree and repair (placement parasitics, clock wires on M5); the frozen RTL -7.5 ps after the tree; all three paths meet a register file, so all are estimates | r09, RTL 717a7cc; r08, RTL 21a499e |
-| hold at SS and FF | slack at least 0 | +8.4 ps after the clock tree and hold repair (6,538 buffers) with the clock wires on M5, -27.4 ps with the platform's clock wire estimate, before routing | r08, RTL 21a499e |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | -99.8 ps at placement (TNS -9,418 ps); -7.5 ps after the clock tree and repair (placement parasitics, clock wires on M5); -843.4 ps with global-route parasitics (TNS -874,439 ps); every path meets a register file, so all are estimates | r10c and r08, RTL 21a499e |
+| hold at SS and FF | slack at least 0 | +8.4 ps after the clock tree and hold repair (6,538 buffers) with the clock wires on M5, -27.4 ps with the platform's clock wire estimate; -79.2 ps at SS and -88.4 ps at FF with global-route parasitics | r08 and r10c, RTL 21a499e |
 | setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc` | |
 | link port budgets | 45% of the period (584 ps) | as constrained | |
 | local port budgets | 40% of the period (520 ps) | as constrained | |
-| starting utilization | 46% | 46.0% at the floorplan (25,653 um2 of cells and 3,371 um2 of macros in 297.11 by 212.22 um), 47% after global placement with the scan flops | r09, RTL 717a7cc |
-| SLVT share | at most 35% of cells | 17.5% after placement | r09, RTL 717a7cc |
-| global route overflow | none | 0 on M2 to M7, 2.50 m of wire, no antenna violation | r08, RTL 21a499e |
-| static IR drop | at most 3% per rail, 3 mW per macro | not measured: detailed routing of r08 was stopped in its first pass | r08, RTL 21a499e |
+| starting utilization | 46% | 46.8% after global placement with the scan flops (25,994 um2 of cells and 3,371 um2 of macros in 296.4 by 211.7 um) | r10c, RTL 21a499e |
+| SLVT share | at most 35% of cells | 15.8% after placement | r10c, RTL 21a499e |
+| global route overflow | none | 0 on M2 to M7 after 30 extra iterations, 2.50 m of wire, no antenna violation | r10c, RTL 21a499e |
+| static IR drop | at most 3% per rail, 3 mW per macro | not measured: no routed database has been kept | r10, RTL 21a499e |
 | clock insertion delay and skew | as the clock plan sets | not measured on a routed database; the tree step's own report gives 211 ps of setup skew to a clock gate | r08, RTL 21a499e |
-| pass-through latency, link to link | at most 8 cycles | 5 cycles | bench `+test=latency`, RTL 717a7cc |
-| uniform random throughput | at least 0.70 flits per port per cycle | 0.710 (single-flit packets alone: 0.643) | bench `+test=workload`, RTL 717a7cc |
-| placed cells | about 50,000 (estimate) | 207,919 (204,428 after synthesis), at `DEST_ENTRIES` = 32 | r09, RTL 717a7cc |
+| pass-through latency, link to link | at most 8 cycles | 5 cycles | bench `+test=latency`, RTL 21a499e, bench 7c171d5 |
+| uniform random throughput | at least 0.70 flits per port per cycle | 0.710 (single-flit packets alone: 0.643) | bench `+test=workload`, RTL 21a499e, bench 7c171d5 |
+| placed cells | about 50,000 (estimate) | 205,126 (203,233 after synthesis), at `DEST_ENTRIES` = 32 | r10c, RTL 21a499e |
 | ECO changes | at most 3% of instances | ECO not started | |
 
 Open items are listed in `signoff/pending`, each with its figure and the run behind it.
@@ -58,6 +58,7 @@ Use
 | `make signoff` | the level from the RTL to GDS and its abstract, the whole sign-off run in both modes at every corner with `--record runs/signoff.csv`, and the project's own checks on the final database (clock tree, cell mix, M7 reservation, abstract, scan shift). Detailed routing needs about 47 GB of memory at 8 threads |
 | `make flow-checks` | the floorplan check, its bad case and the early sign-off on the placed database |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
+| `make grt-report` | functional timing of the globally routed database at the slow and fast corners, from `constraints/func.sdc` with global-route parasitics |
 | `make model` | the two Murphi models of the flow-ordering and release protocol |
 | `signoff run signoff/wenchi_rtr.toml --only lock,design,bench --out build/signoff/bench` | the testbench on the RTL |
 
