@@ -17,3 +17,9 @@ r08_frozen_rtl_to_detailed_route,21a499e (flow 2708f9b),5_1_grt,,,,0,,296.4x211.
 r08_frozen_rtl_to_detailed_route,21a499e (flow 2708f9b),5_2_route stopped at 70% of the first pass,,,,,54061 (router's count at 70%),296.4x211.7,
 r09_switch_side_copy,717a7cc,3_place,-64.5,-7549,-10.7,,,297.1x212.2,207919
 r09_switch_side_copy,717a7cc,4_cts (func.sdc; M5 clock RC),-36.3,-42.6,9.6,,,297.1x212.2,
+r10a_route_64_iterations,5401d53 (r08's database),5_2_route first iteration,,,,,119697 (router's count after its first iteration),296.4x211.7,
+r10b_route_two_iterations,955a98c (r08's database),5_2_route cut off at 60% of the second iteration,,,,,72495 (router's count at 50% of the second iteration),296.4x211.7,
+r10c_rebuild_from_clean_checkout,944d5bd (bench d5530e3),3_place,-99.8,-9417.7,-11.1,,,296.4x211.7,205126
+r10c_rebuild_from_clean_checkout,944d5bd (bench d5530e3),5_1_grt,,,,0,,296.4x211.7,
+r10c_rebuild_from_clean_checkout,1520353 (make grt-report on 944d5bd's database),5_1_grt (func.sdc; global-route parasitics; slow corner),-843.4,-874439.0,-79.2,,,296.4x211.7,
+r10c_rebuild_from_clean_checkout,1520353 (make grt-report on 944d5bd's database),5_1_grt (func.sdc; global-route parasitics; fast corner),-146.6,-4453.5,-88.4,,,296.4x211.7,
