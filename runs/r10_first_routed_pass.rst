@@ -52,7 +52,7 @@ iteration::
     r  b   swpd   free   buff  cache   si   so    bi    bo
     2  0 28127836 327944    452  39160 96420 77175 96678 77222
 
-At that rate the 64-iteration route could not end within a session, and a
+At that rate the 64-iteration route could not end within a working day, and a
 stopped router leaves no database. It was stopped in its second iteration.
 
 Detailed route at two iterations with jemalloc (r10b)
@@ -185,11 +185,11 @@ estimates there.
 Not run
 -------
 
-At the stop the router was in pin access of r10c's detailed route, so no
-routed database exists from this pass. The final stage, the GDS, the
+r10c's detailed route had started when the pass was stopped, so no routed
+database exists from this pass. The final stage, the GDS, the
 abstract, IR drop, extraction, the routed clock-tree figures, the whole
 sign-off run and the project's checks on a final database have not run. The
 whole rebuild from an empty build to global routing took 5 hours 30 minutes
-on this machine, so ``make signoff`` from an empty build does not fit in one
-working session here. The flow resumes by its content hashes from the last
+on this machine, so ``make signoff`` from an empty build takes well over eight
+hours here. The flow resumes by its content hashes from the last
 stage that was kept.

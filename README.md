@@ -7,7 +7,7 @@ Wenchi-RTR is the adaptive pass-through router of a memory-fabric expander. The 
 
 The placed block of run r10c, on the frozen RTL: the register-file macros in blue, the link pairs two deep at the west and east edges and the host and memory pairs upright on the south edge, the soft blockages of their channels hatched, and the M7 tracks reserved for the crossing bus in red.
 
-**The block is not signed off.** The frozen RTL (commit 21a499e, restored in 5401d53) has been rebuilt from a clean checkout on an empty build through synthesis, the floorplan, placement, the clock tree and global routing (run r10c), with the same cell count and placed timing as run r08. Detailed routing is set to one iteration for this pass. Its first iteration takes 76 to 80 minutes at 8 threads, holds up to 48 GB and leaves 119,697 violations, most of them on M2 (runs r10a and r10b). No routed database has been kept yet, so no GDS, abstract, IR drop figure or whole sign-off run exists. The rebuild from the RTL to global routing took 5.5 hours on this machine, so `make signoff` from an empty build needs more than one working session. Timed with the global routes as wires, the block misses setup by 843 ps at the slow corner and hold by 88 ps, far from the placement estimates (run r10c). At about 205,000 placed cells the block is four times the specification's estimate, and the sign-off size check fails it (design review DR-16). The table gives each target of the specification against what has been measured, with the run and commit behind each figure. The RTL of main is that of 21a499e, and the testbench that of 7c171d5. Run records are in `runs/` (r01 to r10), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
+**The block is not signed off.** The frozen RTL (commit 21a499e, restored in 5401d53) has been rebuilt from a clean checkout on an empty build through synthesis, the floorplan, placement, the clock tree and global routing (run r10c), with the same cell count and placed timing as run r08. Detailed routing is set to one iteration for this pass. Its first iteration takes 76 to 80 minutes at 8 threads, holds up to 48 GB and leaves 119,697 violations, most of them on M2 (runs r10a and r10b). No routed database has been kept yet, so no GDS, abstract, IR drop figure or whole sign-off run exists. The rebuild from the RTL to global routing took 5.5 hours on this machine, so `make signoff` from an empty build takes well over eight hours here, and resumes by its content hashes from the last stage kept. Timed with the global routes as wires, the block misses setup by 843 ps at the slow corner and hold by 88 ps, far from the placement estimates (run r10c). At about 205,000 placed cells the block is four times the specification's estimate, and the sign-off size check fails it (design review DR-16). The table gives each target of the specification against what has been measured, with the run and commit behind each figure. The RTL of main is that of 21a499e, and the testbench that of 7c171d5. Run records are in `runs/` (r01 to r10), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
 
 What is closed: the interface and plan, the protocol and reference models, the RTL of every unit, all 12 bench runs with the throughput and latency targets, coverage and the mutant check (20 of 20 in control logic), the four-state check, the constraints of both modes, scan insertion with 17 stitched chains and their shift simulation, the floorplan with its checks, the clock tree stage with the register-file clock pins on the register tree, and global routing without overflow.
 
