@@ -23,9 +23,9 @@ What is open:
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | -99.8 ps at placement (TNS -9,418 ps); -7.5 ps after the clock tree and repair (placement parasitics, clock wires on M5); -843.4 ps with global-route parasitics (TNS -874,439 ps); every path meets a register file, so all are estimates | r10c and r08, RTL 21a499e |
 | hold at SS and FF | slack at least 0 | +8.4 ps after the clock tree and hold repair (6,538 buffers) with the clock wires on M5, -27.4 ps with the platform's clock wire estimate; -79.2 ps at SS and -88.4 ps at FF with global-route parasitics | r08 and r10c, RTL 21a499e |
-| setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc` | |
-| link port budgets | 45% of the period (584 ps) | as constrained | |
-| local port budgets | 40% of the period (520 ps) | as constrained | |
+| setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc`; the sign-off sdc check passes (21 of 21 items) | early sign-off on r10c's global placement, commit d5530e3 |
+| link port budgets | 45% of the period (584 ps) | constrained as specified (sign-off sdc check passes); every port bound met after the tree with placement parasitics (r08); not yet read at global route | early sign-off on r10c, commit d5530e3; r08, RTL 21a499e |
+| local port budgets | 40% of the period (520 ps) | constrained as specified (sign-off sdc check passes); every port bound met after the tree with placement parasitics (r08); not yet read at global route | early sign-off on r10c, commit d5530e3; r08, RTL 21a499e |
 | starting utilization | 46% | 46.8% after global placement with the scan flops (25,994 um2 of cells and 3,371 um2 of macros in 296.4 by 211.7 um) | r10c, RTL 21a499e |
 | SLVT share | at most 35% of cells | 15.8% after placement | r10c, RTL 21a499e |
 | global route overflow | none | 0 on M2 to M7 after 30 extra iterations, 2.50 m of wire, no antenna violation | r10c, RTL 21a499e |
@@ -34,7 +34,7 @@ What is open:
 | pass-through latency, link to link | at most 8 cycles | 5 cycles | bench `+test=latency`, RTL 21a499e, bench 7c171d5 |
 | uniform random throughput | at least 0.70 flits per port per cycle | 0.710 (single-flit packets alone: 0.643) | bench `+test=workload`, RTL 21a499e, bench 7c171d5 |
 | placed cells | about 50,000 (estimate) | 205,126 (203,233 after synthesis), at `DEST_ENTRIES` = 32 | r10c, RTL 21a499e |
-| ECO changes | at most 3% of instances | ECO not started | |
+| ECO changes | at most 3% of instances | not measured: the ECO stage needs a routed database, and none has been kept | none yet |
 
 Open items are listed in `signoff/pending`, each with its figure and the run behind it.
 
