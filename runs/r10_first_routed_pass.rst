@@ -1,9 +1,9 @@
 r10: first routed pass of the frozen RTL
-=======================================
+========================================
 
 ``make signoff`` on the RTL text of the freeze (21a499e), which commit 5401d53
 restored by taking back the switch-side copy of r09, flow variant base, 8
-threads, ``JOBS=6``. Three attempts make up this run:
+threads, ``JOBS=6``. Five parts make up this run:
 
 - r10a and r10b ran in the project's build, where synthesis, the floorplan,
   placement, the clock tree and global routing were reused by their content
@@ -12,6 +12,11 @@ threads, ``JOBS=6``. Three attempts make up this run:
 - r10c ran on a replaced machine of the same kind (15 cores, 47 GB, with a new
   48 GB swap file), from a clean clone of commit 944d5bd into an empty build,
   so that every stage from synthesis on was rebuilt from committed files.
+- r10d resumed r10c's build from its global route on commit 9c65203, whose
+  flow inputs hash as those of r10c, and ran detailed routing, the final
+  stage, the abstract, the whole sign-off run and the project's checks.
+- r10e repaired a copy of r10c's global route in a session of its own, to
+  see how much of the miss the flow's repair at that stage takes back.
 
 Why the switch-side copy was taken back
 ---------------------------------------
@@ -182,14 +187,189 @@ The hold misses at both corners are not yet traced. The figures rest on the
 register file's typical-only model where a path meets it, so they are
 estimates there.
 
+Why the wires at global route are slow
+--------------------------------------
+
+The worst nets were read from r10c's ``5_1_grt.odb``: the pins' spread
+(half-perimeter) against the global-route guides by layer. The driver's load
+gives the routed length, since ASAP7's signal layers carry 0.15 to 0.19 fF/um::
+
+   ==========  ====  ==============  ==============  ===================================
+   driver      pins  half-perimeter  load at driver  guides by layer (um)
+   ==========  ====  ==============  ==============  ===================================
+   place49958  6     118.6 um        60.7 fF         M2 31, M3 133, M4 70, M5 110, M6 48
+   place41587  7     111.2 um        83.8 fF         M2 38, M3 59, M4 122, M5 230, M6 35, M7 104
+   _360694_    3     44.3 um         33.9 fF         M2 10, M3 40, M4 44, M5 99, M6 11, M7 26
+   ==========  ====  ==============  ==============  ===================================
+
+The first net, about 330 um of wire for a spread of 119 um, runs close to
+three times its span, and a third of it on M3. These nets are detoured, not
+merely placed on the slow layers. The level's wire is 2.50 m at global route
+against 1.64 m of half-perimeter after the tree, and the usage per layer shows
+where the capacity went: M2 to M4 stand at 48 to 57%, M5 and M6 at 29% and M7
+at 9%. Congestion that took 30 extra iterations to clear was cleared by
+detours on the lower layers.
+
+Repair at global route, tried on a copy
+---------------------------------------
+
+To learn how much of the miss the flow's own repair takes back, a copy of
+r10c's global route was repaired in a session of its own, run r10e (slow corner, the
+flow's constraints, 4 threads): ``repair_design``, ``detailed_placement`` and
+an incremental global route, then ``repair_timing -setup -repair_tns 100``::
+
+   ==================================  ==========  ============  ==========
+   step                                WNS         TNS           time
+   ==================================  ==========  ============  ==========
+   global route of r10c                -843.4 ps   -878,606 ps
+   repair_design (1,079 buffers)       -461.1 ps   -455,094 ps   8 min
+   repair_timing, 1,760 moves          -269.4 ps   -298,041 ps   25 min
+   ==================================  ==========  ============  ==========
+
+``repair_design`` found 638 nets over the slew limit and halved the miss.
+``repair_timing`` then stalled at -269.4 ps on the path to input 1's
+``remaining[0][3]`` with 6,229 endpoints still failing, and the incremental
+global route after it stopped with a counter underflow::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (207, 154) usage=65535 limit=3400
+
+So repair after global routing takes about two thirds of the miss back, but
+not the rest, and the flow's incremental route cannot yet be trusted to carry
+it. The remainder follows from the detours, and the detours from a level of
+205,000 placed cells, twice the planned 100,000 (design review DR-16).
+
+Detailed route, final stage and GDS (r10d)
+------------------------------------------
+
+r10d resumed r10c's build from its global route, on commit 9c65203, whose
+flow inputs hash as those of r10c, so no earlier stage ran again. The one
+iteration of detailed routing took 1 hour 55 minutes (the stage 2 hours 10
+minutes with pin access), peaked at 47.8 GB with a few GB in swap, and left
+the 119,697 violations of r10a, most of them on M2::
+
+   [INFO DRT-0199]   Number of violations = 119697.
+   [INFO DRT-0267] cpu time = 14:33:13, elapsed time = 01:55:04, memory = 4070.59 (MB), peak = 47781.54 (MB)
+   Total wire length = 2083173 um.
+   Total number of vias = 2955548.
+
+The routed wire is 2.08 m: 0.42 m on M2, 0.63 on M3, 0.55 on M4, 0.27 on M5,
+0.17 on M6 and 0.04 on M7. Fill, extraction, the final report and the GDS took
+32 minutes more. The flow's final report, with parasitics extracted from this
+unclean route, reads a worse miss than global routing did, and its static IR
+drop stays well inside the 3% limit::
+
+   wns max -1004.14
+   tns max -1604702.00
+   Worstcase IR drop: 7.67e-03 V
+   Percentage drop  : 1.22 %
+
+The slew misses reach 1,104 ps against the limit of 320. The abstract
+(``flow/abstract.tcl``) was written from the final database with M7 obstructed
+in 57 spans between the 56 reserved bands.
+
+Project checks on the final database (r10d)
+-------------------------------------------
+
+``tests/clock_tree.sh`` reads the routed tree of ``clk`` with extracted wires,
+one corner a session. Over its 19,098 registers the insertion delay is 379.7
+ps on average at the slow corner (323.4 to 490.2 ps, 166.8 ps of skew) and
+230.3 ps at the fast corner (135.7 ps of skew). Twelve of the 24 register-file
+clock pins arrive more than the plan's 30 ps after the registers' mean, the
+worst by 62.6 ps at the slow corner and 46.1 ps at the fast corner::
+
+   clock_tree slow: registers 19098, insertion delay mean 379.7 ps, min 323.4, max 490.2, skew 166.8
+   clock_tree slow: MISS u_in\[0\].u_ram.u_high/wclk at 442.3 ps, +62.6 ps from the register mean
+   clock_tree slow: macro clock pins 24, worst +62.6 ps from the register mean (limit 30)
+
+Each of those pins hangs on the leaf net of its nearest flop and arrives with
+that leaf. With 167 ps of skew over the registers, a leaf can lie well off
+their mean. The arrivals of those leaves were not read separately. The check
+fails and is listed as pending (``clock_tree``).
+
+The other checks of ``make signoff-checks`` on the final database::
+
+   ok    SLVT: 15.5% of the cells, at most 35%
+   info  utilization: 48.7% of the core (27169 um2 cells, 3371 um2 macros, core 62732 um2)
+   ok    reservation: 1568 of 4698 M7 tracks (33.4%)
+   MISS  reservation: 6 signal wires or vias on M7 inside the reserved tracks, first at x = 60.800 um
+   check_abstract: the abstract keeps the M7 reservation open
+   SCAN PASS: 19099 flops in 17 chains, 19611 shift cycles
+
+The cell mix, the abstract and the scan shift on the final netlist pass, and
+each bad case was caught. The six M7 shapes in the reserved tracks belong to
+a route that still breaks the rules in 119,697 places, and are listed as
+pending (``m7_reservation``) until a clean route is read.
+
+Whole sign-off run (r10d)
+-------------------------
+
+``signoff run signoff/wenchi_rtr.toml -j 6 --record`` ran on the final
+database of r10d, as ``make signoff`` calls it. Its lines, as printed::
+
+   OPEN  size         1 of 2 items passed, 112 s
+   PASS  design       14 of 14 items passed, 134 s
+   PASS  bench        16 of 16 items passed, 165 s
+   PASS  structure    6 of 6 items passed, 176 s
+   PASS  coverage     3 of 3 items passed, 232 s
+   PASS  equiv        6 of 6 items passed, 425 s
+   PASS  placement    4 of 4 items passed, 439 s
+   PASS  gatesim      24 of 24 items passed, 1005 s
+   PASS  mutants      2 of 2 items passed, 1556 s
+   PASS  rtl          6 of 6 items passed, 2736 s
+   FAIL  drc          3 of 23 items passed, 4349 s
+   PASS  power        4 of 4 items passed, 5022 s
+   FAIL  lvs          6 of 7 items passed, 5289 s
+   PASS  grid         7 of 7 items passed, 6087 s
+   PASS  crossings    5 of 5 items passed, 6224 s
+   PASS  ir           2 of 2 items passed, 7229 s
+   PASS  macros       7 of 7 items passed, 7229 s
+   FAIL  electrical   1 of 13 items passed, 8073 s
+   PASS  parasitics   3 of 3 items passed, 8083 s
+   FAIL  slack        32 of 42 items passed, 8091 s
+   PASS  corners      11 of 11 items passed, 8095 s
+
+The slack check's misses in functional mode::
+
+   fail setup/func/SS: -1.0041 ns (at least 0), u_in[0].allocated[3]$_SDFFE_PN0P_/QN to u_in[1].remaining[0][3]$_SDFFCE_PN0P_/D; 8683 of 39342 endpoints miss, by 1603 ns in all
+   fail output_setup/func/SS: -0.027893 ns (at least 0), u_out[0].flit[0][102]$_DFFE_PP_/QN to link0_tx_flit[102]; 3 of 881 endpoints miss, by 0.05526 ns in all
+   fail hold/func/SS: -0.091715 ns (at least 0), u_in[4].front_flit[2][102]$_DFFE_PP_/QN to u_route[4].g_entry[11].escape[1]$_DFF_P_/SI; 63 of 39339 endpoints miss, by 1.757 ns in all
+   fail setup/func/FF: -0.24689 ns (at least 0), u_in[0].refill[1]$_SDFF_PN0_/QN to u_in[1].remaining[0][3]$_SDFFCE_PN0P_/D; 138 of 39342 endpoints miss, by 11.54 ns in all
+   fail hold/func/FF: -0.098916 ns (at least 0), u_route[4].g_entry[12].escape[1]$_DFF_P_/QN to u_route[4].g_entry[1].mask[5]$_DFF_P_/SI; 190 of 39339 endpoints miss, by 5.342 ns in all
+
+The hold misses are on scan inputs (``SI``), so they sit on shift paths
+between neighbouring flops of a chain and show in both modes. The electrical
+check fails slew at every corner (2,853 pins over at the slow corner, worst
+1.104 ns against 0.32 ns) and capacitance on 8 pins.
+The netlist checks pass on the routed block: equivalence with the RTL (with
+``scan_en`` at 0), gate-level simulation of the bench and the mutant check.
+The DRC fails 20 of its rules on the 137 windows it drew, for example 780
+bends on M4 and 658 spacing faults on M4, and the LVS check traces 6,520 shorts
+through the metal, both from the one iteration of detailed routing. The grid
+and static IR drop pass: 1.65% on VDD and 1.35% on VSS, with the register
+files at 3 mW each, so the drop is an estimate::
+
+   Worstcase IR drop: 1.16e-02 V
+   Percentage drop  : 1.65 %
+
+In short, from the sign-off extraction of this route::
+
+   =========  ============  ==========
+   corner     setup WNS     hold WNS
+   =========  ============  ==========
+   slow       -1,004.1 ps   -91.7 ps
+   fast       -246.9 ps     -98.9 ps
+   =========  ============  ==========
+
+
 Not run
 -------
 
-r10c's detailed route had started when the pass was stopped, so no routed
-database exists from this pass. The final stage, the GDS, the
-abstract, IR drop, extraction, the routed clock-tree figures, the whole
-sign-off run and the project's checks on a final database have not run. The
-whole rebuild from an empty build to global routing took 5 hours 30 minutes
-on this machine, so ``make signoff`` from an empty build takes well over eight
-hours here. The flow resumes by its content hashes from the last
-stage that was kept.
+The level has not been routed clean, so no run has yet judged a clean GDS,
+and the ECO stage for 800 MHz has not been written. A resistance-aware global
+route (``ENABLE_RESISTANCE_AWARE``) was started on a copy of the tree stage and
+stopped before it routed, to keep memory for the detailed route, so it has
+no result. The rebuild from an empty build to global routing took 5 hours 30
+minutes, and r10d's detailed routing, final stage and sign-off run about 5
+hours more, so ``make signoff`` from an empty build takes over ten hours on
+this machine. The flow resumes by its content hashes from the last stage that
+was kept.

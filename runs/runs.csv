@@ -23,3 +23,6 @@ r10c_rebuild_from_clean_checkout,944d5bd (bench d5530e3),3_place,-99.8,-9417.7,-
 r10c_rebuild_from_clean_checkout,944d5bd (bench d5530e3),5_1_grt,,,,0,,296.4x211.7,
 r10c_rebuild_from_clean_checkout,1520353 (make grt-report on 944d5bd's database),5_1_grt (func.sdc; global-route parasitics; slow corner),-843.4,-874439.0,-79.2,,,296.4x211.7,
 r10c_rebuild_from_clean_checkout,1520353 (make grt-report on 944d5bd's database),5_1_grt (func.sdc; global-route parasitics; fast corner),-146.6,-4453.5,-88.4,,,296.4x211.7,
+r10e_trial_repair_at_global_route,9c65203 (trial repair at global route on a copy of r10c's database),5_1_grt after repair_design and repair_timing (flow SDC; global-route parasitics; slow corner),-269.4,-298041,,,,296.4x211.7,
+r10d_route_final_signoff,9c65203 (r10c's database from global route on),5_2_route one iteration,,,,,119697 (router's count after its first iteration),296.4x211.7,
+r10d_route_final_signoff,9c65203 (r10c's database from global route on),6_final (flow's final report; extracted parasitics of the unclean route; slow corner),-1004.1,-1604702,,,,296.4x211.7,
