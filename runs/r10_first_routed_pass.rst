@@ -14,7 +14,8 @@ threads, ``JOBS=6``. Five parts make up this run:
   so that every stage from synthesis on was rebuilt from committed files.
 - r10d resumed r10c's build from its global route on commit 9c65203, whose
   flow inputs hash as those of r10c, and ran detailed routing, the final
-  stage, the abstract, the whole sign-off run and the project's checks.
+  stage, the abstract, the sign-off run (stopped before its last checks) and
+  the project's checks.
 - r10e repaired a copy of r10c's global route in a session of its own, to
   see how much of the miss the flow's repair at that stage takes back.
 
@@ -304,7 +305,11 @@ Whole sign-off run (r10d)
 -------------------------
 
 ``signoff run signoff/wenchi_rtr.toml -j 6 --record`` ran on the final
-database of r10d, as ``make signoff`` calls it. Its lines, as printed::
+database of r10d, as ``make signoff`` calls it. When the pass was stopped,
+after 2 hours 50 minutes, it had not ended: the timing audit had run for 35
+minutes, and the routing, clocks, sdc, constrained, exceptions, faults and
+record checks had not reported, so the run gave no verdict. The lines it
+printed::
 
    OPEN  size         1 of 2 items passed, 112 s
    PASS  design       14 of 14 items passed, 134 s

@@ -7,7 +7,7 @@ Wenchi-RTR is the adaptive pass-through router of a memory-fabric expander. The 
 
 The routed block of run r10d, on the frozen RTL after one iteration of detailed routing: the register-file macros in blue, the link pairs two deep at the west and east edges and the host and memory pairs upright on the south edge, the soft blockages of their channels hatched, the M7 tracks reserved for the crossing bus in red, and the crossbar's M6 wires in the middle. The placed block is in `runs/wenchi_rtr_place.png`.
 
-**The block is not signed off.** The frozen RTL (commit 21a499e, restored in 5401d53) has been taken once through every stage to GDS and its abstract, and through the whole sign-off run (run r10d, which resumed the clean-checkout build of run r10c from its global route). Detailed routing ran one iteration, which took 1 hour 55 minutes at 8 threads, peaked at 47.8 GB and left 119,697 violations, most of them on M2. With parasitics extracted from that route the flow's final report misses setup by 1,004 ps at the slow corner (TNS -1,604,702 ps), and the sign-off IR check reads 1.65% of static drop on VDD and 1.35% on VSS, inside the 3% limit. The wires are long because global routing cleared its congestion by detours on M2 to M4 (the worst net carries about 330 um of wire for a spread of 119 um), and repair at global route, tried on a copy, took the miss from 843 to 269 ps and no further (run r10e). At about 205,000 placed cells the block is four times the specification's estimate, and the sign-off size check fails it (design review DR-16). The rebuild from the RTL to global routing takes 5.5 hours on this machine, and detailed routing, the final stage and the sign-off run about 5 more, so `make signoff` from an empty build takes over ten hours here, and resumes by its content hashes from the last stage kept. The table gives each target of the specification against what has been measured, with the run and commit behind each figure. The RTL of main is that of 21a499e, and the testbench that of 7c171d5. Run records are in `runs/` (r01 to r10), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
+**The block is not signed off.** The frozen RTL (commit 21a499e, restored in 5401d53) has been taken once through every stage to GDS and its abstract, and through the sign-off run up to its last checks, which had not reported when the run was stopped (run r10d, which resumed the clean-checkout build of run r10c from its global route). Detailed routing ran one iteration, which took 1 hour 55 minutes at 8 threads, peaked at 47.8 GB and left 119,697 violations, most of them on M2. With parasitics extracted from that route the flow's final report misses setup by 1,004 ps at the slow corner (TNS -1,604,702 ps), and the sign-off IR check reads 1.65% of static drop on VDD and 1.35% on VSS, inside the 3% limit. The wires are long because global routing cleared its congestion by detours on M2 to M4 (the worst net carries about 330 um of wire for a spread of 119 um), and repair at global route, tried on a copy, took the miss from 843 to 269 ps and no further (run r10e). At about 205,000 placed cells the block is four times the specification's estimate, and the sign-off size check fails it (design review DR-16). The rebuild from the RTL to global routing takes 5.5 hours on this machine, and detailed routing, the final stage and the sign-off run about 5 more, so `make signoff` from an empty build takes over ten hours here, and resumes by its content hashes from the last stage kept. The table gives each target of the specification against what has been measured, with the run and commit behind each figure. The RTL of main is that of 21a499e, and the testbench that of 7c171d5. Run records are in `runs/` (r01 to r10), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
 
 What is closed: the interface and plan, the protocol and reference models, the RTL of every unit, all 12 bench runs with the throughput and latency targets, coverage and the mutant check (20 of 20 in control logic), the four-state check, the constraints of both modes, scan insertion with 17 stitched chains and their shift simulation, which also passes on the final netlist, the floorplan with its checks, global routing without overflow, and on the routed block of r10d the sign-off checks of equivalence, gate-level simulation, placement and the RTL, the cell mix and utilization, and the abstract with the M7 reservation left open.
 
