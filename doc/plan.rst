@@ -599,7 +599,7 @@ The freeze was lifted for one change, that of the flow-ordering table (see "Flow
 
 The first placements of the changed RTL missed setup by 331 ps (commit 646fb82, run r13a), 263 ps (commit 1339275, run r13b) and 205 ps (commit bb3b92c, run r14) with placement parasitics, against about 100 ps for the RTL of 21a499e, on the VC-allocation loop: from the output-VC ownership through the pin check, the error-release filter, the round-robin pick and the one-grant-per-group check to the grant. The group check was the part that mattered. Without it the loop met timing at placement (trial r17), and the table now takes one tracked grant for each output port in a cycle, with the lower-head rule keeping a flow to one grant (DR-29).
 
-The RTL is frozen again at commit f4086df. One change followed, for a failing test: a status response stays a waiting head while the rest of its request is dropped (commit 43d2fb9), since a response that missed VC 3 of the host output in its first cycle was never offered again. Run r19 builds that RTL. Synthesis gives 121,235 cells and 18,156 um2 of cell area, and the sign-off size check counts 109,529 (run r18). The floorplan generator sizes the core at 242.7 by 173.3 um, and this outline is written into the floorplan settings with the first routed run of this RTL. At placement the worst path is the switch-allocation loop at -219.5 ps (TNS -55,591 ps), on weak drivers of long nets that the repair after the clock tree works on (runs/r15_grant_per_output.rst).
+The RTL is frozen again at commit f4086df. One change followed, for a failing test: a status response stays a waiting head while the rest of its request is dropped (commit 43d2fb9), since a response that missed VC 3 of the host output in its first cycle was never offered again. Run r19 builds that RTL. Synthesis gives 121,235 cells and 18,156 um2 of cell area, and the sign-off size check counts 109,529 (run r18). The floorplan generator sized the core at 242.7 by 173.3 um (core 2.160 2.160 244.836 175.500 um, die 246.996 by 177.660 um), and this outline is frozen in the floorplan settings (flow/floorplan.mk). The frozen settings give the same synthesized netlist and a floorplan whose DEF equals r19's byte for byte (trial r20); the generator still sizes the outline of any other netlist, such as that of ``floorplan-dest32``. At placement the worst path is the switch-allocation loop at -219.5 ps (TNS -55,591 ps), on weak drivers of long nets that the repair after the clock tree works on (runs/r15_grant_per_output.rst).
 
 Revisions
 ---------

@@ -114,12 +114,13 @@ check-floorplan-bad:
 	  echo "check-floorplan-bad: the bad case passed"; exit 1; \
 	else echo "check-floorplan-bad: the bad case was rejected"; fi
 
-# the smaller outline of DEST_ENTRIES = 32 must hold the same arrangement
+# the smaller outline of DEST_ENTRIES = 32 must hold the same arrangement;
+# the generator sizes its core, in place of the frozen outline
 FLOW_DEST32_ODB = $(FLOW_WORK)/results/asap7/wenchi_rtr/dest32/2_floorplan.odb
 
 floorplan-dest32:
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk floorplan FLOW_VARIANT=dest32 \
-	  FLOW_TOP_PARAMS='DEST_ENTRIES 32'
+	  FLOW_TOP_PARAMS='DEST_ENTRIES 32' CORE_AREA= DIE_AREA=
 
 check-floorplan-dest32: floorplan-dest32
 	$(FLOW_PYTHON) $(FLOW_ROOT)/tests/check_floorplan.py --stage floorplan $(FLOW_DEST32_ODB)

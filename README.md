@@ -31,7 +31,7 @@ What is open:
 | setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc` and `constraints/func_eco.sdc`; the sign-off sdc check passes (21 of 21 items) | early sign-off, r13a, 646fb82 |
 | link port budgets | 45% of the period (584 ps; 562 ps at 800 MHz) | constrained as specified (sign-off sdc check passes at both periods) | early sign-off, r13a, 646fb82; the ECO configuration on r14's placement |
 | local port budgets | 40% of the period (520 ps; 500 ps at 800 MHz) | constrained as specified (sign-off sdc check passes at both periods) | early sign-off, r13a, 646fb82; the ECO configuration on r14's placement |
-| starting utilization | 46% | 46% by the floorplan generator (core 242.7 by 173.3 um) | r18, f4086df; r19, 43d2fb9 |
+| starting utilization | 46% | 46% by the floorplan generator (core 242.7 by 173.3 um), frozen in flow/floorplan.mk | r18, f4086df; r19, 43d2fb9; r20 |
 | SLVT share | at most 35% of cells | 13.8% at placement; 15.5% in the final database of the earlier RTL | r19, 43d2fb9; r10d, RTL 21a499e |
 | global route overflow | none | none, in 29 minutes at a layer adjustment of 0.22, before the repair after global routing; 9 at 0.25 on the RTL of f4086df | r19b, 43d2fb9 (flow f5a5182); r18, f4086df |
 | static IR drop | at most 3% per rail, 3 mW per macro | not yet run on the changed RTL; 1.65% on VDD and 1.35% on VSS on the earlier RTL (an estimate) | r10f, RTL 21a499e |
