@@ -92,7 +92,7 @@ Every failed check prints a line that starts with ``ERROR`` and gives the cycle,
 Tests
 -----
 
-The tests share twelve runs, the most that the sign-off command takes: ``workload``, ``single_flit``, ``latency``, ``congestion,credit_room``, ``flow_order``, ``config,status_untracked``, ``core_reset``, ``ref_reset,interval_length``, ``ready_toggle``, ``protocol_errors,flow_error_release,live_flow_second_input,shared_error_register``, ``release_return_path,count_collision,escape_release_collision`` and ``pin_after_late_grant,unpinned_escape``. A run passes only if each of its tests does. ``status_untracked`` ends with the reads of ``status_held``, which ``+test=status_held`` runs alone from its own reset. Findings of the chapter Protocol models are named PM-1 to PM-9, and the four tests of its section "Tests for the testbench" (PM-6 to PM-9) carry the names given there.
+The tests share twelve runs, the most that the sign-off command takes: ``workload``, ``single_flit``, ``latency``, ``congestion,credit_room``, ``flow_order``, ``config,status_untracked``, ``core_reset``, ``ref_reset,interval_length``, ``ready_toggle``, ``protocol_errors,flow_error_release,live_flow_second_input,shared_error_register``, ``release_return_path,count_collision,escape_release_collision`` and ``pin_after_late_grant,unpinned_escape``. A run passes only if each of its tests does. ``status_untracked`` ends with the reads of ``status_held`` and then those of ``status_lost_to_head``, and ``+test=status_held`` or ``+test=status_lost_to_head`` runs either alone from its own reset. Findings of the chapter Protocol models are named PM-1 to PM-9, and the four tests of its section "Tests for the testbench" (PM-6 to PM-9) carry the names given there.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +136,10 @@ The tests share twelve runs, the most that the sign-off command takes: ``workloa
      -
    * - ``status_held``
      - A status read of 1, 2, 5, 9 and 15 flits on each of host VCs 0 to 3, with a two-flit data packet to entry 20 queued behind it on the same VC. The length field carries at most 15, so no longer read can be framed. In the first case VC 3 of the host output is full and its credits held. For 50 cycles the response must not leave, a read on VC 0 to 2 must already have its one release on ``host_rx_release`` (a read on VC 3 none), because it executes at the front of its VC, and the router must still hold the credits of the request head and of the data packet. One credit is then returned, and the response must leave at exactly the sixth edge after it was driven, as a waiting head on VC 3 does in ``congestion``. In the second case the response can leave at once. In both cases the response is decoded and compared as in the status check, no extra flit of the request may leave on any port, the data packet must leave after the response on its entry's outputs (ports 2 and 5 on VC 0 to 2, or link 2 VC 3 from host VC 3), every credit must return, and a single-flit packet sent on the VC afterwards must leave no more than 8 cycles after its transfer.
+     -
+     -
+   * - ``status_lost_to_head``
+     - A status read of 2 and of 9 flits on each of host VCs 0 to 3, with a two-flit data packet queued behind it, meets a five-flit head on VC 3 to entry 25 from link 0, 1, 2 or 3 or the memory input, which also wants VC 3 of the host output. The head is sent 0 to 12 cycles after the read, in 520 passes. Each read and each head is first sent alone, which gives the edge at which it is due at the host port, and in every pass the response and the head are timed against those edges. The offset that brings both to one edge runs first. A single-flit read just before each pass leaves the host input as the last input granted at the host output, so where both are due at one edge the rotating order must give VC 3 to the head, and the response loses its first cycle. Whichever leaves first must leave at its due edge, and the other at its own due edge or no more than 8 cycles after the last flit of the first, since it then meets no contention. The response is decoded and compared as in the status check, the data packet must leave after it, the read's release count must be exact, and a single-flit packet sent afterwards on the host VC and one on VC 3 of the head's input must each leave no more than 8 cycles after its transfer. At least one pass must bring both to one edge.
      -
      -
    * - ``core_reset``
@@ -298,6 +302,8 @@ The runs take about 7 seconds of simulation together, about 3 of them in ``flow_
 
 On the RTL of commit 28bc3e4, from before commit 43d2fb9, ``status_held`` fails at its first read of two flits, on host VC 0 with VC 3 of the host output held: the response never leaves once the credit returns, and the host VC stops behind it (``no response 200 cycles after its VC had room``). Each read of 2, 5, 9 and 15 flits on each host VC, run alone, fails the same way, while reads of one flit, and the checks before the credit returns, pass. The run ``config,status_untracked`` fails with it. On the RTL of commit 43d2fb9 all 40 reads pass, every held response leaves at the sixth edge after its credit, and every response that can go at once leaves 7 cycles after its request was taken.
 
+``status_lost_to_head`` takes 21,900 cycles alone (about 1 s of simulation) and brings ``status_untracked`` from 4,050 to 25,800 cycles, within its watchdog. Heads alone reach the host port 5 cycles after their transfer and responses 7 cycles after their request, so both are due at one edge when the head is sent 2 cycles after the read. On the RTL of commit 43d2fb9 it passes, alone and in the run ``config,status_untracked``. That offset brings both to one edge in 40 of the 520 passes, one for each read and input, and the head wins each of them. The response leaves behind the head in 120 passes (offsets 0 to 2), at most 2 cycles after the head's last flit. On the RTL of commit 28bc3e4 the test fails at its first pass, a read of two flits on host VC 0 whose response loses VC 3 of the host output to the head of link 0 at one edge and never leaves (``no response 200 cycles after the head's last flit left host vc3``).
+
 The same bench passes all twelve runs on the first RTL of the change (commit 84e802b, workload 0.711, single-flit 0.649, latency 5) and on that of commit 646fb82 (0.707, 0.640, 5). The bench of commit aade83e found two faults in a working copy of the change before it was committed: a configuration packet on host VC 3 (the enable write of ``config`` and the status read on VC 3) was released on ``host_rx_release``, and a pinned head whose entry had been made invalid left on the host port on VC 3 instead of its pin. Neither is in commit 84e802b. On the RTL of commit 21a499e, from before the change, ``workload`` gives 0.711 and ``single_flit`` 0.649, and the other runs fail where the rules changed.
 
 Scratch copies of the RTL with one fault each, outside the repository, fail as follows: a VA that ignores a full error-release register fails ``flow_error_release`` (the host escapes beside configuration releases), an error-release register that is not loaded while the table sends on its port fails ``flow_error_release`` and the escape and release sweep of ``count_collision``, a limit check that lets the 64th packet through with 63 in flight fails ``count_collision`` and the limit sweep, a release decode that also hits flow 104 + *k* fails the release sweep of ``flow_order``, and a pinned head on output 5 VC 2 of input 2 VC 1 that reads the room of output 4 fails the room sweep of ``flow_order``. On the RTL of commit 1339275 the four tests of the model findings fail on such copies too: a ``PIN_WAIT`` that runs for pinned heads alone fails ``unpinned_escape`` (its head never leaves) and ``escape_release_collision``, an escape that needs room in the entry fails ``escape_release_collision`` (the 64th head waits for the release), a protocol error whose head owes no release fails ``live_flow_second_input`` with no release on link 1, a protocol error counted as an ordering event fails it by the status, and a VA that lets two heads of one input that owe their release at once be granted in one cycle fails ``shared_error_register`` by a lost release. On the RTL of the VA change that lifts the limit of one tracked grant for each group of eight flows, a VA without its check that keeps a flow to one tracked head in a cycle fails the heads of one flow in ``flow_order``: both heads of the first pair leave tracked, and so do those of the first pair of one input when that part runs alone. A flow table that takes only the lowest output's grant of each group of eight in a cycle fails the group grants, because the second flow's release never reaches its input. The RTL of commit f8c43d6, which keeps that limit, fails them with the second head leaving 6 cycles after its transfer.
@@ -367,6 +373,6 @@ Weak and missing checks
 * The use of a credit from the second cycle after it arrives is checked exactly only for heads that wait on an escape VC, in ``congestion``, and as a lower bound for pinned heads in ``flow_order``. A credit that clears a port's congested flag, and one that gives an adaptive port room, are checked only through the choices that follow, with several cycles of settling.
 * The order in which owed releases leave, and in which heads of one flow on different VCs or inputs are granted, is free, and only the counts are checked.
 * ``flow_error`` is sticky, so only the first pair of the heads of one flow in ``flow_order`` shows it set by that pair. The later pairs show that it stays set and that ``ordering_events`` does not move.
-* A status response that can leave at once is bounded only by 200 cycles, since the Interface chapter gives no delay for it, and a held one is timed from its credit. Whether a read's own extra flits already show as ``config_length_error`` in its response is not given, so either is accepted for the first long read, and the bit must be set in every later one. The RTL leaves it clear. A response is held back only by missing credits, never by another input's head that takes VC 3 of the host output in the response's first cycle.
+* A status response that can leave at once is bounded only by 200 cycles, since the Interface chapter gives no delay for it, and a held one is timed from its credit. Whether a read's own extra flits already show as ``config_length_error`` in its response is not given, so either is accepted for the first long read, and the bit must be set in every later one. The RTL leaves it clear. A response that loses VC 3 of the host output to another input's head at one edge is found by sweeping the head over 13 offsets. That edge is inferred from the times of the response and the head alone, and is not seen at the pins. The wait after the other head's last flit is bounded at 8 cycles, while the RTL takes 2.
 * ``PIN_WAIT`` is 65,535 during random traffic, so timeouts under load are not exercised. The timeout is checked only in the directed cases with 16, 30, 40 and 200, and the default of 512 only in status reads.
 * Outputs are not checked while their valid bit is low, since the Interface chapter does not define them then.

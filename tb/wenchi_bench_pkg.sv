@@ -3180,6 +3180,7 @@ package wenchi_bench_pkg;
       tick(20);
       expect_status("after a release of a status response", 6'b000000, 4'b0000, 1'b0);
       held_status_reads();
+      lost_status_reads();
       finish_run();
     endtask
 
@@ -3280,6 +3281,168 @@ package wenchi_bench_pkg;
       start_router();
       set_receivers(0, 0, 0, 0);
       held_status_reads();
+      finish_run();
+    endtask
+
+    // a long status read whose response meets a head of another input, on VC 3 of the host output, at offsets of 0
+    // to 12 cycles. The host input is granted the host output just before each pass, so that where both are due at
+    // one edge the rotating order gives VC 3 to the other input and the response loses its first cycle.
+    task lost_status_pass(int vc, int flit_count, int source, int offset, int read_delay, int head_delay,
+                          inout int collided, inout int delayed, inout int worst);
+      int request;
+      int flow;
+      int released;
+      int data;
+      int head;
+      int later [2];
+      int first;
+      int second;
+      longint read_due;
+      longint head_due;
+      longint first_due;
+      longint second_due;
+      longint after_first;
+      longint start;
+      bit length_error_before;
+      string label;
+      status_t s;
+      label = $sformatf("status read of %0d flits on host vc%0d, %s head on vc3 %0d cycles after it", flit_count, vc,
+                        port_name(source), offset);
+      read_status(s, vc);
+
+      length_error_before = exp_length_error;
+      send_config(request, register_fields(OP_STATUS, 0), vc, flit_count);
+      flow = pkts[request].flow;
+      released = router_rel[HOST][flow] + ((vc == ESCAPE_VC) ? 0 : 1);
+      data = data_packet(HOST, vc, 20, 2);
+      pkts[data].expect_outputs = (vc == ESCAPE_VC) ? output_bit(2, ESCAPE_VC) : adaptive_outputs(6'b100100);
+      tick(offset);
+      head = data_packet(source, ESCAPE_VC, 25, 5);
+      pkts[head].expect_outputs = output_bit(HOST, ESCAPE_VC);
+
+      start = cycle;
+      while (!pkts[request].response_seen || pkts[head].state != DELIVERED) begin
+        if (pkts[head].state == DELIVERED && cycle - pkts[head].done_cycle > 200)
+          finish_fail({label, ": no response 200 cycles after the head's last flit left host vc3"});
+        if (cycle - start > 400) finish_fail({label, ": the response and the head not both out in 400 cycles"});
+        tick();
+      end
+
+      // the first to leave must be on time, and the second, which meets no contention once VC 3 is free, must leave
+      // within the 8 cycles of a head without contention after the first one's last flit
+      read_due = pkts[request].rx_cycle + read_delay;
+      head_due = pkts[head].rx_cycle + head_delay;
+      first = (pkts[head].tx_cycle < pkts[request].tx_cycle) ? head : request;
+      second = (first == head) ? request : head;
+      first_due = (first == head) ? head_due : read_due;
+      second_due = (first == head) ? read_due : head_due;
+      after_first = pkts[second].tx_cycle - pkts[first].done_cycle;
+      if (pkts[first].tx_cycle > first_due)
+        fail($sformatf("%s: the %s left %0d cycles late with host vc3 free", label,
+                       (first == head) ? "head" : "response", pkts[first].tx_cycle - first_due));
+      if (pkts[second].tx_cycle > second_due) begin
+        if (after_first > 8)
+          fail($sformatf("%s: the %s left %0d cycles after the last flit that held host vc3, at most 8 expected", label,
+                         (second == head) ? "head" : "response", after_first));
+        if (second == request) begin
+          delayed++;
+          if (after_first > longint'(worst)) worst = int'(after_first);
+        end
+      end
+      if (read_due == head_due) begin
+        collided++;
+        if (first == request)
+          fail({label, ": both due at one edge and the response won, though the host input was granted last"});
+      end
+
+      // a read's own extra flits may or may not show in its response, every later one must
+      s = decode_status(pkts[request].response);
+      if (!length_error_before && flit_count > 1) exp_length_error = s.length_error;
+      check_status(s, label, 6'b000000, 4'b0000, 1'b1, request);
+      if (flit_count > 1) exp_length_error = 1'b1;
+
+      wait_delivered(data, 100);
+      if (pkts[data].tx_cycle <= pkts[request].tx_cycle)
+        fail($sformatf("%s: %s left before the response, ahead of it on its VC", label, packet_text(data)));
+
+      // both input VCs take a head again as if nothing had held them
+      later[0] = data_packet(HOST, vc, 20, 1);
+      pkts[later[0]].expect_outputs = pkts[data].expect_outputs;
+      later[1] = data_packet(source, ESCAPE_VC, 25, 1);
+      pkts[later[1]].expect_outputs = output_bit(HOST, ESCAPE_VC);
+      foreach (later[k]) begin
+        wait_delivered(later[k], 40);
+        if (pkts[later[k]].tx_cycle - pkts[later[k]].rx_cycle > 8)
+          fail($sformatf("%s: %s afterwards took %0d cycles", label, packet_text(later[k]),
+                         pkts[later[k]].tx_cycle - pkts[later[k]].rx_cycle));
+      end
+      wait_drained(label, 400);
+      expect_count(label, HOST, flow, released);
+    endtask
+
+    task lost_status_reads();
+      int sources [5] = '{0, 1, 2, 3, MEMORY};
+      int lengths [2] = '{2, 9};
+      int head_delay [5];
+      int collided;
+      int delayed;
+      int worst;
+      int passes;
+      collided = 0;
+      delayed = 0;
+      worst = 0;
+      passes = 0;
+
+      // each head and each read alone gives the edge at which it is due
+      foreach (sources[k]) begin
+        int id;
+        id = data_packet(sources[k], ESCAPE_VC, 25, 5);
+        pkts[id].expect_outputs = output_bit(HOST, ESCAPE_VC);
+        wait_delivered(id, 40);
+        head_delay[k] = int'(pkts[id].tx_cycle - pkts[id].rx_cycle);
+        if (head_delay[k] > 8)
+          fail($sformatf("%s alone took %0d cycles to host vc3", packet_text(id), head_delay[k]));
+        wait_drained("head to host vc3 alone", 400);
+      end
+      for (int vc = 0; vc < VCS; vc++) begin
+        foreach (lengths[j]) begin
+          int request;
+          int data;
+          int read_delay;
+          wait_config_idle();
+          send_config(request, register_fields(OP_STATUS, 0), vc, lengths[j]);
+          data = data_packet(HOST, vc, 20, 2);
+          pkts[data].expect_outputs = (vc == ESCAPE_VC) ? output_bit(2, ESCAPE_VC) : adaptive_outputs(6'b100100);
+          wait_delivered(data, 200);
+          if (!pkts[request].response_seen)
+            finish_fail($sformatf("%s left without a response ahead of it", packet_text(data)));
+          read_delay = int'(pkts[request].tx_cycle - pkts[request].rx_cycle);
+          wait_drained("status read alone", 400);
+
+          // the offset at which both are due at one edge goes first
+          foreach (sources[k]) begin
+            int offsets [$];
+            if (read_delay - head_delay[k] inside {[0:12]}) offsets.push_back(read_delay - head_delay[k]);
+            for (int offset = 0; offset <= 12; offset++) begin
+              if (offset != read_delay - head_delay[k]) offsets.push_back(offset);
+            end
+            foreach (offsets[n]) begin
+              lost_status_pass(vc, lengths[j], sources[k], offsets[n], read_delay, head_delay[k], collided, delayed,
+                               worst);
+              passes++;
+            end
+          end
+        end
+      end
+      $display("status_lost_to_head: %0d passes, %0d with the response and the head due at one edge, %0d with the response behind the head, at most %0d cycles after its last flit",
+               passes, collided, delayed, worst);
+      if (collided == 0) fail("status_lost_to_head: no pass brought the response and the head to host vc3 at one edge");
+    endtask
+
+    task test_status_lost_to_head();
+      start_router();
+      set_receivers(0, 0, 0, 0);
+      lost_status_reads();
       finish_run();
     endtask
 
@@ -4101,6 +4264,7 @@ package wenchi_bench_pkg;
           "config": test_config();
           "status_untracked": test_status_untracked();
           "status_held": test_status_held();
+          "status_lost_to_head": test_status_lost_to_head();
           "core_reset": test_core_reset();
           "ref_reset": test_ref_reset();
           "ready_toggle": test_ready_toggle();
