@@ -1,8 +1,8 @@
 include = "signoff/wenchi_rtr.limits.toml"
 design = "design.json"
-# the level is flat with about 205,000 placed cells, four times the estimate
-# (design review DR-16), so every tool of the run is given three times its
-# time-out
+# the level is flat with about 133,000 cells after global routing (r19),
+# more than twice the estimate (design review DR-16), so every tool of the run
+# is given three times its time-out
 patience = 3
 
 [files]
