@@ -38,7 +38,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$m5_pitch - 1.6}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# the stacks' M6 pads took the height of the 1.6 um M8 strap and broke the
+# deck's 640 nm limit on M6 (M6.W.2, run r19); four rows of cuts keep them at
+# 0.396 um
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # register files
