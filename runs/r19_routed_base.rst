@@ -214,3 +214,68 @@ route overloads::
      1    1.25   27.07  109.25  626.73 v _116610_/Y (AO33x2_ASAP7_75t_R)
      2    8.97  107.17   95.86  722.80 v _116611_/Y (OR3x1_ASAP7_75t_R)
    u_flow.g_view[9].g_tracked.granted_other$_DFF_P_/D                 -83.6 ps slack
+
+Repair on the routed database (trial r19c)
+------------------------------------------
+
+Setup at 770 MHz is missed on the routed database because the detailed
+routes load drivers that were sized for their global routes, and the same
+wires give the slew misses. The fix is a timing repair on the routed
+database, run in the final stage before the fill cells
+(``PRE_FILLCELL_TCL``), on the extraction of the routed wires. Trial r19c
+runs it on a copy of r19's build folder, from r19's routed database, so that
+only the final stage is redone.
+
+The repair reads the OpenRCX extraction of the routed database, written by a
+session of its own before the stage, once for each corner, and estimates from
+placement the nets that it changes. At its start it reads what the flow's
+final report and sign-off read: -83.6 ps, TNS -14,907.7 ps. It holds the
+clock tree, keeps the register files in place, runs ``repair_design``, then
+setup repair over every failing endpoint with a 5 ps margin and hold repair
+with the flow's 10 ps, legalizes the cells that it added or resized with every
+other cell locked, destroys the wires of every net that it touched, and
+routes those nets again.
+
+Two attempts stopped before the repair was done:
+
+- The first held every register and register file as do-not-touch, as
+  eco/round1.tcl does. ``repair_design`` then stopped on a net whose load was
+  a held register (RSZ-3006, u_in[4].arrival_flit[29]/SI). Only the tree's
+  buffers, inverters and gates are now held.
+- The second ran the repair inside an incremental global route, as the flow's
+  repair after global routing does. Setup repair went from -83.6 to -31.9 ps
+  in 180 moves and then stopped with GRT-0703, because the incremental router
+  in a new session holds routes from the stored guides, which do not reach
+  the pins of the nets that an earlier move changed.
+
+The third attempt repairs with no incremental route open, so the changed nets
+are estimated from placement alone, and opens the incremental route only
+after legalization, with each touched net marked for it by reconnecting one
+of its pins::
+
+   [INFO RSZ-0034] Found 77 slew violations.
+   [INFO RSZ-0038] Inserted 57 buffers in 75 nets.
+   [INFO RSZ-0094] Found 798 endpoints with setup violations.
+       final |  1 | 309 | 63 | 0 | 0 | +0.0% | 5.007 | 0.0 | 0.0 | 0 | u_cong.room_bits\[0\]\[61\]$_SDFFE_PN1P_/D
+   [INFO RSZ-0046] Found 409 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 97 hold buffers.
+   route repair repaired:
+   worst slack max 5.0
+   worst slack min 10.0
+   route repair: 526 cells added, 74 resized or moved, 229 threshold swaps, 1322 nets to route again
+
+These figures use placement estimates on the changed nets, and the routed
+result is judged by the final report and the sign-off run that follow.
+
+The incremental global route of the 1,322 touched nets then passed, and the
+detailed route of the repaired database was in its first iteration, 3,272
+violations at 90% after 22 minutes, when this record was written. It had
+logged DRT-1231 on u_out[2].valid[2]/SE, a pin without an access point, for
+which the stage destroys that net's wires and routes again. No final database
+of r19c exists, so its routed timing and the sign-off of the repair are still
+to come. The stage is in the flow (flow/final.mk, flow/route_repair.tcl, with
+the extraction in flow/extract_route.tcl), and the flow's next run from the
+floorplan, which the power grid change needs, takes it.
+
+Not done in r19: a whole sign-off run with ``--record``, the hand-off views,
+and the 800 MHz ECO rounds.
