@@ -142,7 +142,7 @@ flow-image: $(FLOW_RESULTS)/3_place.odb
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_cts.tcl post_cts.tcl)
 FLOW_GRT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,grt.mk pre_global_route.tcl post_global_route.tcl)
 FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/route.mk
-FLOW_FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final.mk pre_final_report.tcl extract_route.tcl route_repair.tcl)
+FLOW_FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final.mk pre_final_report.tcl)
 
 .PHONY: cts grt grt-report route final abstract route-image
 
@@ -197,17 +197,14 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/route.inputs
 	rm -f $(FLOW_RESULTS)/5_2_route.odb
 	LD_PRELOAD=$(FLOW_ROUTE_MALLOC) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route
 
-# extraction of the routed wires, timing repair on them (flow/route_repair.tcl,
-# before the fill cells), fill, final report and GDS; the register file has no
-# layout and is streamed as an empty cell (GDS_ALLOW_EMPTY)
+# fill, final report and GDS; the register file has no layout and is
+# streamed as an empty cell (GDS_ALLOW_EMPTY)
 $(FLOW_RESULTS)/final.inputs: $(FLOW_RESULTS)/5_2_route.odb FLOW_FORCE
 	$(call flow_hash,$(FLOW_COMMON) $(FLOW_FINAL_INPUTS) $(FLOW_RESULTS)/5_2_route.odb)
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/final.inputs
-	rm -f $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_1_merged.gds $(FLOW_RESULTS)/5_2_route.spef
-	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/extract_route.tcl RUN_LOG_NAME_STEM=5_2_extract
-	test -s $(FLOW_RESULTS)/5_2_route.spef
-	LD_PRELOAD=$(FLOW_ROUTE_MALLOC) $(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_1_merged.gds
+	$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FLOW_ORFS) do-gds
 

@@ -268,14 +268,15 @@ These figures use placement estimates on the changed nets, and the routed
 result is judged by the final report and the sign-off run that follow.
 
 The incremental global route of the 1,322 touched nets then passed, and the
-detailed route of the repaired database was in its first iteration, 3,272
-violations at 90% after 22 minutes, when this record was written. It had
-logged DRT-1231 on u_out[2].valid[2]/SE, a pin without an access point, for
-which the stage destroys that net's wires and routes again. No final database
-of r19c exists, so its routed timing and the sign-off of the repair are still
-to come. The stage is in the flow (flow/final.mk, flow/route_repair.tcl, with
-the extraction in flow/extract_route.tcl), and the flow's next run from the
-floorplan, which the power grid change needs, takes it.
+detailed route of the repaired database ran its first iteration (3,272
+violations at 90% after 22 minutes). It stopped the stage after 34 minutes
+with DRT-1231 on u_out[2].valid[2]/SE, a pin without an access point. The
+script's retry, which destroys that net's wires and routes again, never ran:
+the Tcl error carries only the message ID, not the pin, so its pattern did not
+match. eco/round1.tcl has the same retry and the same fault. No final database
+of r19c exists. The stage was therefore taken out of the flow again, and its
+scripts (flow/route_repair.tcl and flow/extract_route.tcl) are in the history
+at commit 5cd55dd.
 
 Not done in r19: a whole sign-off run with ``--record``, the hand-off views,
 and the 800 MHz ECO rounds.

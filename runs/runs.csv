@@ -49,4 +49,4 @@ r19b_layer_adjustment_022,43d2fb9 with the adjustment of f5a5182 (r19's clock-tr
 r19_routed_base,43d2fb9 (clean build; 4 threads to the clock tree and 8 after; flow f5a5182),5_1_grt after repair (slow corner; global-route parasitics),0.6,0,19.8,0,,242.7x173.3,121680
 r19_routed_base,43d2fb9 (clean build; flow f5a5182),6_final (sign-off; slow corner setup and fast corner hold; extracted parasitics),-83.6,-15390,3.6,0,0 routing; 338 DRC markers (M6.W.2),242.7x173.3,121668
 r20_frozen_outline,deced9b (synthesis and floorplan; 4 threads),2_floorplan (DEF equal to r19's),,,,,,242.7x173.3,121680
-r19c_route_repair,43d2fb9 (r19's routed database; flow/route_repair.tcl of this commit),route repair before its detailed route (slow corner; extraction with placement estimates on the changed nets),5.0,0,10.0,,,242.7x173.3,121668
+r19c_route_repair,43d2fb9 (r19's routed database; flow/route_repair.tcl of commit 5cd55dd),route repair before its detailed route (slow corner; extraction with placement estimates on the changed nets),5.0,0,10.0,,,242.7x173.3,121668

@@ -13,7 +13,7 @@ The routed block of run r19 (RTL 43d2fb9): the register-file macros in blue, the
 - slew: 311 pins over 320 ps at the slow corner, on drivers that the detailed routes load more than the global routes did;
 - DRC: 338 markers of M6.W.2 on the power grid's M5 to M8 via stacks, whose M6 pads are 1.6 um tall.
 
-The first two are the work of a repair stage on the routed database (`flow/route_repair.tcl`, run in the final stage before the fill cells). Its trial on r19's routed database (r19c) repaired setup to +5.0 ps and hold to +10.0 ps with placement estimates on the 1,322 nets it changed, and its detailed route had not ended when this was written, so no routed figure of it exists. For the third, the power grid's stacks now take at most four rows of cuts, which keeps their M6 pads at 0.396 um in a floorplan built with it (trial r20); the flow has not yet run from that floorplan to a final database. The project's clock-tree check misses by 0.7 ps on two register-file clock pins. The whole record is `runs/r19_routed_base.rst`.
+The first two need a repair on the routed database. Its trial on r19's routed database (r19c, scripts at commit 5cd55dd) took setup to +5.0 ps and hold to +10.0 ps with placement estimates on the 1,322 nets it changed. Its detailed route then stopped on DRT-1231, because the retry for a pin without an access point never matched the error. The stage is not in the flow, and no routed figure of it exists. For the third, the power grid's stacks now take at most four rows of cuts, which keeps their M6 pads at 0.396 um in a floorplan built with it (trial r20); the flow has not yet run from that floorplan to a final database. The project's clock-tree check misses by 0.7 ps on two register-file clock pins. The whole record is `runs/r19_routed_base.rst`.
 
 The earlier RTL of 21a499e could not be closed at 203,233 cells: the size check failed it at 184,580 against 150,000, and detailed routing needed up to two hours an iteration (runs r10d, r10f, r12). The flow-ordering table was therefore changed (the plan, chapter "Flow-ordering table and releases", design review DR-24 to DR-29), and the RTL frozen again at f4086df. The table gives each target of the specification against what has been measured, with the run and commit behind each figure. Run records are in `runs/` (r01 to r19), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
 
@@ -23,7 +23,7 @@ The 800 MHz revision and the hand-off are scripted: `signoff/wenchi_rtr_eco.toml
 
 What is open:
 
-- Setup at 770 MHz and slew on the routed database: the repair stage's routed result (trial r19c did not finish), then a whole sign-off run.
+- Setup at 770 MHz and slew on the routed database: the repair stage of trial r19c with its DRT-1231 retry fixed, back in the flow, then a whole sign-off run.
 - DRC: the power grid's M6 pads (M6.W.2), changed in the floorplan settings and not yet built to a final database and checked by the deck.
 - Two register-file clock pins 0.7 ps outside the 30 ps window (`tests/clock_tree.sh`).
 - Size: 109,983 cells against the planned 100,000 (passes the check's 150,000), and the flow-ordering table above its budget of 25,000 generic cells (the plan, "Cells by unit").
