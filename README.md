@@ -17,7 +17,7 @@ The first two need a repair on the routed database. Its trial on r19's routed da
 
 The earlier RTL of 21a499e could not be closed at 203,233 cells: the size check failed it at 184,580 against 150,000, and detailed routing needed up to two hours an iteration (runs r10d, r10f, r12). The flow-ordering table was therefore changed (the plan, chapter "Flow-ordering table and releases", design review DR-24 to DR-29), and the RTL frozen again at f4086df. The table gives each target of the specification against what has been measured, with the run and commit behind each figure. Run records are in `runs/` (r01 to r19), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
 
-What is closed: the interface and plan, the protocol models (18 runs of `make model`, commit 2ed20cd) and the reference model (92 tests, commit a84fbbb), all 12 bench runs with the throughput and latency targets (0.711, single-flit 0.649, 5 cycles), coverage (lines 99.81%, branches 98.84%) and the mutant check (27 of 30, 20 of 20 in control logic) on the RTL of 43d2fb9 with the bench of c320732, the four-state check and the reference model's tests (in the dry run of `.ci/run` on ed6407d), the constraints of both modes, the floorplan with its checks, and on r19's final database the sign-off checks named above, the M7 reservation, the abstract, the cell mix and the scan chains.
+What is closed: the interface and plan, the protocol models (18 runs of `make model`, commit 2ed20cd) and the reference model (92 tests, commit a84fbbb), all 12 bench runs with the throughput and latency targets (0.711, single-flit 0.649, 5 cycles), coverage (lines 99.81%, branches 98.84%) and the mutant check (27 of 30, 20 of 20 in control logic) on the RTL of 43d2fb9 with the bench of c320732, the four-state check and the reference model's tests (in the dry run of `.ci/run` on 0c2b286), the constraints of both modes, the floorplan with its checks, and on r19's final database the sign-off checks named above, the M7 reservation, the abstract, the cell mix and the scan chains.
 
 The 800 MHz revision and the hand-off are scripted: `signoff/wenchi_rtr_eco.toml` with its own 1.25 ns constraints (`constraints/func_eco.sdc`) and a `[frozen]` table, the ECO rounds in `eco/` run by `make eco` on a copy of the base's final database, `tests/eco_changes.py` for the 3% change limit and the SLVT share with its bad cases, and `make handoff` and `make handoff-eco` for GDS, LEF abstract, Liberty at three corners, netlist, SPEF and SDC. They have not run on this design. The repair on the routed base met two faults that round 1 shares (RSZ-3006 on a held register, GRT-0703 after a first repair), so round 1 needs the same changes before it runs.
 
@@ -28,7 +28,8 @@ What is open:
 - Two register-file clock pins 0.7 ps outside the 30 ps window (`tests/clock_tree.sh`).
 - Size: 109,983 cells against the planned 100,000 (passes the check's 150,000), and the flow-ordering table above its budget of 25,000 generic cells (the plan, "Cells by unit").
 - The 800 MHz ECO rounds, their figures and the hand-off views, and the release.
-- CI time: 27 minutes in a dry run of `.ci/run` with an empty HOME on commit ed6407d, against the aim of 20.
+- CI time: 25 minutes in a dry run of `.ci/run` with an empty HOME on commit 0c2b286 (26 on 5cd55dd), against the aim of 20.
+- A whole sign-off run: r19 was checked in six parts with `--only`, so there is no verdict of one run and `runs/signoff.csv` still holds r10f's figures.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -65,7 +66,7 @@ Use
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: sign-off's function checks on the RTL (lock, design, bench, coverage and mutants), the reference model's tests, the four-state check, and the flow through global placement with the floorplan check, its bad case and the early sign-off, 27 minutes in a dry run on commit ed6407d (CI runs this through `.ci/run`) |
+| `make test` | the landing checks: sign-off's function checks on the RTL (lock, design, bench, coverage and mutants), the reference model's tests, the four-state check, and the flow through global placement with the floorplan check, its bad case and the early sign-off, 25 minutes in a dry run on commit 0c2b286 (CI runs this through `.ci/run`) |
 | `make signoff` | the level from the RTL to GDS and its abstract, the whole sign-off run in both modes at every corner with `--record`, which writes the figures of `runs/signoff.csv` (generated, last by run r10f), the project's own checks on the final database (clock tree, cell mix, M7 reservation, abstract, scan shift) and the hand-off views, then the 800 MHz revision (`make signoff-eco`). Detailed routing runs to convergence at 12 threads; in r19 it took 2 hours 46 minutes and 43.4 GB at its peak |
 | `make signoff-eco` | the ECO rounds on the routed base (`make eco`), the sign-off run of `signoff/wenchi_rtr_eco.toml`, the change count with its bad cases (`make eco-count eco-count-bad`) and the ECO's hand-off views |
 | `make handoff` | GDS, LEF abstract (checked), Liberty of each mode at slow, typical and fast, netlist, SPEF and SDC of a revision's final database, into `build/handoff/base/` (`make handoff-eco` for the 800 MHz revision) |
