@@ -29,6 +29,7 @@ module rtr_flow_table
   output logic [HEADS-1:0]     view_foreign,
   output logic [2:0]           view_port [HEADS],
   output logic [1:0]           view_vc [HEADS],
+  output logic [HEADS-1:0]     view_stale,
 
   input  logic [PORTS-1:0]     send_busy,
   output logic [PORTS-1:0]     send_valid,
@@ -323,6 +324,7 @@ module rtr_flow_table
   logic [2:0]       read_pin [PORTS];
   logic [1:0]       read_pin_vc [PORTS];
   logic [PORTS-1:0] read_foreign;
+  logic [PORTS-1:0] read_own;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -342,6 +344,7 @@ module rtr_flow_table
         own_hit = own_hit || (match && (grant_input[o] == 3'(p)) && (grant_source[o] == source));
       end
       other_hit = hit && !own_hit;
+      read_own[p] = own_hit;
       read_pin[p] = own_hit ? NO_ROOM : read_word[p][4:2];
       read_pin_vc[p] = read_word[p][1:0];
       read_foreign[p] = other_hit
@@ -349,11 +352,32 @@ module rtr_flow_table
     end
   end
 
+  // sends upstream, held for a cycle before they are matched against the
+  // views, which keeps the offer pick off the compare
+  logic [PORTS-1:0]     sent_valid;
+  logic [FLOW_BITS-1:0] sent_flow [PORTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid <= '0;
+    end else begin
+      sent_valid <= send_valid;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      sent_flow[p] <= send_flow[p];
+    end
+  end
+
   // views of the heads on VCs 0 to 2; a head on VC 3 never uses one. Any
   // tracked grant of the flow but the head's own makes the view foreign.
   // The grants of a cycle are matched against the flow that each front
   // register holds from the next edge on and registered, so that only one
-  // bit of the check is left in front of the VC allocator
+  // bit of the check is left in front of the VC allocator.
+  // A view is a copy of the entry and is stale once a release or a send
+  // of its flow has moved a count, or when it was read with its own VC's
+  // grant not yet in the entry. The route unit then reads the entry again
+  // for that head, ahead of new lookups if it has to. A foreign view is
+  // always read again, since the other input's sends can end it
   for (genvar h = 0; h < HEADS; h++) begin : g_view
     if (h % VCS != ESCAPE_VC) begin : g_tracked
       logic [2:0] copy_pin;
@@ -361,16 +385,29 @@ module rtr_flow_table
       logic       copy_foreign;
       logic       granted_other;
       logic       foreign;
+      logic       moved;
 
       assign foreign = copy_foreign || granted_other;
 
       always_ff @(posedge clk) begin
         logic hit;
+        logic counted;
         hit = 1'b0;
         for (int o = 0; o < PORTS; o++) begin
           hit = hit || (winner_valid[o] && (winner_flow[o] == next_flow[h]));
         end
         granted_other <= hit && !head_grant[h];
+        counted = sent_valid[h / VCS] && (sent_flow[h / VCS] == next_flow[h]);
+        for (int o = 0; o < PORTS; o++) begin
+          counted = counted || (release_valid[o] && (release_flow[o] == next_flow[h]));
+        end
+        if (!rst_n) begin
+          moved <= 1'b0;
+        end else if (counted) begin
+          moved <= 1'b1;
+        end else if (read_valid[h / VCS] && read_vc[h / VCS][h % VCS]) begin
+          moved <= read_own[h / VCS];
+        end
         if (read_valid[h / VCS] && read_vc[h / VCS][h % VCS]) begin
           copy_pin <= read_pin[h / VCS];
           copy_vc <= read_pin_vc[h / VCS];
@@ -385,6 +422,7 @@ module rtr_flow_table
       assign view_foreign[h] = foreign;
       assign view_port[h] = copy_pin;
       assign view_vc[h] = copy_vc;
+      assign view_stale[h] = moved || foreign;
     end else begin : g_escape
       logic unused_grant;
       logic [FLOW_BITS-1:0] unused_flow;
@@ -396,6 +434,7 @@ module rtr_flow_table
       assign view_foreign[h] = 1'b0;
       assign view_port[h] = '0;
       assign view_vc[h] = '0;
+      assign view_stale[h] = 1'b0;
     end
   end
 

@@ -32,6 +32,7 @@ module rtr_route_unit
 
   input  logic [VCS-1:0]       view_pinned,
   input  logic [VCS-1:0]       view_foreign,
+  input  logic [VCS-1:0]       view_stale,
   input  logic [VCS*3-1:0]     view_ports,
   input  logic [VCS*2-1:0]     view_vcs,
 
@@ -117,7 +118,12 @@ module rtr_route_unit
   // a head bypassing into one or landing in one from the macro, else a
   // refresh of a waiting head's pin. The waiting head and the refresh are
   // chosen at the edge before, with their flow, so that the flow-table
-  // read index comes from registers or straight from the arriving flit
+  // read index comes from registers or straight from the arriving flit.
+  // A refresh of a stale view goes ahead of every lookup once it has
+  // waited STALE_WAIT cycles for a free one, so that a waiting head sees
+  // the counts move on an input that takes a head in every cycle
+  localparam int STALE_WAIT = 4;
+
   logic [VCS-1:0] routed;
   logic [VCS-1:0] last_refresh;
   logic [VCS-1:0] slot;
@@ -128,6 +134,8 @@ module rtr_route_unit
   logic           lookup_single;
   logic [VCS-1:0] queued;
   logic           queued_lookup;
+  logic           queued_stale;
+  logic [2:0]     stale_cycles;
   logic [FLOW_BITS-1:0] queued_flow;
 
   // unknown destinations go to the host port on VC 3
@@ -165,8 +173,8 @@ module rtr_route_unit
     logic [9:0]     entry;
     logic           take_landing;
     logic           take_arrival;
-    take_landing = !queued_lookup && (landing_slot != '0);
-    take_arrival = !queued_lookup && (landing_slot == '0) && arrival_present;
+    take_landing = !queued_lookup && !queued_stale && (landing_slot != '0);
+    take_arrival = !queued_lookup && !queued_stale && (landing_slot == '0) && arrival_present;
     if (queued_lookup) begin
       slot = queued;
       lookup = 1'b1;
@@ -201,11 +209,14 @@ module rtr_route_unit
 
   // the next cycle's waiting head or refresh. A head that enters its front
   // register without a lookup, or a status response, waits there until it
-  // has one. A head granted in this cycle may be picked for a refresh,
-  // which is then dropped
+  // has one. A refresh goes to a stale view first. A head granted in this
+  // cycle may be picked for a refresh, which is then dropped
   logic [VCS-1:0] served;
   logic [VCS-1:0] pending_next;
   logic [VCS-1:0] refresh_last;
+  logic [VCS-1:0] stale;
+  logic [VCS-1:0] refresh_pick;
+  logic           stale_due;
   logic [VCS-1:0] queued_next;
   logic [FLOW_BITS-1:0] queued_flow_next;
 
@@ -217,10 +228,17 @@ module rtr_route_unit
     end else begin
       refresh_last = last_refresh;
     end
-    if (pending_next != '0) begin
+    stale = view_stale & routed & head_waiting & ~va_grant;
+    stale_due = (stale != '0) && (stale_cycles == 3'(STALE_WAIT - 1));
+    if (stale != '0) begin
+      refresh_pick = rotate_4(stale, refresh_last);
+    end else begin
+      refresh_pick = rotate_4(routed | served, refresh_last);
+    end
+    if ((pending_next != '0) && !stale_due) begin
       queued_next = first_4(pending_next);
     end else begin
-      queued_next = rotate_4(routed | served, refresh_last);
+      queued_next = refresh_pick;
     end
     queued_flow_next = '0;
     for (int v = 0; v < VCS; v++) begin
@@ -232,9 +250,17 @@ module rtr_route_unit
     if (!rst_n) begin
       queued <= '0;
       queued_lookup <= 1'b0;
+      queued_stale <= 1'b0;
+      stale_cycles <= '0;
     end else begin
       queued <= queued_next;
-      queued_lookup <= (pending_next != '0);
+      queued_lookup <= (pending_next != '0) && !stale_due;
+      queued_stale <= stale_due;
+      if ((stale == '0) || ((slot & view_stale) != '0 && !lookup) || stale_due) begin
+        stale_cycles <= '0;
+      end else begin
+        stale_cycles <= stale_cycles + 1'b1;
+      end
     end
   end
 

@@ -145,8 +145,10 @@ module rtr_vc_alloc
   end
 
   // each input has one error-release register, so one head of an input
-  // that owes its release at once is let through in a cycle, and none
-  // while the register is full
+  // that owes its release at once is let through in a cycle, in turn
+  // after the last one granted, and none while the register is full
+  logic [VCS-1:0] owing_last [PORTS];
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic [VCS-1:0] owing;
@@ -154,31 +156,61 @@ module rtr_vc_alloc
       logic [VCS-1:0] eligible;
       eligible = ready[p * VCS +: VCS] & ~blocked[p * VCS +: VCS];
       owing = eligible & choice_release[p * VCS +: VCS];
-      allowed = first_4(owing) & {VCS{!release_held[p]}};
+      allowed = rotate_4(owing, owing_last[p]) & {VCS{!release_held[p]}};
       request[p * VCS +: VCS] = (eligible & ~owing) | allowed;
     end
   end
 
-  // round robin of each output, which keeps the heads above its last
-  // winner rather than the winner itself
-  logic [HEADS-1:0] above [PORTS];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < PORTS; p++) begin
+        owing_last[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if ((head_grant[p * VCS +: VCS] & choice_release[p * VCS +: VCS]) != '0) begin
+          owing_last[p] <= head_grant[p * VCS +: VCS] & choice_release[p * VCS +: VCS];
+        end
+      end
+    end
+  end
+
+  // two rounds of round robin for each output: over the heads that bid
+  // for each of its VCs, then over its VCs that have a bidder. A single
+  // pointer per output would let grants on the other VCs of the port move
+  // past a head that waits for one VC, which is free only in some cycles.
+  // The pointers keep the heads or VCs above the last winner rather than
+  // the winner itself
+  logic [HEADS-1:0] above [PORTS][VCS];
+  logic [VCS-1:0]   last_vc [PORTS];
+  logic [VCS-1:0]   vc_pick [PORTS];
   logic [HEADS-1:0] winner [PORTS];
   logic [PORTS-1:0] port_request;
   logic [PORTS-1:0] port_granted;
 
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
-      logic [HEADS-1:0] bidders;
-      logic [HEADS-1:0] upper;
-      for (int h = 0; h < HEADS; h++) begin
-        bidders[h] = request[h] && choice_onehot[h][o];
+      logic [VCS-1:0] wanted;
+      logic [HEADS-1:0] vc_winner [VCS];
+      for (int c = 0; c < VCS; c++) begin
+        logic [HEADS-1:0] bidders;
+        logic [HEADS-1:0] upper;
+        for (int h = 0; h < HEADS; h++) begin
+          bidders[h] = request[h] && choice_onehot[h][o] && (assigned[h] == 2'(c));
+        end
+        wanted[c] = (bidders != '0);
+        upper = bidders & above[o][c];
+        if (upper != '0) begin
+          vc_winner[c] = first_24(upper);
+        end else begin
+          vc_winner[c] = first_24(bidders);
+        end
       end
-      port_request[o] = (bidders != '0);
-      upper = bidders & above[o];
-      if (upper != '0) begin
-        winner[o] = first_24(upper);
-      end else begin
-        winner[o] = first_24(bidders);
+      port_request[o] = (wanted != '0);
+      vc_pick[o] = rotate_4(wanted, last_vc[o]);
+      winner[o] = '0;
+      for (int c = 0; c < VCS; c++) begin
+        winner[o] = winner[o] | (vc_winner[c] & {HEADS{vc_pick[o][c]}});
       end
     end
   end
@@ -201,15 +233,9 @@ module rtr_vc_alloc
 
   always_comb begin
     head_grant = '0;
-    take = '0;
     for (int o = 0; o < PORTS; o++) begin
       head_grant = head_grant | (winner[o] & {HEADS{port_granted[o]}});
-      for (int h = 0; h < HEADS; h++) begin
-        for (int c = 0; c < VCS; c++) begin
-          take[o * VCS + c] = take[o * VCS + c]
-                           || (port_granted[o] && winner[o][h] && (assigned[h] == 2'(c)));
-        end
-      end
+      take[o * VCS +: VCS] = vc_pick[o] & {VCS{port_granted[o]}};
     end
   end
 
@@ -227,7 +253,10 @@ module rtr_vc_alloc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int o = 0; o < PORTS; o++) begin
-        above[o] <= '0;
+        for (int c = 0; c < VCS; c++) begin
+          above[o][c] <= '0;
+        end
+        last_vc[o] <= '0;
       end
       grant_valid <= '0;
       grant_event <= '0;
@@ -243,7 +272,12 @@ module rtr_vc_alloc
           error = error || (winner[o][h] && choice_error[h]);
         end
         if (port_granted[o]) begin
-          above[o] <= ~((winner[o] << 1) - 1'b1);
+          for (int c = 0; c < VCS; c++) begin
+            if (vc_pick[o][c]) begin
+              above[o][c] <= ~((winner[o] << 1) - 1'b1);
+            end
+          end
+          last_vc[o] <= vc_pick[o];
         end
         grant_valid[o] <= port_granted[o] && winner_tracked[o];
         grant_event[o] <= port_granted[o] && owing && !error;
@@ -265,9 +299,9 @@ module rtr_vc_alloc
         if (winner[o][h]) begin
           input_port = input_port | 3'(h / VCS);
           source = source | 2'(h % VCS);
-          vc = vc | assigned[h];
         end
       end
+      vc = encode_4(vc_pick[o]);
       grant_flow[o] <= winner_flow[o];
       grant_input[o] <= input_port;
       grant_source[o] <= source;

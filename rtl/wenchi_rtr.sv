@@ -330,6 +330,7 @@ module wenchi_rtr
   logic [HEADS-1:0]           view_pinned;
   logic [HEADS-1:0]           view_room;
   logic [HEADS-1:0]           view_foreign;
+  logic [HEADS-1:0]           view_stale;
   logic [HEADS*3-1:0]         view_ports;
   logic [HEADS*2-1:0]         view_vcs;
   logic [PORTS-1:0]           congested_now;
@@ -370,6 +371,7 @@ module wenchi_rtr
     .read_flow        (read_flows),
     .view_pinned      (view_pinned),
     .view_foreign     (view_foreign),
+    .view_stale       (view_stale),
     .view_ports       (view_ports),
     .view_vcs         (view_vcs),
     .free_adaptive    (free_adaptive),
@@ -456,6 +458,7 @@ module wenchi_rtr
     .view_foreign    (view_foreign),
     .view_port       (view_port),
     .view_vc         (view_vc),
+    .view_stale      (view_stale),
     .send_busy       (send_busy),
     .send_valid      (table_send_valid),
     .send_flow       (table_send_flow),
