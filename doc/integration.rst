@@ -3,7 +3,13 @@ Integration
 
 ``wenchi_rtr`` is delivered as a flat ASAP7 hard block in two revisions of one routed database: the base revision at 770 MHz and a timing ECO of it at 800 MHz, with the same outline and pins. Each revision comes with its GDS, LEF abstract, Liberty, netlist, SPEF and SDC. The block routes its signals on M2 to M7 and has its supply pins on M9. This chapter gives what the chip must provide at the block's boundary and what the block's views assume about its neighbours. The signals themselves are specified in the chapter Interface.
 
-Neither revision has been signed off. The frozen RTL of commit f4086df has been placed but not yet routed (run r18), so no hand-off view of either revision exists yet, and the ECO's rounds have not run on this block. Where this chapter gives a measured figure, it names the run behind it, and most of them come from the routed database of the earlier RTL of commit 21a499e (runs r10d and r10f), which was larger and did not route clean.
+Neither revision has been signed off. Run r19 routed the RTL of commit 43d2fb9 to a final database on a core of 242.7 by 173.3 um, with no routing violation, open or short. Sign-off ran on that database in six parts, not as one whole run, and three of its checks miss:
+
+- setup in ``func`` at the slow corner, by 83.6 ps at 728 of 30,464 endpoints
+- slew, on 311 pins at the slow corner (worst 434.7 ps against 320 ps), 87 at the typical and 88 at the fast corner
+- DRC, with 338 markers of M6.W.2 at the power grid's via stacks from M5 to M8
+
+Hold passes in both modes at every corner, at worst +3.6 ps at the fast corner. No hand-off view of either revision has been built, and the ECO rounds have not run on this block. The figures measured in this chapter are those of run r19 (RTL 43d2fb9) and are not claimed for any later RTL.
 
 Pins and budgets
 ----------------
@@ -103,7 +109,7 @@ The two clocks are asynchronous to each other, and the block makes no assumption
 
 The block has its own clock tree from each clock pin. The Liberty views give its insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins), and the sign-off report gives the mean arrival at the registers (``clock_latency_ns``). ``ref_clk`` may stop. The congestion averages then hold their last values and traffic is not affected.
 
-On the final database of run r10d the ``clk`` tree reached its 19,098 registers at 379.7 ps on average at the slow corner (323.4 to 490.2 ps) and at 230.3 ps at the fast corner, measured by ``tests/clock_tree.sh``. The sign-off run r10f on that database failed the skew at the port registers (105.9 ps at the slow corner, against at most 64.9 ps). No tree of the present RTL has been measured on a routed database.
+On the final database of run r19 (RTL 43d2fb9) the ``clk`` tree reaches its 14,659 registers with 43.0 ps of skew at the slow corner, measured by ``tests/clock_tree.sh``. The sign-off clocks check passes on that database, with 23.8 ps of skew at the port registers (at most 64.9 ps) and 17.8 ps of clock slew at the typical corner (at most 60 ps). The tree's mean arrival at the registers is not recorded for r19, and no Liberty view of it has been built.
 
 Drivers and loads
 -----------------
@@ -147,7 +153,7 @@ Neighbours
 The block expects the following from the controllers on its ports:
 
 - each receiver offers 32 flits of buffer per VC and returns one credit for each flit that leaves it
-- ``P_tx_ready`` is low only while the receiver is in reset
+- a receiver may hold ``P_tx_ready`` low in any cycle
 - the memory and host controllers release a packet that arrived on VC 0 to 2 when they accept its last flit, and never release a packet that arrived on VC 3, the status response included
 - every controller accepts VC 3 traffic without waiting for its own injection, because requests and responses share the escape VC, and a controller that stops taking VC 3 requests while its own VC 3 responses are blocked can deadlock the escape network
 - the host and memory controllers, as local sources, send all packets of a flow on one VC while any of them is unreleased, and a flow ID belongs to one source and one destination across the fabric until its last packet is released, so a response uses a flow ID of its own source
@@ -160,7 +166,7 @@ The chip's host-to-DRAM bus crosses the block north to south on one third of the
 
 The LEF abstract does the opposite, because a LEF obstruction closes a track to the chip's router. Its M7 obstruction is one rectangle over the whole height for each group of block tracks between two reserved bands, from the outer edge of the group's first track to that of its last, and the reserved bands themselves hold no M7 shape. A bus wire on the first reserved track therefore keeps its spacing to the obstruction. The other two thirds of M7 carry the block's own wires and the pads of its via stacks from M5 to M8. M1 to M6, M8 and M9 are obstructed over the whole block, apart from the pin shapes. The chip routes the bus in the open bands and must place nothing else on M7 over the block.
 
-``tests/check_abstract.py`` fails an abstract that obstructs a reserved track or leaves a block track open, and every hand-off runs it on the revision's LEF against its database. On the final database of run r10d, 1,568 of the 4,698 M7 tracks (33.4%) were reserved in 56 bands, the abstract obstructed M7 in 57 spans between them, and the check passed. The same run found 6 signal wires or vias of the block inside the reserved tracks, in a route that still had 119,697 violations, so the reservation is not yet proven on a clean route.
+``tests/check_abstract.py`` fails an abstract that obstructs a reserved track or leaves a block track open, and every hand-off runs it on the revision's LEF against its database. On the final database of run r19 (RTL 43d2fb9), 1,288 M7 tracks are reserved, the abstract leaves them open and obstructs the other 2,571, and the check passes. No signal wire or via of the block lies in the reserved tracks of that route (``tests/check_floorplan.py``).
 
 Power and IR drop
 -----------------
@@ -169,7 +175,7 @@ The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, runn
 
 The block's share of the static IR drop is the specification's 3% of the supply on each rail, 21 mV of the 0.7 V typical supply, from its M9 straps down to its cells. The analysis holds every M9 strap at the supply voltage, so the chip must feed every strap from above, and the drop in the chip's own grid up to the straps adds to the block's. A chip that holds the whole die to a limit must keep its own share below that limit less the block's.
 
-The sign-off run r10f measured 1.65% on VDD (11.6 mV) and 1.35% on VSS on the final database of the earlier RTL, at 146.1 mW on the bench's workload at the typical corner (``runs/signoff.csv``). The register files are counted at 3 mW each, as the specification assumes, so both figures are estimates. No drop of the present RTL has been measured.
+On the final database of run r19 (RTL 43d2fb9) sign-off measured 1.63% on VDD and 1.34% on VSS, at 133.1 mW on the bench's workload at the typical corner. The register files are counted at 3 mW each, as the specification assumes, and have a typical-only model, so both figures are estimates. The grid's via stacks from M5 to M8 now have at most four rows of cuts, which r19's grid did not, and no drop has been measured with them.
 
 Register-file model
 -------------------
@@ -200,7 +206,7 @@ Scan and test modes
 
 Every register of the block is a scan flop except the four stages of the two reset synchronizers, which have an asynchronous reset that no ASAP7 scan flop offers. ``test_mode`` bypasses those synchronizers. Chains 0 to 15 shift on ``clk`` and chain 16 on ``ref_clk``, each from ``scan_in[k]`` to ``scan_out[k]``. They are stitched by placement, each ``clk`` chain covering one vertical strip of the core, so their lengths differ by at most a few flops. Chain 16 holds the three flops of the reference divider. The two stages of the tick synchronizer are on a ``clk`` chain, one directly after the other. The clock gates pass the clock while ``scan_en`` is high, so every gated register shifts.
 
-The ASAP7 scan flop has only an inverted output, so each stage inverts. A chain of odd length returns its scan input inverted, and the test program must take each chain's length from the netlist that is delivered with the revision. ``scan_out`` changes after the rising edge of its chain's clock and is sampled by the tester before the next one. On the final netlist of run r10d the 17 chains held 19,099 flops and the shift test passed in 19,611 cycles, so a full load took about 12 us at 100 MHz. No shift test of the present RTL's chains is recorded yet.
+The ASAP7 scan flop has only an inverted output, so each stage inverts. A chain of odd length returns its scan input inverted, and the test program must take each chain's length from the netlist that is delivered with the revision. ``scan_out`` changes after the rising edge of its chain's clock and is sampled by the tester before the next one. On the final netlist of run r19 (RTL 43d2fb9) the 17 chains hold 14,660 flops, and the shift test passed on every chain in a run of 15,172 shift cycles.
 
 Revisions
 ---------
@@ -236,7 +242,7 @@ Revisions
      - its own
      - its own GDS, netlist, SPEF, Liberty and SDC, and a LEF with the base revision's size and pins
    * - state
-     - not routed for the present RTL
+     - routed by run r19 (RTL 43d2fb9), not signed off
      - rounds written (``eco/round1.tcl``), not run on this block
 
 The ECO is a script on the routed base database, proved equivalent to the frozen netlist and signed off again. The chip can therefore keep its floorplan, the bus routing over the block and its power connection when it moves from one revision to the other, and must exchange every other view and retime the partners against the tighter budgets. The clock tree is the base revision's, so the partners' clock balance can stay, but it must be checked again against the ECO's views.

@@ -98,7 +98,7 @@ Each of the six ports has the same signals, under its own prefix. The port index
    * - ``P_tx_ready``
      - in
      - 1
-     - the receiver accepts flits, low only while it is in reset
+     - the receiver accepts flits, and it may be low in any cycle
    * - ``P_tx_credit_valid``
      - in
      - 1
@@ -240,7 +240,7 @@ An output VC is free when no packet holds it. A head is granted only a free outp
 
 Among the candidates of a head that is not pinned, the router first keeps those with a free adaptive VC that has room for the whole packet, when there are any. Among those it takes, in this order of preference, a port that is not congested, then a port whose group is not remotely congested, then the next port after the input's rotating pointer. A head whose candidates are all congested still takes one of them in the same order, so congestion alone never sends a head to VC 3. The pointer moves past the port of each grant on VCs 0 to 2. Which free adaptive VC of the chosen port a head takes is left free. The choice is recomputed every cycle until the head is granted. A credit that arrives in cycle *t* is reflected in the choice registered at the end of cycle *t* + 1, which the allocator uses in cycle *t* + 2.
 
-``PIN_WAIT`` applies to every head that arrived on VC 0 to 2, pinned or not. The wait is counted from the first cycle in which the head requests an output, and runs on whatever the head waits for: credits, a free VC, room in its flow's count or its input's error-release register. A head that has waited ``PIN_WAIT`` cycles without a grant requests only its escape route from then on. ``PIN_WAIT`` is configurable from 1 to 65535 and is 512 after a core reset. A head that arrived on VC 3 has no wait limit.
+``PIN_WAIT`` applies to every head that arrived on VC 0 to 2, pinned or not. The wait is counted from the first cycle in which the head requests an output, and runs on whatever the head waits for: credits, a free VC, room in its flow's count or its input's error-release register. A head that has waited ``PIN_WAIT`` cycles without a grant requests only its escape route from then on. A head that arrives at an empty VC queue and is not granted before its wait ends leaves on its escape route, when that is free, ``PIN_WAIT`` + 6 cycles after it was taken (counted as in "Performance"), with or without a choice of ports. ``PIN_WAIT`` is configurable from 1 to 65535 and is 512 after a core reset. A head that arrived on VC 3 has no wait limit.
 
 Congestion
 ----------
@@ -265,7 +265,7 @@ Each output port keeps its receiver's latest state, the ``P_tx_credit_congested`
 
 At the end of each interval, a group becomes remotely congested when the counts of its members add up to at least half of the members' cycles in that interval (for the west group, a sum of at least one interval's cycles). The flag holds until the end of the next interval.
 
-The interval is a number of ticks of a timer on ``ref_clk`` that ticks every 8 reference cycles (80 ns). The number is configurable from 1 to 255 and is 8 (640 ns) after a core reset. A tick crosses into the core clock domain through a synchronizer, so an interval ends two to three core cycles after its last tick. If ``ref_clk`` stops or the reference domain is in reset, no interval ends and the remote flags keep their values.
+The interval is a number of ticks of a timer on ``ref_clk`` that ticks every 8 reference cycles (80 ns). The number is configurable from 1 to 255 and is 8 (640 ns) after a core reset. A write applies to the running interval, which ends at the first tick at which it has counted at least the new number of ticks. A tick crosses into the core clock domain through a synchronizer, so an interval ends two to three core cycles after its last tick. If ``ref_clk`` stops or the reference domain is in reset, no interval ends and the remote flags keep their values.
 
 Flow ordering and releases
 --------------------------
@@ -447,7 +447,7 @@ A status read turns the request flit into a response. The response is a single-f
      - sticky
    * - 88:83
      - enables
-     - port enables
+     - port enables in effect. Bit 4 always reads 1
    * - 96:89
      - interval
      - averaging interval in ticks
