@@ -38,12 +38,12 @@
       "+test=congestion,credit_room",
       "+test=flow_order",
       "+test=config,status_untracked",
-      "+test=core_reset",
+      "+test=core_reset,release_register_turns",
       "+test=ref_reset,interval_length",
       "+test=ready_toggle",
       "+test=protocol_errors,flow_error_release,live_flow_second_input,shared_error_register",
-      "+test=release_return_path,count_collision,escape_release_collision",
-      "+test=pin_after_late_grant,unpinned_escape"
+      "+test=release_return_path,count_collision,escape_release_collision,room_on_busy_input",
+      "+test=pin_after_late_grant,unpinned_escape,output_vc_turns,pin_ends_on_busy_input"
     ]
   },
   "spec": "doc/interface.rst",

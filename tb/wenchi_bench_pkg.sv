@@ -4031,6 +4031,311 @@ package wenchi_bench_pkg;
       finish_run();
     endtask
 
+    // keep `depth` single-flit packets of one flow queued at input src on VC vc
+    function void keep_queued(int src, int vc, int dest, int flow, int depth);
+      while (send_q[src][vc].size() < depth) void'(data_packet(src, vc, dest, 1, flow));
+    endfunction
+
+    // the longest time in [from, to] that heads of input src on VC vc went without a departure on VC `out_vc` of
+    // output o, and how many left there. A VC 3 output counts only heads that left there.
+    function void departure_gaps(int first, int src, int vc, int o, int out_vc, longint from, longint to,
+                                 output int count, output longint gap);
+      longint previous;
+      previous = from;
+      count = 0;
+      gap = 0;
+      for (int id = first; id < packet_count; id++) begin
+        if (pkts[id].src != src || pkts[id].src_vc != vc || pkts[id].out_port != o) continue;
+        if (out_vc >= 0 && pkts[id].out_vc != out_vc) continue;
+        if (pkts[id].tx_cycle < from || pkts[id].tx_cycle > to) continue;
+        count++;
+        if (pkts[id].tx_cycle - previous > gap) gap = pkts[id].tx_cycle - previous;
+        previous = pkts[id].tx_cycle;
+      end
+      if (to - previous > gap) gap = to - previous;
+    endfunction
+
+    // entry 7 has an empty mask and escape port 1, so every head of link 0 owes its release through link 0's
+    // error-release register. VCs 0, 1 and 2 each keep a head waiting for it for 1,200 cycles, and each must take
+    // the register in its turn.
+    task test_release_register_turns();
+      int first;
+      int count [3];
+      longint gap [3];
+      longint start;
+      longint from;
+      int total;
+      start_router();
+      set_receivers(0, 0, 0, 0);
+      write_entry(0, 1'b1, 7, 1'b1, 6'b000000, 3'd1);
+      wait_config_idle();
+
+      first = packet_count;
+      start = cycle;
+      while (cycle - start < 1200) begin
+        for (int v = 0; v < ESCAPE_VC; v++) keep_queued(0, v, 7, v, 4);
+        tick();
+      end
+      wait_drained("release register turns", 20000);
+
+      // the register serves one head about every second cycle, so a fair turn among three heads is a few cycles
+      from = start + 100;
+      total = 0;
+      for (int v = 0; v < ESCAPE_VC; v++) begin
+        departure_gaps(first, 0, v, 1, ESCAPE_VC, from, start + 1200, count[v], gap[v]);
+        total += count[v];
+      end
+      $display("release_register_turns: link1/vc3 carried %0d, %0d and %0d heads of link0 vc0, vc1 and vc2 in %0d cycles, longest waits %0d, %0d and %0d cycles",
+               count[0], count[1], count[2], start + 1200 - from, gap[0], gap[1], gap[2]);
+      for (int v = 0; v < ESCAPE_VC; v++) begin
+        if (4 * count[v] < total || gap[v] > 20)
+          fail($sformatf("link0 vc%0d had %0d of the %0d heads granted the error-release register in %0d cycles and went %0d cycles without one, expected a turn within 20 cycles",
+                         v, count[v], total, start + 1200 - from, gap[v]));
+      end
+      finish_run();
+    endtask
+
+    // link 0 VCs 0 and 1 are pinned to link 1 VC 0 and VC 2 to link 1 VC 1, and VC 3 sends to entry 7 (link 1
+    // VC 3). The pins are set while link 1's other VCs have no credit. All four streams then run for 1,500 cycles
+    // with PIN_WAIT 512. The output VC that a pinned head waits for comes free every few cycles, so no head may
+    // time out to VC 3 and every stream must leave at least every 30 cycles.
+    task test_output_vc_turns();
+      int first;
+      int id;
+      int pins [3];
+      int count [3];
+      longint gap [3];
+      int escaped;
+      int events;
+      int after;
+      longint start;
+      longint from;
+      start_router();
+      set_receivers(0, 0, 0, 0);
+      write_register(OP_PIN_WAIT, 512);
+      write_entry(0, 1'b1, 1, 1'b1, 6'b000010, 3'd1);
+      write_entry(0, 1'b1, 7, 1'b1, 6'b000000, 3'd1);
+      wait_config_idle();
+
+      // fill link 1 VCs 0 to 2 and hold their credits
+      withhold_vc_cap[1] = BUFFER_FLITS;
+      withhold_left[1] = 3 * BUFFER_FLITS;
+      for (int k = 0; k < 3 * BUFFER_FLITS; k++) void'(data_packet(HOST, k % 3, 1, 1, 72 + k % 3));
+      wait_drained("filling link1", 2000, 1'b1);
+      if (withheld_total(1) != 3 * BUFFER_FLITS)
+        finish_fail($sformatf("link1 holds %0d flits, not %0d", withheld_total(1), 3 * BUFFER_FLITS));
+
+      // one slot at a time, so that each flow can take only the VC wanted. Flow v is sent on link 0 VC v.
+      withhold_left[1] = 3;
+      foreach (pins[k]) begin
+        int flow;
+        int out_vc;
+        flow = (k == 0) ? 2 : k - 1;
+        out_vc = (k == 0) ? 1 : 0;
+        hold_flow[flow] = 1'b1;
+        return_withheld(1, out_vc, 1);
+        tick(6);
+        pins[k] = data_packet(0, flow, 1, 1, flow);
+        pkts[pins[k]].expect_outputs = output_bit(1, out_vc);
+        wait_delivered(pins[k], 100);
+      end
+      release_withheld(1);
+      withhold_vc_cap[1] = 24;
+      tick(6);
+
+      read_events(events);
+      first = packet_count;
+      start = cycle;
+      while (cycle - start < 1500) begin
+        for (int v = 0; v < ESCAPE_VC; v++) keep_queued(0, v, 1, v, 4);
+        keep_queued(0, ESCAPE_VC, 7, 3, 4);
+        if (cycle - start == 40) for (int v = 0; v < ESCAPE_VC; v++) hold_flow[v] = 1'b0;
+        tick();
+      end
+      wait_drained("output vc turns", 20000);
+      read_events(after);
+
+      from = start + 50;
+      escaped = 0;
+      for (int v = 0; v < ESCAPE_VC; v++) begin
+        int on_vc3;
+        longint vc3_gap;
+        departure_gaps(first, 0, v, 1, -1, from, start + 1500, count[v], gap[v]);
+        departure_gaps(first, 0, v, 1, ESCAPE_VC, start, start + 1500, on_vc3, vc3_gap);
+        escaped += on_vc3;
+      end
+      $display("output_vc_turns: link1 carried %0d, %0d and %0d heads of link0 vc0, vc1 and vc2 in %0d cycles, longest waits %0d, %0d and %0d cycles, %0d heads of vc0 to vc2 on link1/vc3, ordering_events %0d to %0d",
+               count[0], count[1], count[2], start + 1500 - from, gap[0], gap[1], gap[2], escaped, events, after);
+      if (escaped != 0 || after != events)
+        fail($sformatf("%0d heads of link0 vc0 to vc2 left on link1/vc3 and ordering_events went from %0d to %0d, while the link1 VCs they waited for kept coming free",
+                       escaped, events, after));
+      for (int v = 0; v < ESCAPE_VC; v++) begin
+        if (gap[v] > 30)
+          fail($sformatf("link0 vc%0d went %0d cycles without a head leaving on link1, expected one within 30 cycles",
+                         v, gap[v]));
+      end
+      finish_run();
+    endtask
+
+    // keep link 0 or link 1 busy on the given VCs with single-flit packets of flows of its own
+    function void keep_busy(int src, logic [3:0] vcs, int dest, int first_flow);
+      for (int v = 0; v < VCS; v++) begin
+        if (vcs[v]) keep_queued(src, v, dest, first_flow + v, 4);
+      end
+    endfunction
+
+    // flow 110 from link 0 VC 1 is pinned to mem VC v with 32 packets in flight and no credit left there, and one
+    // more head waits for VC v after entry 16 has been rewritten to link 3 and mem. The memory controller then
+    // sends its 32 releases, and once the last is taken the head is no longer pinned and must leave within 30
+    // cycles on VC 0 to 2. This is done with link 0 idle, and then with link 0 kept busy on VC 0 and VC 2.
+    task test_pin_ends_on_busy_input();
+      int flow;
+      longint taken [2];
+      longint last_release [2];
+      longint waited [2];
+      start_router();
+      set_receivers(0, 0, 0, 0);
+      write_register(OP_PIN_WAIT, 1500);
+      wait_config_idle();
+      flow = 110;
+      lend_flow(flow);
+      for (int pass = 0; pass < 2; pass++) begin
+        int first;
+        int head;
+        int v;
+        longint start;
+        longint accepted;
+        bit busy;
+        busy = (pass == 1);
+        write_entry(0, 1'b0, 16, 1'b1, 6'b100000, 3'd5);
+        wait_config_idle();
+        withhold_vc_cap[MEMORY] = BUFFER_FLITS;
+        withhold_left[MEMORY] = BUFFER_FLITS;
+        hold_release[MEMORY] = 1'b1;
+        first = packet_count;
+        for (int k = 0; k < BUFFER_FLITS; k++) begin
+          int id;
+          id = data_packet(0, 1, 16, 1, flow);
+          pkts[id].expect_outputs = adaptive_outputs(6'b100000);
+        end
+        start = cycle;
+        while (withheld_total(MEMORY) < BUFFER_FLITS && cycle - start < 1000) tick();
+        if (withheld_total(MEMORY) < BUFFER_FLITS)
+          finish_fail($sformatf("mem holds %0d flits, not %0d", withheld_total(MEMORY), BUFFER_FLITS));
+        v = pkts[first].out_vc;
+        write_entry(0, 1'b0, 16, 1'b1, 6'b101000, 3'd5);
+        wait_config_idle();
+
+        head = data_packet(0, 1, 16, 1, flow);
+        pkts[head].expect_outputs = adaptive_outputs(6'b101000) & ~output_bit(MEMORY, v);
+        start = cycle;
+        while (cycle - start < 100) begin
+          if (busy) keep_busy(0, 4'b0101, 2, 3);
+          tick();
+        end
+        if (pkts[head].state != IN_ROUTER)
+          fail($sformatf("%s left while its flow was pinned to mem/vc%0d, which had no credit", packet_text(head), v));
+
+        // the releases go one a cycle, and the flits stay in the controller's buffer
+        hold_release[MEMORY] = 1'b0;
+        while (pkts[first + BUFFER_FLITS - 1].release_cycle < 0 && cycle - start < 400) begin
+          if (busy) keep_busy(0, 4'b0101, 2, 3);
+          tick();
+        end
+        last_release[pass] = pkts[first + BUFFER_FLITS - 1].release_cycle;
+        start = cycle;
+        accepted = 0;
+        while (pkts[head].state == IN_ROUTER && cycle - start < 1600) begin
+          if (busy) keep_busy(0, 4'b0101, 2, 3);
+          if (drive_rx_valid[0] && bus.rx_ready[0]) accepted++;
+          tick();
+        end
+        taken[pass] = (cycle - start > 0) ? (100 * accepted) / (cycle - start) : 0;
+        wait_delivered(head, 100);
+        waited[pass] = pkts[head].tx_cycle - last_release[pass];
+        $display("pin_ends_on_busy_input: link0 %s, flow %0d pinned to mem/vc%0d, last release driven at cycle %0d, the waiting head left on %s/vc%0d %0d cycles later, link0 took a flit in %0d%% of those cycles",
+                 busy ? "busy" : "idle", flow, v, last_release[pass], port_name(pkts[head].out_port), pkts[head].out_vc,
+                 waited[pass], taken[pass]);
+        if (pkts[head].out_vc == ESCAPE_VC || waited[pass] > 30)
+          fail($sformatf("with link0 %s, %s left on %s/vc%0d %0d cycles after the last release of its flow was driven, expected link3 or a free mem VC 0 to 2 within 30 cycles",
+                         busy ? "busy" : "idle", packet_text(head), port_name(pkts[head].out_port), pkts[head].out_vc,
+                         waited[pass]));
+        release_withheld(MEMORY);
+        withhold_vc_cap[MEMORY] = 24;
+        wait_drained("pin on a busy input", 5000);
+      end
+      return_flow(flow);
+      finish_run();
+    endtask
+
+    // flow 30 from link 1 VC 0 holds 63 unreleased packets on link 2 and its 64th head waits at the limit. The
+    // receiver then releases one packet, and the head must leave on its pin no earlier than the second edge after
+    // the router sends that release upstream and within 30 cycles of it, far less than PIN_WAIT of 1500. This is
+    // done with link 1 idle, and then with link 1 taking a flit on VC 1, 2 or 3 in every cycle.
+    task test_room_on_busy_input();
+      int flow;
+      int ids [64];
+      longint sent [2];
+      longint waited [2];
+      start_router();
+      set_receivers(0, 0, 0, 0);
+      write_register(OP_PIN_WAIT, 1500);
+      wait_config_idle();
+      flow = 30;
+      for (int pass = 0; pass < 2; pass++) begin
+        int base;
+        longint start;
+        longint accepted;
+        bit busy;
+        busy = (pass == 1);
+        base = router_rel[1][flow];
+        hold_flow[flow] = 1'b1;
+        release_quota[flow] = 0;
+        for (int k = 0; k < 64; k++) begin
+          ids[k] = data_packet(1, 0, 2, 1, flow);
+          pkts[ids[k]].expect_outputs = adaptive_outputs(6'b000100);
+        end
+        wait_delivered(ids[62], 1000);
+        pkts[ids[63]].expect_outputs = output_bit(2, pkts[ids[0]].out_vc);
+        start = cycle;
+        while (cycle - start < 100) begin
+          if (busy) keep_busy(1, 4'b1110, 3, 30);
+          tick();
+        end
+        if (pkts[ids[63]].state != IN_ROUTER)
+          fail($sformatf("the 64th head of flow %0d left with 63 unreleased and no release", flow));
+
+        release_quota[flow] = 1;
+        while (router_rel[1][flow] == base && cycle - start < 400) begin
+          if (busy) keep_busy(1, 4'b1110, 3, 30);
+          tick();
+        end
+        if (router_rel[1][flow] == base)
+          finish_fail($sformatf("no release of flow %0d sent upstream on link1 300 cycles after its receiver was let release one", flow));
+        sent[pass] = last_send_cycle[1][flow];
+        start = cycle;
+        accepted = 0;
+        while (pkts[ids[63]].state == IN_ROUTER && cycle - start < 1600) begin
+          if (busy) keep_busy(1, 4'b1110, 3, 30);
+          if (drive_rx_valid[1] && bus.rx_ready[1]) accepted++;
+          tick();
+        end
+        wait_delivered(ids[63], 100);
+        waited[pass] = pkts[ids[63]].tx_cycle - sent[pass];
+        $display("room_on_busy_input: link1 %s, release of flow %0d sent upstream at cycle %0d, the 64th head left on %s/vc%0d %0d cycles later, link1 took a flit in %0d%% of those cycles",
+                 busy ? "busy" : "idle", flow, sent[pass], port_name(pkts[ids[63]].out_port), pkts[ids[63]].out_vc,
+                 waited[pass], (cycle - start > 0) ? (100 * accepted) / (cycle - start) : 0);
+        if (pkts[ids[63]].out_port != 2 || pkts[ids[63]].out_vc != pkts[ids[0]].out_vc ||
+            waited[pass] < 2 || waited[pass] > 30)
+          fail($sformatf("with link1 %s, the 64th head of flow %0d left on %s/vc%0d %0d cycles after the release sent upstream, expected its pin link2/vc%0d within 30 cycles",
+                         busy ? "busy" : "idle", flow, port_name(pkts[ids[63]].out_port), pkts[ids[63]].out_vc,
+                         waited[pass], pkts[ids[0]].out_vc));
+        hold_flow[flow] = 1'b0;
+        wait_drained("room on a busy input", 5000);
+      end
+      finish_run();
+    endtask
+
     // send single-flit packets to output o until VC c holds `target` flits withheld. VCs 0 to 2 of o other than c
     // are full, so each one takes VC c, and the last change of its count is a flit sent
     task fill_vc(int o, int c, int target, int first_source);
@@ -4278,6 +4583,10 @@ package wenchi_bench_pkg;
           "escape_release_collision": test_escape_release_collision();
           "shared_error_register": test_shared_error_register();
           "credit_room": test_credit_room();
+          "release_register_turns": test_release_register_turns();
+          "output_vc_turns": test_output_vc_turns();
+          "pin_ends_on_busy_input": test_pin_ends_on_busy_input();
+          "room_on_busy_input": test_room_on_busy_input();
           "interval_length": test_interval_length();
           default: finish_fail($sformatf("unknown test %s", test_name));
         endcase
