@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan of ``wenchi_rtr`` was reviewed against the specification before design work, and the later changes of the architecture are entered here in the same form. Each finding below is a fault shown by a concrete case, and the design carries its fix unless the row says otherwise. DR-1 to DR-12 come from the review of the plan, IF-1 to IF-4 from the chapter Interface where it goes beyond the plan, and PM-1 to PM-4 from the chapter Protocol models. DR-13 to DR-21 come from the bench, the first synthesis (run r01) and the first placement (run r02), and DR-22 from the placement of run r05. SR-1 to SR-5 come from a second review of the plan against the requirements, in which nothing was run, and each holds for the plan as written. DR-24 to DR-28 come from the review of the change of the flow-ordering table for which the RTL freeze was lifted (chapter Plan, section "RTL freeze"), reviewed against the requirements and the revised plan alone, and DR-29 from the placement of that change (run r14).
+The plan of ``wenchi_rtr`` was reviewed against the specification before design work, and the later changes of the architecture are entered here in the same form. Each finding below is a fault shown by a concrete case, and the design carries its fix unless the row says otherwise. DR-1 to DR-12 come from the review of the plan, IF-1 to IF-4 from the chapter Interface where it goes beyond the plan, and PM-1 to PM-4 from the chapter Protocol models. DR-13 to DR-21 come from the bench, the first synthesis (run r01) and the first placement (run r02), and DR-22 from the placement of run r05. SR-1 to SR-5 come from a second review of the plan against the requirements, in which nothing was run, and each holds for the plan as written. DR-24 to DR-28 come from the review of the change of the flow-ordering table for which the RTL freeze was lifted (chapter Plan, section "RTL freeze"), reviewed against the requirements and the revised plan alone, and DR-29 from the placement of that change (run r14). DR-30 to DR-33 are faults of the RTL of commit 43d2fb9 seen at the ports with legal traffic, each with a bench test that fails on that RTL.
 
 Bench runs are named by their ``+test`` argument, and a bench run counts as passing when the latest results of the chapter Verification say so. Those results are for the RTL of commit 6251a40, and the RTL has since changed only in the form of the flow table's owed-group flags and in comments (commits 3d50aab and 443decb). The protocol models run with ``make model`` and count as passing by the results of the chapter Protocol models. The floorplan check is ``tests/check_floorplan.py``. A flow figure counts only when a run record gives it. A row is covered when every test and run that it names exists and passes, and open otherwise.
 
 Run r03 placed the RTL of commit 443decb, which holds the changes of DR-18 to DR-20, at a setup slack of -187.5 ps at the slow corner against -370.8 ps in r02. Runs r04 and r05 placed the RTL after the protocol fixes at -125.7 ps and -182.8 ps, and the rows of DR-18 to DR-20 give which of their paths still fail.
 
-The flow-table change tracks only packets that arrive and leave on VCs 0 to 2, and keeps one input and one output in each entry. Pins no longer move, and heads on VC 3 no longer touch the table. This closes the findings that the two runs, the pin moves and the lower-head rule of VA answered: IF-2, IF-3, PM-1, PM-2, PM-4, DR-20, DR-21, DR-22, DR-23, SR-4 and SR-6. DR-2 and DR-3 still apply with changed fixes, and DR-5, PM-3 and SR-5 still apply with the changes that their rows give. The other findings are not touched by the change. The bench figures of the covered rows were taken before the change, and a row that names a bench run or model of the flow table counts as covered again only once that run passes on the changed RTL.
+The flow-table change tracks only packets that arrive and leave on VCs 0 to 2, and keeps one input and one output in each entry. Pins no longer move, and heads on VC 3 no longer touch the table. This closes the findings that the two runs, the pin moves and the lower-head rule of VA answered: IF-2, IF-3, PM-1, PM-2, PM-4, DR-20, DR-21, DR-22, SR-4 and SR-6. DR-23 was closed by it only in part (see DR-32). DR-2 and DR-3 still apply with changed fixes, and DR-5, PM-3 and SR-5 still apply with the changes that their rows give. The other findings are not touched by the change. The bench figures of the covered rows were taken before the change, and a row that names a bench run or model of the flow table counts as covered again only once that run passes on the changed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -202,9 +202,9 @@ The flow-table change tracks only packets that arrive and leave on VCs 0 to 2, a
    * - DR-23
      - low
      - A lower head that a grant from another input has made ineligible keeps its route choice, so it holds back the higher heads of its flow until the route unit refreshes its entry. A refresh needs a cycle in which its input register holds no flit and nothing lands, so the wait of a higher head can depend on unrelated traffic at the lower head's input. The wait counter of a held-back head keeps running, so ``PIN_WAIT`` can expire and move the pin of a head that only waited behind a lower one.
-     - None yet. Neither wait is a deadlock: the refresh comes once the lower input has a free cycle, and a pin move is allowed at any time and counted.
-     - the pipeline model of ``make model`` allows both and passes; no bench run measures how long such a wait lasts
-     - closed by the flow-table change, which removes the lower-head rule
+     - The flow-table change removed the lower-head rule, but the same wait remained for a head's own view of its flow, which only a refresh brings up to date (DR-32, DR-33). A view is now marked stale when a release or a send of its flow arrives, and a stale view is refreshed ahead of new lookups once it has waited four cycles for a free one.
+     - ``+test=pin_ends_on_busy_input``, ``+test=room_on_busy_input``
+     - covered: both pass on the mended RTL
    * - SR-1
      - high
      - Four routers form a ring and each sends 9-flit packets two hops clockwise on VC 0. A head may take a free adaptive VC that holds a single credit, and a port with a nearly full VC 0 is not congested while it has 96 of its 128 credits free. Each head then takes the last slot of the next VC 0 queue while its body stays at the front of its own queue. Every queue is full with a body flit at its front, and neither the escape VC nor ``PIN_WAIT``, which act on heads only, can free the ring. A bench with one router and draining receivers never shows it.
@@ -277,3 +277,27 @@ The flow-table change tracks only packets that arrive and leave on VCs 0 to 2, a
      - The table takes one tracked grant for each output port in a cycle, with a write select in each entry, so no grant depends on another output's winner. A flow still takes at most one tracked grant in a cycle: a head with a tracked choice waits while a lower head of its flow holds a tracked choice, on flow compares registered a cycle ahead. Such heads meet only in a protocol error, and the waiting head then leaves as one.
      - ``+test=flow_order`` (group grants of two flows of one group taken at one edge, and 168 pairs of heads of one flow on two inputs or two VCs of one input), the pipeline model of ``make model`` (one grant of the flow in a cycle)
      - covered: all 12 bench runs pass
+   * - DR-30
+     - high
+     - Link 0 sends single-flit packets back to back on VCs 0, 1 and 2, each to a destination with an empty mask, so every head leaves on link 1 VC 3 as an ordering event and owes its release through link 0's one error-release register. The filter let the lowest owing VC through, and VCs 0 and 1 offered a new head at every other opening of the register, so the head of VC 2 waited 3,137 cycles, until the other streams stopped. A head that arrived on VC 3 has no wait limit, so such a wait is a hang of its VC.
+     - The owing heads of an input take the register in turn, starting from the VC after the last one granted.
+     - ``+test=release_register_turns`` (longest gap between departures of one VC: 6 cycles, against 1,100 on 43d2fb9)
+     - covered
+   * - DR-31
+     - high
+     - Link 0's VCs 0 and 1 both wait for link 1 VC 0, and VCs 2 and 3 keep winning other VCs of link 1. One round-robin pointer per output moved past the winner of every grant on any VC of the port, so in a repeating three-cycle round the pointer was above link 0 VC 1 whenever link 1 VC 0 came free. That head was never granted and left at ``PIN_WAIT`` as an ordering event, though the port was not congested.
+     - Each output VC has a round robin over the 24 heads that want it, and each output a round robin over its wanted VCs. A head whose output VC is free is granted within 24 grants of that VC, and the VC within four grants of the port.
+     - ``+test=output_vc_turns`` (longest gap 7 cycles and no ordering event, against 517 cycles and a time-out on 43d2fb9)
+     - covered
+   * - DR-32
+     - high
+     - Flow 110 has 32 packets in flight to the memory port, its entry is rewritten, and one more head waits for its pinned memory VC. Link 0 then takes a flit of another flow in most cycles while the memory controller releases the 32 packets. The head's view of its flow was a copy made at its lookup, and a refresh ran only in a cycle in which the input register held no flit and nothing landed, so the head kept its old pin after the count reached zero and left at ``PIN_WAIT`` on VC 3 as an ordering event.
+     - A view is marked stale when a release or a send of its flow arrives, when it was read while its own VC's last grant was still in the grant registers, and while it is foreign. Refreshes take stale views first, and a stale view that has waited four cycles for a free lookup takes the next one ahead of every head.
+     - ``+test=pin_ends_on_busy_input`` (the head leaves 11 cycles after the last release with link 0 busy in every cycle, against 1,378 cycles on 43d2fb9)
+     - covered
+   * - DR-33
+     - high
+     - Flow 30 from link 1 has 63 unreleased packets on link 2, and its 64th head waits at the count limit while link 1 takes a flit in every cycle. The send upstream that made room never reached the head's copy of the entry, so the head waited for ``PIN_WAIT`` and left on VC 3.
+     - As DR-32: the send marks the view stale, and the refresh follows within five cycles.
+     - ``+test=room_on_busy_input`` (granted on its pin 5 cycles after the send with link 1 busy, against 1,397 cycles on 43d2fb9)
+     - covered

@@ -518,7 +518,7 @@ Requests that meet
    * - error-release register and an owed release of the table on one port
      - the error-release register is sent, and the owed release in a later cycle
    * - two heads of one input that would both be granted onto VC 3 from VCs 0 to 2
-     - one is granted and the other waits for the error-release register. Which goes first is free
+     - one is granted and the other waits for the error-release register. The heads of one input that wait for the register take it in turn, starting from the VC after the last one granted
    * - releases of one flow from two outputs
      - the release from the entry's output port is taken if the flow is in flight there. The other is ignored and sets ``release_error``
    * - credit returned and flit sent on one output VC
@@ -532,11 +532,11 @@ Requests that meet
    * - status read and data of the same flow ID
      - they are independent. The read is released at execution and its response is not tracked, so the data follow the flow's own entry
    * - status response and other heads for the host port
-     - the response competes in VC allocation like a head on VC 3, in rotating order over the inputs
+     - the response competes in VC allocation like any head for VC 3 of the host output
    * - enable write and a flit offered on that port
      - ``P_rx_ready`` rises in the cycle after the write executes, and the flit is taken then
    * - two heads for one output port
-     - one is granted, in rotating order over the inputs
+     - one is granted. The heads that want one output VC take it in rotating order over all 24 input VCs, the VCs of every input included, and the output's VCs that are wanted are granted in rotating order, so a head whose output VC is free is granted within a bounded number of the port's grants
 
 Performance
 -----------

@@ -145,7 +145,7 @@ Route selection
 
 Each input VC has a registered route choice, recomputed in every cycle until its head is granted. A head that arrived on VC 0 to 2 and is not pinned keeps, of its candidates, those with a free adaptive VC that has room for the whole packet, when there are any, and prefers among them a port that is not congested, then a port whose group is not remotely congested, then the next port after the input's rotating pointer. A head whose candidates are all congested still takes one of them in the same order. The congested flags and the group averages therefore only order the candidates, and congestion alone never sends a flow off the adaptive VCs, where it would lose its order and load the escape tree.
 
-A head takes its escape route (the entry's escape port on VC 3, or the host port on VC 3 for an unknown destination, an invalid entry or an escape port above 5) in four cases: it arrived on VC 3, it has waited ``PIN_WAIT`` cycles without a grant, its entry has an empty mask or is unknown or invalid, or its flow's entry is live for another input or VC. Only the last three apply to a head that arrived on VC 0 to 2, and the last is a protocol error rather than an ordering event. Each input VC has a 16-bit wait counter, which starts in the first cycle in which the head requests an output and runs for pinned and unpinned heads alike. A head that arrived on VC 3 never times out. A pinned head asks for the pinned port and VC whether or not that VC is free, and VA checks the VC. VA grants a head only a free output VC that holds credits for its whole packet (1, 5, 9 or 15 by length, SR-1), so a head whose VC stays short keeps waiting in VA, where its counter runs. VA reads these room bits from registers, and route selection adds a credit that sits in the port's input register, so the choice registered at the edge that counts a credit already reflects it, as the requirements fix the credit-to-choice loop in one cycle. Route selection registers the chosen port in one-hot form beside its number, so that VA selects the port's free VCs and forms its per-port requests without a decoder. VA grants at most one head per output port, so the table takes at most six updates from grants in a cycle (DR-10).
+A head takes its escape route (the entry's escape port on VC 3, or the host port on VC 3 for an unknown destination, an invalid entry or an escape port above 5) in four cases: it arrived on VC 3, it has waited ``PIN_WAIT`` cycles without a grant, its entry has an empty mask or is unknown or invalid, or its flow's entry is live for another input or VC. Only the last three apply to a head that arrived on VC 0 to 2, and the last is a protocol error rather than an ordering event. Each input VC has a 16-bit wait counter, which starts in the first cycle in which the head requests an output and runs for pinned and unpinned heads alike. A head that arrived on VC 3 never times out. A pinned head asks for the pinned port and VC whether or not that VC is free, and VA checks the VC. VA grants a head only a free output VC that holds credits for its whole packet (1, 5, 9 or 15 by length, SR-1), so a head whose VC stays short keeps waiting in VA, where its counter runs. VA reads these room bits from registers, and route selection adds a credit that sits in the port's input register, so the choice registered at the edge that counts a credit already reflects it, as the requirements fix the credit-to-choice loop in one cycle. Route selection registers the chosen port in one-hot form beside its number, so that VA selects the port's free VCs and forms its per-port requests without a decoder. VA grants at most one head per output port, so the table takes at most six updates from grants in a cycle (DR-10). Each output arbitrates in two rounds. For each of its VCs a round robin over the 24 heads picks one of those that want that VC, with a pointer per output VC that moves only on that VC's grants, and a round robin over the output's wanted VCs picks the grant, with a pointer per output. A head waits only while its VC is owned or short of credits, so once the VC is free it is granted within 24 grants of that VC, and the VC within four grants of the port. A single pointer per output let the grants on other VCs of the port move past a head that wanted a VC free only in some cycles, which then always went to the same competitor (DR-31).
 
 Flow-ordering table and releases
 --------------------------------
@@ -207,13 +207,13 @@ The response to a status read is made by the router, so it is never tracked. It 
 
 The count width follows from the bandwidth of one flow over its release round trip. A packet crosses a router in the 7 cycles of the pass-through, and its release crosses one back in about four (input register, table, owed-group summary and output register), so the round trip is about 11 cycles per hop. A flow granted one single-flit packet in every cycle, the most that the table allows, needs about 11 unreleased packets per hop, so the 6-bit count (63) keeps it at full rate over five hops. A flow on one VC moves at most one single-flit packet every three cycles (a packet holds its VC for *L* + 2 cycles), which covers about 17 hops. Beyond that a head waits at the limit for the next send, and the flow is slowed, not stopped. Only grants raise a count, so a tracked head whose grant would take the unreleased count above 63 waits, and ``PIN_WAIT`` bounds the wait, since the escape route needs no room in the table. Receivers' releases are never refused. The earlier width of 8 bits served two runs and the absorb count of a pin move, which are gone.
 
-The table is read at RC for a new head, one read a cycle for each input, through a tree of multiplexers over a packed word of each entry built from the registered fields: the pin, whether the flow is pinned, the input and VC for which the entry is live, and whether the count has room for one more grant. Each of the 24 heads keeps a copy of its read, which the grants of its flow then follow, and the pin is checked in the VA cycle against the table as updated by every earlier grant (DR-5). A release in the input register is not counted for the read, which keeps the release decode out of it (r04), so a head that arrives with the release of its flow's last packet follows the pin until its entry is read again.
+The table is read at RC for a new head, one read a cycle for each input, through a tree of multiplexers over a packed word of each entry built from the registered fields: the pin, whether the flow is pinned, the input and VC for which the entry is live, and whether the count has room for one more grant. Each of the 24 heads keeps a copy of its read, which the grants of its flow then follow, and the pin is checked in the VA cycle against the table as updated by every earlier grant (DR-5). A release in the input register is not counted for the read, which keeps the release decode out of it (r04). The copy is marked stale when a release or a send of its flow arrives, since either can end the pin or the wait at the count limit, when it was read while its own VC's last grant was still in the grant registers, and for as long as it is foreign. A stale copy is read again, as described below (DR-23, DR-32).
 
-The read index reaches the multiplexer tree from a register or straight from the arriving flit. The route unit takes one lookup a cycle for each input, in this order: a head that already waits in its front register without a lookup, a head that lands from the macro, a head that bypasses into its front register, and last a refresh of a waiting head that has had its lookup. The waiting head and the refresh are chosen at the edge before, and their flow ID is registered with the choice, so their index is a register. The flow of a landing head is the macro's read data, and that of a bypassing head is the input register's. The select rests on registers and the landing state alone (a flit landing on a VC that holds no packet and drops nothing), not on whether the flit in the input register bypasses. A refresh therefore runs only in a cycle in which the input register holds no flit and nothing lands. A head waits in its front register without a lookup only when another head of its input took the lookup of its cycle, or when it is a status response, and it then has its lookup in the next cycle. In r05 the index came from the whole priority chain of the input's packet state, and the path from it through the read to the head copies was the worst of the block (−182.8 ps).
+The read index reaches the multiplexer tree from a register or straight from the arriving flit. The route unit takes one lookup a cycle for each input, in this order: a head that already waits in its front register without a lookup, a head that lands from the macro, a head that bypasses into its front register, and last a refresh of a waiting head that has had its lookup. The waiting head and the refresh are chosen at the edge before, and their flow ID is registered with the choice, so their index is a register. The flow of a landing head is the macro's read data, and that of a bypassing head is the input register's. The select rests on registers and the landing state alone (a flit landing on a VC that holds no packet and drops nothing), not on whether the flit in the input register bypasses. A refresh takes a stale copy first. It runs in a cycle in which the input register holds no flit and nothing lands, and when a stale copy has waited four cycles without such a cycle, the refresh takes the next lookup ahead of every head, which then waits one cycle. An input that takes a head in every cycle thus gives up at most one lookup in five to refreshes, and only while one of its heads is stale. A head waits in its front register without a lookup only when another head of its input or a refresh took the lookup of its cycle, or when it is a status response, and it then has its lookup in a later cycle. In r05 the index came from the whole priority chain of the input's packet state, and the path from it through the read to the head copies was the worst of the block (−182.8 ps).
 
 Only the host input executes configuration, so only its VCs keep the drop count of a long configuration packet and the flag of a status response. The other inputs have no such registers, and their queue state reaches the lookup, the switch request and the macro read address without them.
 
-Deadlock freedom rests on three facts. Heads on VC 3 never wait on the table. A tracked head waits only for its pinned VC's credits, for room in its count, for its input's error-release register or for ``PIN_WAIT``, after which it takes VC 3. Releases are accepted in every cycle and sent at one per port per cycle, which is at least the port's packet rate.
+Deadlock freedom rests on four facts. Heads on VC 3 never wait on the table. A tracked head waits only for its pinned VC's credits, for room in its count, for its input's error-release register or for ``PIN_WAIT``, after which it takes VC 3. Releases are accepted in every cycle and sent at one per port per cycle, which is at least the port's packet rate. Every head that waits for a free output VC or for its input's error-release register is served within a bounded number of grants: the output VCs are arbitrated as described under "Route selection", and the heads of one input that owe their release at once take the register in turn, from the VC after the last one granted (DR-30).
 
 A fabric resets as a whole (DR-27). A cube that resets alone loses the packets in its queues, so the counts of flows pinned toward it in its neighbours never return to zero, and only a reset of those neighbours clears them. Meanwhile their heads take VC 3 after ``PIN_WAIT``, so traffic goes on with ordering events. Endpoints must also accept VC 3 traffic without waiting for their own injection, since requests and responses share the escape VC (DR-28). The chapter Integration notes states both rules.
 
