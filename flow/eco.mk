@@ -13,7 +13,7 @@ ECO_THREADS ?= $(FLOW_THREADS)
 ECO_ORFS = $(FLOW_ORFS) FLOW_VARIANT=eco FLOW_SDC=$(ECO_SDC) NUM_CORES=$(ECO_THREADS)
 # the rounds read the padding, hold margin and router settings of these stages
 ECO_COMMON = $(FLOW_ROOT)/flow/eco.mk $(ECO_SDC) $(FLOW_ROOT)/constraints/func_eco.sdc \
-  $(addprefix $(FLOW_ROOT)/flow/,config.mk place.mk cts.mk route.mk)
+  $(addprefix $(FLOW_ROOT)/flow/,config.mk place.mk cts.mk route.mk swap_repair.tcl swap_extract.tcl)
 
 .PHONY: eco eco-count eco-count-bad
 
@@ -31,18 +31,16 @@ $(ECO_RESULTS)/round0.odb: $(ECO_RESULTS)/start.inputs
 	if [ -f $(ECO_BASE)/6_final.spef ]; then cp $(ECO_BASE)/6_final.spef $(ECO_RESULTS)/round0.spef; fi
 
 # rounds
-# each round reads the database and extraction of the one before it, and its
-# changed instances are counted against the base after it; the router in a
-# round runs with jemalloc, as in the detailed route stage
+# each round reads the database of the one before it, and its changed
+# instances are counted against the base after it
 define eco_round
 $(ECO_RESULTS)/$(2).inputs: $(ECO_RESULTS)/$(1).odb FLOW_FORCE
 	$$(call flow_hash,$(ECO_COMMON) $(FLOW_ROOT)/eco/$(2).tcl $(ECO_RESULTS)/$(1).odb)
 
 $(ECO_RESULTS)/$(2).odb: $(ECO_RESULTS)/$(2).inputs
-	@test -r $(FLOW_ROUTE_MALLOC) || { echo "eco: $(FLOW_ROUTE_MALLOC) is missing (apt install libjemalloc2)"; exit 1; }
 	rm -f $(ECO_RESULTS)/$(2).odb $(ECO_RESULTS)/$(2).sdc $(ECO_RESULTS)/$(2).spef
-	ECO_INPUT=$(ECO_RESULTS)/$(1).odb ECO_SPEF=$(ECO_RESULTS)/$(1).spef \
-	  ECO_OUTPUT=$(ECO_RESULTS)/$(2) ECO_SDC=$(ECO_SDC) LD_PRELOAD=$(FLOW_ROUTE_MALLOC) \
+	ECO_INPUT=$(ECO_RESULTS)/$(1).odb ECO_SPEF=$(ECO_RESULTS)/$(1).spef ECO_FLOW_DIR=$(FLOW_ROOT)/flow \
+	  ECO_OUTPUT=$(ECO_RESULTS)/$(2) ECO_SDC=$(ECO_SDC) \
 	  $$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/$(2).tcl RUN_LOG_NAME_STEM=eco_$(2)
 	test -s $(ECO_RESULTS)/$(2).odb
 	@grep -A3 '^eco $(2) [a-z]*:' $(ECO_LOGS)/eco_$(2).log

@@ -142,7 +142,7 @@ flow-image: $(FLOW_RESULTS)/3_place.odb
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_cts.tcl post_cts.tcl)
 FLOW_GRT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,grt.mk pre_global_route.tcl post_global_route.tcl)
 FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/route.mk
-FLOW_FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final.mk pre_final_report.tcl)
+FLOW_FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final.mk pre_final_report.tcl route_repair.tcl swap_repair.tcl swap_extract.tcl)
 
 .PHONY: cts grt grt-report route final abstract route-image
 
@@ -197,8 +197,9 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/route.inputs
 	rm -f $(FLOW_RESULTS)/5_2_route.odb
 	LD_PRELOAD=$(FLOW_ROUTE_MALLOC) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route
 
-# fill, final report and GDS; the register file has no layout and is
-# streamed as an empty cell (GDS_ALLOW_EMPTY)
+# threshold swaps on extractions of the routed wires (flow/route_repair.tcl,
+# before the fill cells), fill, final report and GDS; the register file has no
+# layout and is streamed as an empty cell (GDS_ALLOW_EMPTY)
 $(FLOW_RESULTS)/final.inputs: $(FLOW_RESULTS)/5_2_route.odb FLOW_FORCE
 	$(call flow_hash,$(FLOW_COMMON) $(FLOW_FINAL_INPUTS) $(FLOW_RESULTS)/5_2_route.odb)
 

@@ -7,6 +7,17 @@
 set ::env(TNS_END_PERCENT) 25
 set ::env(SKIP_LAST_GASP) 1
 
+# margins for the detailed routes
+# r19 read +0.6 ps at global route and -83.6 ps with 311 slew misses (worst
+# 434.7 ps against 320) on its final database, where the detailed routes load
+# weak drivers of long nets up to about a third more than the global routes
+# did. Slew and capacitance are repaired here to 30% and 20% inside their
+# limits, and setup to 50 ps, so that what is left is small enough for the
+# threshold swaps on the routed database (flow/route_repair.tcl).
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 20
+set ::env(SETUP_SLACK_MARGIN) 50
+
 # incremental routes after repair
 # the flow passes -allow_congestion only to the first route, so an
 # incremental route after repair stopped the stage on an overflow of 9 left
