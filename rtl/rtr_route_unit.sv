@@ -212,6 +212,8 @@ module rtr_route_unit
   // has one. A refresh goes to a stale view first. A head granted in this
   // cycle may be picked for a refresh, which is then dropped
   logic [VCS-1:0] served;
+  logic [VCS-1:0] passed_over;
+  logic [VCS-1:0] passed_twice;
   logic [VCS-1:0] pending_next;
   logic [VCS-1:0] refresh_last;
   logic [VCS-1:0] stale;
@@ -228,7 +230,7 @@ module rtr_route_unit
     end else begin
       refresh_last = last_refresh;
     end
-    stale = view_stale & routed & head_waiting & ~va_grant;
+    stale = view_stale & routed & head_waiting & passed_twice;
     stale_due = (stale != '0) && (stale_cycles == 3'(STALE_WAIT - 1));
     if (stale != '0) begin
       refresh_pick = rotate_4(stale, refresh_last);
@@ -243,6 +245,19 @@ module rtr_route_unit
     queued_flow_next = '0;
     for (int v = 0; v < VCS; v++) begin
       queued_flow_next = queued_flow_next | (next_flows[v * FLOW_BITS +: FLOW_BITS] & {FLOW_BITS{queued_next[v]}});
+    end
+  end
+
+  // a stale view counts once its head has been passed over in VA in two
+  // cycles running. This keeps the grant of this cycle off the refresh
+  // pick, and the refreshes off heads that are about to be granted anyway
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed_over <= '0;
+      passed_twice <= '0;
+    end else begin
+      passed_over <= choice_valid & ~va_grant;
+      passed_twice <= passed_over & choice_valid & ~va_grant;
     end
   end
 

@@ -144,10 +144,38 @@ module rtr_vc_alloc
     end
   end
 
+  // round robin picks of four. The order is worked out from the registered
+  // pointer, the VCs above the last one picked first, so that only an
+  // AND-NOR follows the requests: ahead[v * VCS + u] is set when u goes
+  // before v
+  function automatic logic [VCS*VCS-1:0] order_4(input logic [VCS-1:0] last);
+    logic [VCS-1:0] above;
+    logic [VCS*VCS-1:0] ahead;
+    above = ~((last << 1) - 1'b1);
+    for (int v = 0; v < VCS; v++) begin
+      for (int u = 0; u < VCS; u++) begin
+        ahead[v * VCS + u] = (above[u] && !above[v]) || ((above[u] == above[v]) && (u < v));
+      end
+    end
+    return ahead;
+  endfunction
+
+  function automatic logic [VCS-1:0] first_ahead(input logic [VCS-1:0] wanted,
+                                                 input logic [VCS*VCS-1:0] ahead);
+    logic [VCS-1:0] pick;
+    for (int v = 0; v < VCS; v++) begin
+      pick[v] = wanted[v] && ((wanted & ahead[v * VCS +: VCS]) == '0);
+    end
+    return pick;
+  endfunction
+
   // each input has one error-release register, so one head of an input
   // that owes its release at once is let through in a cycle, in turn
-  // after the last one granted, and none while the register is full
+  // after the last one granted, and none while the register is full. The
+  // pointer follows the grant a cycle late, which keeps the grant off its
+  // enable
   logic [VCS-1:0] owing_last [PORTS];
+  logic [VCS-1:0] owing_won [PORTS];
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -156,7 +184,7 @@ module rtr_vc_alloc
       logic [VCS-1:0] eligible;
       eligible = ready[p * VCS +: VCS] & ~blocked[p * VCS +: VCS];
       owing = eligible & choice_release[p * VCS +: VCS];
-      allowed = rotate_4(owing, owing_last[p]) & {VCS{!release_held[p]}};
+      allowed = first_ahead(owing, order_4(owing_last[p])) & {VCS{!release_held[p]}};
       request[p * VCS +: VCS] = (eligible & ~owing) | allowed;
     end
   end
@@ -164,12 +192,14 @@ module rtr_vc_alloc
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < PORTS; p++) begin
+        owing_won[p] <= '0;
         owing_last[p] <= '0;
       end
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if ((head_grant[p * VCS +: VCS] & choice_release[p * VCS +: VCS]) != '0) begin
-          owing_last[p] <= head_grant[p * VCS +: VCS] & choice_release[p * VCS +: VCS];
+        owing_won[p] <= head_grant[p * VCS +: VCS] & choice_release[p * VCS +: VCS];
+        if (owing_won[p] != '0) begin
+          owing_last[p] <= owing_won[p];
         end
       end
     end
@@ -179,63 +209,61 @@ module rtr_vc_alloc
   // for each of its VCs, then over its VCs that have a bidder. A single
   // pointer per output would let grants on the other VCs of the port move
   // past a head that waits for one VC, which is free only in some cycles.
-  // The pointers keep the heads or VCs above the last winner rather than
-  // the winner itself
+  // The head pointers keep the heads above the last winner rather than the
+  // winner itself. Heads on input VC 3 only ever ask for output VC 3
   logic [HEADS-1:0] above [PORTS][VCS];
   logic [VCS-1:0]   last_vc [PORTS];
   logic [VCS-1:0]   vc_pick [PORTS];
+  logic [HEADS-1:0] vc_winner [PORTS][VCS];
   logic [HEADS-1:0] winner [PORTS];
-  logic [PORTS-1:0] port_request;
   logic [PORTS-1:0] port_granted;
 
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
       logic [VCS-1:0] wanted;
-      logic [HEADS-1:0] vc_winner [VCS];
       for (int c = 0; c < VCS; c++) begin
         logic [HEADS-1:0] bidders;
         logic [HEADS-1:0] upper;
         for (int h = 0; h < HEADS; h++) begin
-          bidders[h] = request[h] && choice_onehot[h][o] && (assigned[h] == 2'(c));
+          bidders[h] = request[h] && choice_onehot[h][o] && (assigned[h] == 2'(c))
+                    && ((c == ESCAPE_VC) || (h % VCS != ESCAPE_VC));
         end
         wanted[c] = (bidders != '0);
         upper = bidders & above[o][c];
         if (upper != '0) begin
-          vc_winner[c] = first_24(upper);
+          vc_winner[o][c] = first_24(upper);
         end else begin
-          vc_winner[c] = first_24(bidders);
+          vc_winner[o][c] = first_24(bidders);
         end
       end
-      port_request[o] = (wanted != '0);
-      vc_pick[o] = rotate_4(wanted, last_vc[o]);
-      winner[o] = '0;
-      for (int c = 0; c < VCS; c++) begin
-        winner[o] = winner[o] | (vc_winner[c] & {HEADS{vc_pick[o][c]}});
-      end
+      vc_pick[o] = first_ahead(wanted, order_4(last_vc[o]));
+      port_granted[o] = (wanted != '0);
     end
   end
 
-  // the tracked winners, for the flow table's views
-  logic [PORTS-1:0] winner_tracked;
-
-  always_comb begin
-    for (int o = 0; o < PORTS; o++) begin
-      winner_flow[o] = '0;
-      winner_tracked[o] = 1'b0;
-      for (int h = 0; h < HEADS; h++) begin
-        winner_flow[o] = winner_flow[o] | (head_flow[h] & {FLOW_BITS{winner[o][h]}});
-        winner_tracked[o] = winner_tracked[o] || (winner[o][h] && !choice_escape[h]);
-      end
-    end
-    port_granted = port_request;
-    winner_valid = port_granted & winner_tracked;
-  end
-
+  // grants, and the tracked winners for the flow table's views. A tracked
+  // choice is never on VC 3 and an escape choice always is, so a grant is
+  // tracked exactly when it is not on VC 3. Each VC's winning flow is
+  // selected beside the VC pick and joined after it
   always_comb begin
     head_grant = '0;
     for (int o = 0; o < PORTS; o++) begin
-      head_grant = head_grant | (winner[o] & {HEADS{port_granted[o]}});
-      take[o * VCS +: VCS] = vc_pick[o] & {VCS{port_granted[o]}};
+      winner[o] = '0;
+      winner_flow[o] = '0;
+      for (int c = 0; c < VCS; c++) begin
+        winner[o] = winner[o] | (vc_winner[o][c] & {HEADS{vc_pick[o][c]}});
+        if (c != ESCAPE_VC) begin
+          logic [FLOW_BITS-1:0] flow;
+          flow = '0;
+          for (int h = 0; h < HEADS; h++) begin
+            flow = flow | (head_flow[h] & {FLOW_BITS{vc_winner[o][c][h]}});
+          end
+          winner_flow[o] = winner_flow[o] | (flow & {FLOW_BITS{vc_pick[o][c]}});
+        end
+      end
+      head_grant = head_grant | winner[o];
+      take[o * VCS +: VCS] = vc_pick[o];
+      winner_valid[o] = port_granted[o] && !vc_pick[o][ESCAPE_VC];
     end
   end
 
@@ -279,7 +307,7 @@ module rtr_vc_alloc
           end
           last_vc[o] <= vc_pick[o];
         end
-        grant_valid[o] <= port_granted[o] && winner_tracked[o];
+        grant_valid[o] <= winner_valid[o];
         grant_event[o] <= port_granted[o] && owing && !error;
         grant_error[o] <= port_granted[o] && error;
       end
