@@ -292,7 +292,7 @@ The flow-table change tracks only packets that arrive and leave on VCs 0 to 2, a
    * - DR-32
      - high
      - Flow 110 has 32 packets in flight to the memory port, its entry is rewritten, and one more head waits for its pinned memory VC. Link 0 then takes a flit of another flow in most cycles while the memory controller releases the 32 packets. The head's view of its flow was a copy made at its lookup, and a refresh ran only in a cycle in which the input register held no flit and nothing landed, so the head kept its old pin after the count reached zero and left at ``PIN_WAIT`` on VC 3 as an ordering event.
-     - A view is marked stale when a release or a send of its flow arrives, when it was read while its own VC's last grant was still in the grant registers, and while it is foreign. Refreshes take stale views first, and a stale view that has waited four cycles for a free lookup takes the next one ahead of every head.
+     - A view is marked stale when a release or a send of its flow arrives, when it was read while its own VC's last grant was still in the grant registers, and while it is foreign. Refreshes take stale views first, once VA has passed over their head in two cycles running, and such a view that has waited four cycles for a free lookup takes the next one ahead of every head.
      - ``+test=pin_ends_on_busy_input`` (the head leaves 11 cycles after the last release with link 0 busy in every cycle, against 1,378 cycles on 43d2fb9)
      - covered
    * - DR-33

@@ -209,11 +209,11 @@ The count width follows from the bandwidth of one flow over its release round tr
 
 The table is read at RC for a new head, one read a cycle for each input, through a tree of multiplexers over a packed word of each entry built from the registered fields: the pin, whether the flow is pinned, the input and VC for which the entry is live, and whether the count has room for one more grant. Each of the 24 heads keeps a copy of its read, which the grants of its flow then follow, and the pin is checked in the VA cycle against the table as updated by every earlier grant (DR-5). A release in the input register is not counted for the read, which keeps the release decode out of it (r04). The copy is marked stale when a release or a send of its flow arrives, since either can end the pin or the wait at the count limit, when it was read while its own VC's last grant was still in the grant registers, and for as long as it is foreign. A stale copy is read again, as described below (DR-23, DR-32).
 
-The read index reaches the multiplexer tree from a register or straight from the arriving flit. The route unit takes one lookup a cycle for each input, in this order: a head that already waits in its front register without a lookup, a head that lands from the macro, a head that bypasses into its front register, and last a refresh of a waiting head that has had its lookup. The waiting head and the refresh are chosen at the edge before, and their flow ID is registered with the choice, so their index is a register. The flow of a landing head is the macro's read data, and that of a bypassing head is the input register's. The select rests on registers and the landing state alone (a flit landing on a VC that holds no packet and drops nothing), not on whether the flit in the input register bypasses. A refresh takes a stale copy first. It runs in a cycle in which the input register holds no flit and nothing lands, and when a stale copy has waited four cycles without such a cycle, the refresh takes the next lookup ahead of every head, which then waits one cycle. An input that takes a head in every cycle thus gives up at most one lookup in five to refreshes, and only while one of its heads is stale. A head waits in its front register without a lookup only when another head of its input or a refresh took the lookup of its cycle, or when it is a status response, and it then has its lookup in a later cycle. In r05 the index came from the whole priority chain of the input's packet state, and the path from it through the read to the head copies was the worst of the block (−182.8 ps).
+The read index reaches the multiplexer tree from a register or straight from the arriving flit. The route unit takes one lookup a cycle for each input, in this order: a head that already waits in its front register without a lookup, a head that lands from the macro, a head that bypasses into its front register, and last a refresh of a waiting head that has had its lookup. The waiting head and the refresh are chosen at the edge before, and their flow ID is registered with the choice, so their index is a register. The flow of a landing head is the macro's read data, and that of a bypassing head is the input register's. The select rests on registers and the landing state alone (a flit landing on a VC that holds no packet and drops nothing), not on whether the flit in the input register bypasses. A refresh takes a stale copy first, once VA has passed over its head in two cycles running, which keeps the grant of the cycle off the pick and the refreshes off heads that are about to leave. It runs in a cycle in which the input register holds no flit and nothing lands, and when such a copy has waited four cycles without one, the refresh takes the next lookup ahead of every head, which then waits one cycle. An input that takes a head in every cycle thus gives up at most one lookup in five to refreshes, and only while one of its heads is stale. A head waits in its front register without a lookup only when another head of its input or a refresh took the lookup of its cycle, or when it is a status response, and it then has its lookup in a later cycle. In r05 the index came from the whole priority chain of the input's packet state, and the path from it through the read to the head copies was the worst of the block (−182.8 ps).
 
 Only the host input executes configuration, so only its VCs keep the drop count of a long configuration packet and the flag of a status response. The other inputs have no such registers, and their queue state reaches the lookup, the switch request and the macro read address without them.
 
-Deadlock freedom rests on four facts. Heads on VC 3 never wait on the table. A tracked head waits only for its pinned VC's credits, for room in its count, for its input's error-release register or for ``PIN_WAIT``, after which it takes VC 3. Releases are accepted in every cycle and sent at one per port per cycle, which is at least the port's packet rate. Every head that waits for a free output VC or for its input's error-release register is served within a bounded number of grants: the output VCs are arbitrated as described under "Route selection", and the heads of one input that owe their release at once take the register in turn, from the VC after the last one granted (DR-30).
+Deadlock freedom rests on four facts. Heads on VC 3 never wait on the table. A tracked head waits only for its pinned VC's credits, for room in its count, for its input's error-release register or for ``PIN_WAIT``, after which it takes VC 3. Releases are accepted in every cycle and sent at one per port per cycle, which is at least the port's packet rate. Every head that waits for a free output VC or for its input's error-release register is served within a bounded number of grants: the output VCs are arbitrated as described under "Route selection", and the heads of one input that owe their release at once take the register in turn, from the VC after the last one granted, with a pointer that follows the grant a cycle late (DR-30).
 
 A fabric resets as a whole (DR-27). A cube that resets alone loses the packets in its queues, so the counts of flows pinned toward it in its neighbours never return to zero, and only a reset of those neighbours clears them. Meanwhile their heads take VC 3 after ``PIN_WAIT``, so traffic goes on with ordering events. Endpoints must also accept VC 3 traffic without waiting for their own injection, since requests and responses share the escape VC (DR-28). The chapter Integration notes states both rules.
 

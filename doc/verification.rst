@@ -314,7 +314,7 @@ The sign-off command runs every bench run with the simulator seed 1, whatever it
      - 438 s
      - all modules 26 of 30 (two more proved equivalent), and control logic 19 of 20 (two more proved equivalent)
 
-On the RTL of commit b859c70 with the bench of commit faaa7ba the same checks (``-j 4``, run r21 of the runs record) pass: all 12 bench runs, throughput 0.708 (152,880 flits in 36,000 cycles), single-flit 0.650, latency 5 cycles, ordering events in the workload 0, lines 99.8% and branches 98.9%, and mutants 27 of 30 and 20 of 20 in control logic. The survivors are 8, 13 and 26, the faults drawn as 8, 13 and 28 on commit f4086df (table below).
+On the RTL of commit 6383110 with the bench of commit faaa7ba the same checks (``-j 4``) pass: all 12 bench runs, throughput 0.708 (152,989 flits in 36,000 cycles), single-flit 0.647, latency 5 cycles, ordering events in the workload 0, lines 99.8% and branches 98.9%, and mutants 27 of 30 and 20 of 20 in control logic. The survivors are 8, 13 and 27, the faults drawn as 8, 13 and 28 on commit f4086df (table below). The RTL of commit b859c70, the first with the mended allocation, gave the same figures but single-flit 0.650 and survivor 26 for 27.
 
 The runs take about 7 seconds of simulation together, about 3 of them in ``flow_order`` (73,700 cycles and 19,200 packets). Lines and branches left by coverage are the saturation of ``ordering_events`` at 65,535 and of an interval's cycle count, and the bypass of the reset synchronizer by ``test_mode``.
 
@@ -322,7 +322,7 @@ On the RTL of commit 28bc3e4, from before commit 43d2fb9, ``status_held`` fails 
 
 ``status_lost_to_head`` takes 21,900 cycles alone (about 1 s of simulation) and brings ``status_untracked`` from 4,050 to 25,800 cycles, within its watchdog. Heads alone reach the host port 5 cycles after their transfer and responses 7 cycles after their request, so both are due at one edge when the head is sent 2 cycles after the read. On the RTL of commit 43d2fb9 it passes, alone and in the run ``config,status_untracked``. That offset brings both to one edge in 40 of the 520 passes, one for each read and input, and the head wins each of them. The response leaves behind the head in 120 passes (offsets 0 to 2), at most 2 cycles after the head's last flit. On the RTL of commit 28bc3e4 the test fails at its first pass, a read of two flits on host VC 0 whose response loses VC 3 of the host output to the head of link 0 at one edge and never leaves (``no response 200 cycles after the head's last flit left host vc3``).
 
-``release_register_turns``, ``output_vc_turns``, ``pin_ends_on_busy_input`` and ``room_on_busy_input`` take 1,608, 2,012, 2,142 and 2,272 cycles, under half a second of simulation each. All four fail on the RTL of commit 43d2fb9, and so do the three runs that they joined, and all four pass on the RTL of commit b859c70, which mends VC allocation and the flow views (DR-30 to DR-33). In ``release_register_turns`` link 1 VC 3 carries 276 heads of link 0 VC 0, 275 of VC 1 and none of VC 2 in 1,100 cycles, with longest waits of 4, 4 and 1,100 cycles (``link0 vc2 had 0 of the 551 heads granted the error-release register in 1100 cycles and went 1100 cycles without one, expected a turn within 20 cycles``). In ``output_vc_turns`` link 0 VC 1 gets no head onto link 1 VC 0 for 517 cycles, until its head leaves on link 1 VC 3 at ``PIN_WAIT``. Its flow is then pinned to link 1 VC 1, where link 0 VC 2 waits 469 cycles to the end of the traffic. The test prints 447, 244 and 262 heads of VCs 0, 1 and 2 in 1,450 cycles, one head on VC 3 and ``ordering_events`` going from 0 to 1 (``1 heads of link0 vc0 to vc2 left on link1/vc3 and ordering_events went from 0 to 1``, and ``link0 vc1 went 517 cycles without a head leaving on link1``). With link 0 idle, the waiting head of ``pin_ends_on_busy_input`` leaves on link 3 VC 0 8 cycles after the last release. With link 0 busy it leaves on mem VC 3 1,378 cycles after it, at ``PIN_WAIT``, while link 0 takes a flit in 67% of the cycles, because a single-flit packet holds its input VC for three cycles (``with link0 busy, packet 1954 (flow 110, dest 16, 1 flits, from link0/vc1) left on mem/vc3 1378 cycles after the last release of its flow was driven``). With link 1 idle, the 64th head of ``room_on_busy_input`` leaves on its pin, link 2 VC 0, 4 cycles after the send. With link 1 taking a flit in every cycle it leaves on link 2 VC 3 1,397 cycles after the send, at ``PIN_WAIT`` (``with link1 busy, the 64th head of flow 30 left on link2/vc3 1397 cycles after the release sent upstream, expected its pin link2/vc0 within 30 cycles``). On the RTL of commit b859c70 the longest waits of ``release_register_turns`` are 6, 6 and 6 cycles (183, 184 and 184 heads in 1,100 cycles), those of ``output_vc_turns`` 7, 7 and 5 cycles (356, 356 and 366 heads in 1,450 cycles) with no head on link 1 VC 3, the waiting head of ``pin_ends_on_busy_input`` leaves on link 3 VC 0 8 cycles after the last release with link 0 idle and 11 cycles after it with link 0 taking a flit in every cycle, and the 64th head of ``room_on_busy_input`` leaves on link 2 VC 0 4 and 5 cycles after the send.
+``release_register_turns``, ``output_vc_turns``, ``pin_ends_on_busy_input`` and ``room_on_busy_input`` take 1,608, 2,012, 2,142 and 2,272 cycles, under half a second of simulation each. All four fail on the RTL of commit 43d2fb9, and so do the three runs that they joined, and all four pass on the RTL of commits b859c70, which mends VC allocation and the flow views (DR-30 to DR-33), and 6383110, which takes the mended logic off the grant's critical path. In ``release_register_turns`` link 1 VC 3 carries 276 heads of link 0 VC 0, 275 of VC 1 and none of VC 2 in 1,100 cycles, with longest waits of 4, 4 and 1,100 cycles (``link0 vc2 had 0 of the 551 heads granted the error-release register in 1100 cycles and went 1100 cycles without one, expected a turn within 20 cycles``). In ``output_vc_turns`` link 0 VC 1 gets no head onto link 1 VC 0 for 517 cycles, until its head leaves on link 1 VC 3 at ``PIN_WAIT``. Its flow is then pinned to link 1 VC 1, where link 0 VC 2 waits 469 cycles to the end of the traffic. The test prints 447, 244 and 262 heads of VCs 0, 1 and 2 in 1,450 cycles, one head on VC 3 and ``ordering_events`` going from 0 to 1 (``1 heads of link0 vc0 to vc2 left on link1/vc3 and ordering_events went from 0 to 1``, and ``link0 vc1 went 517 cycles without a head leaving on link1``). With link 0 idle, the waiting head of ``pin_ends_on_busy_input`` leaves on link 3 VC 0 8 cycles after the last release. With link 0 busy it leaves on mem VC 3 1,378 cycles after it, at ``PIN_WAIT``, while link 0 takes a flit in 67% of the cycles, because a single-flit packet holds its input VC for three cycles (``with link0 busy, packet 1954 (flow 110, dest 16, 1 flits, from link0/vc1) left on mem/vc3 1378 cycles after the last release of its flow was driven``). With link 1 idle, the 64th head of ``room_on_busy_input`` leaves on its pin, link 2 VC 0, 4 cycles after the send. With link 1 taking a flit in every cycle it leaves on link 2 VC 3 1,397 cycles after the send, at ``PIN_WAIT`` (``with link1 busy, the 64th head of flow 30 left on link2/vc3 1397 cycles after the release sent upstream, expected its pin link2/vc0 within 30 cycles``). On the RTL of commit 6383110 the longest waits of ``release_register_turns`` are 6, 6 and 6 cycles (183, 184 and 184 heads in 1,100 cycles), those of ``output_vc_turns`` 7, 6 and 5 cycles (251, 251 and 448 heads in 1,450 cycles) with no head on link 1 VC 3, the waiting head of ``pin_ends_on_busy_input`` leaves on link 3 VC 0 8 cycles after the last release with link 0 idle and 11 cycles after it with link 0 taking a flit in every cycle, and the 64th head of ``room_on_busy_input`` leaves on link 2 VC 0 4 and 5 cycles after the send.
 
 The same bench passes all twelve runs on the first RTL of the change (commit 84e802b, workload 0.711, single-flit 0.649, latency 5) and on that of commit 646fb82 (0.707, 0.640, 5). The bench of commit aade83e found two faults in a working copy of the change before it was committed: a configuration packet on host VC 3 (the enable write of ``config`` and the status read on VC 3) was released on ``host_rx_release``, and a pinned head whose entry had been made invalid left on the host port on VC 3 instead of its pin. Neither is in commit 84e802b. On the RTL of commit 21a499e, from before the change, ``workload`` gives 0.711 and ``single_flit`` 0.649, and the other runs fail where the rules changed.
 
