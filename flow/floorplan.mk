@@ -1,10 +1,10 @@
 # floorplan
-# the outline is frozen at RTL freeze: floorplan.py sized it on the synthesized
-# netlist of commit 43d2fb9 (15,961 um2 of cells with the flops counted as scan
-# flops, 3,371 um2 of macros, at 46% utilization and 1.4 to 1), and its figures
-# are written here; without CORE_AREA the generator sizes the core again
-export CORE_AREA             = 2.160 2.160 244.836 175.500
-export DIE_AREA              = 0 0 246.996 177.660
+# the outline is frozen: floorplan.py sized it on the synthesized netlist of
+# commit 6383110 (17,037 um2 of cells with the flops counted as scan flops,
+# 3,371 um2 of macros, at 46% utilization and 1.4 to 1), and its figures are
+# written here; without CORE_AREA the generator sizes the core again
+export CORE_AREA             = 2.160 2.160 251.640 180.360
+export DIE_AREA              = 0 0 253.800 182.520
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/pre_floorplan.tcl
 export FLOORPLAN_UTILIZATION = 0.46
 export FLOORPLAN_ASPECT      = 1.4
