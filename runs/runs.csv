@@ -50,3 +50,6 @@ r19_routed_base,43d2fb9 (clean build; 4 threads to the clock tree and 8 after; f
 r19_routed_base,43d2fb9 (clean build; flow f5a5182),6_final (sign-off; slow corner setup and fast corner hold; extracted parasitics),-83.6,-15390,3.6,0,0 routing; 338 DRC markers (M6.W.2),242.7x173.3,121668
 r20_frozen_outline,deced9b (synthesis and floorplan; 4 threads),2_floorplan (DEF equal to r19's),,,,,,242.7x173.3,121680
 r19c_route_repair,43d2fb9 (r19's routed database; flow/route_repair.tcl of commit 5cd55dd),route repair before its detailed route (slow corner; extraction with placement estimates on the changed nets),5.0,0,10.0,,,242.7x173.3,121668
+r21_mended_allocation,b859c70 (clean build; 10 threads; flow ffc6ff0),3_place (slow corner; placement parasitics; before timing repair),-204.9,-70328,-9.5,,,242.7x173.3,126278
+r22_grant_path,6383110 (clean build; 10 threads; r19's outline at 51% utilization),3_place (slow corner; placement parasitics; before timing repair),-266.2,-111125,-5.4,,,242.7x173.3,130760
+r23_outline_sized,6383110 (clean build; 12 threads; outline of 6383110),3_place (slow corner; placement parasitics; before timing repair),-246.1,-129801,,,,249.5x178.2,130760
