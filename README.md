@@ -5,48 +5,43 @@ Wenchi-RTR is the adaptive pass-through router of a memory-fabric expander. The 
 
 ![routed block](runs/wenchi_rtr_route.png)
 
-The routed block of run r19 (RTL 43d2fb9): the register-file macros in blue, the link pairs two deep at the west and east edges and the host and memory pairs upright on the south edge, and the M7 tracks reserved for the crossing bus outlined in red. `runs/wenchi_rtr_place.png` is r19's placement.
+The routed block of run r19 (RTL 43d2fb9, the RTL before the present one): the register-file macros in blue, the link pairs two deep at the west and east edges and the host and memory pairs upright on the south edge, and the M7 tracks reserved for the crossing bus outlined in red. `runs/wenchi_rtr_place.png` is r19's placement.
 
-**The block is not signed off.** The RTL of 43d2fb9 (frozen at f4086df, changed once for a failing test) was taken from an empty folder through every stage to GDS in run r19, and the sign-off command ran on its final database in six parts. Detailed routing converged to no violation in 13 iterations (2 hours 46 minutes at 12 threads, 43.4 GB at its peak). Sign-off's routing, LVS, clocks, hold, equivalence to the RTL, gate-level simulation, IR drop, power, crossings, size and the constraint checks pass. Three checks miss:
+**The block is not signed off, and the present RTL has not been routed.** The RTL of commit 6383110 mends two faults of 43d2fb9 that the bench shows at the ports: a head could be passed over for ever for its input's error-release register or for an output VC that other VCs of its input kept winning, and a waiting head kept a stale view of its flow's pin and count while its input took a flit in every cycle (design review DR-30 to DR-33, DR-23). Four tests cover the faults. They fail on 43d2fb9 and pass on 6383110, and all 12 bench runs, coverage and the mutant check pass (doc/verification.rst). The mend costs timing and cells. Placement read -204.9 ps on its first form (run r21, commit b859c70) and -266.2 ps on the present one in r19's outline (r22), before any timing repair, against -53.0 ps for 43d2fb9, and the sign-off size check counts 118,330 cells against 109,983. The outline was sized again for the larger netlist (core 249.5 by 178.2 um), and run r23 places it. r23 ran through placement only, at -246.1 ps (TNS -129.8 ns) with placement parasitics before any timing repair, so the present RTL has no clock tree, route or sign-off figure yet. The record is `runs/r21_mended_allocation.rst`.
 
-- setup at the slow corner in the functional mode: -83.6 ps, 728 of 30,464 endpoints (global routing had read +0.6 ps);
-- slew: 311 pins over 320 ps at the slow corner, on drivers that the detailed routes load more than the global routes did;
-- DRC: 338 markers of M6.W.2 on the power grid's M5 to M8 via stacks, whose M6 pads are 1.6 um tall.
+Run r19 took the RTL of 43d2fb9 from an empty folder to GDS, and the sign-off command ran on its final database in six parts with `--only`. Routing, LVS, clocks, hold, equivalence, gate-level simulation, IR drop, power, crossings, size and the constraint checks passed, and three checks missed: setup at the slow corner (-83.6 ps, 728 of 30,464 endpoints), slew (311 pins over 320 ps at the slow corner) and DRC (338 markers of M6.W.2 on the power grid's M5 to M8 via stacks). The flow now carries a fix for each, and none has run to a final database: the repair after global routing keeps margins for the detailed routes (setup 50 ps, slew 30%, capacitance 20%), the final stage swaps threshold flavours on the routed wires before the fill cells (`flow/route_repair.tcl` with `flow/swap_repair.tcl`), which moves no cell and routes no net again, and the power grid's via stacks take at most four rows of cuts (0.396 um M6 pads in trial r20's floorplan). The record is `runs/r19_routed_base.rst`.
 
-The first two need a repair on the routed database. Its trial on r19's routed database (r19c, scripts at commit 5cd55dd) took setup to +5.0 ps and hold to +10.0 ps with placement estimates on the 1,322 nets it changed. Its detailed route then stopped on DRT-1231, because the retry for a pin without an access point never matched the error. The stage is not in the flow, and no routed figure of it exists. For the third, the power grid's stacks now take at most four rows of cuts, which keeps their M6 pads at 0.396 um in a floorplan built with it (trial r20); the flow has not yet run from that floorplan to a final database. The project's clock-tree check misses by 0.7 ps on two register-file clock pins. The whole record is `runs/r19_routed_base.rst`.
+The earlier RTL of 21a499e could not be closed at 203,233 cells: the size check failed it at 184,580 against 150,000, and detailed routing needed up to two hours an iteration (runs r10d, r10f, r12). The flow-ordering table was therefore changed (the plan, chapter "Flow-ordering table and releases", design review DR-24 to DR-29). The table below gives each target of the specification against what has been measured, with the run and commit behind each figure. Run records are in `runs/` (r01 to r23), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
 
-The earlier RTL of 21a499e could not be closed at 203,233 cells: the size check failed it at 184,580 against 150,000, and detailed routing needed up to two hours an iteration (runs r10d, r10f, r12). The flow-ordering table was therefore changed (the plan, chapter "Flow-ordering table and releases", design review DR-24 to DR-29), and the RTL frozen again at f4086df. The table gives each target of the specification against what has been measured, with the run and commit behind each figure. Run records are in `runs/` (r01 to r19), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
+What is closed: the interface and plan, the protocol models (18 runs of `make model`, commit 2ed20cd), the reference model (92 tests), all 12 bench runs with the throughput and latency targets (0.708, single-flit 0.647, 5 cycles), coverage (lines 99.8%, branches 98.9%) and the mutant check (27 of 30, 20 of 20 in control logic) on the RTL of 6383110 with the bench of faaa7ba, the four-state check, and the constraints of both modes. A dry run of `.ci/run` with an empty HOME on commit 80e9cd0 passed these and the flow through global placement with the floorplan check (48.3% of the core in the new outline), its bad case and the early sign-off.
 
-What is closed: the interface and plan, the protocol models (18 runs of `make model`, commit 2ed20cd) and the reference model (92 tests, commit a84fbbb), all 12 bench runs with the throughput and latency targets (0.711, single-flit 0.649, 5 cycles), coverage (lines 99.81%, branches 98.84%) and the mutant check (27 of 30, 20 of 20 in control logic) on the RTL of 43d2fb9 with the bench of c320732, the four-state check and the reference model's tests (in the dry run of `.ci/run` on 0c2b286), the constraints of both modes, the floorplan with its checks, and on r19's final database the sign-off checks named above, the M7 reservation, the abstract, the cell mix and the scan chains.
-
-The 800 MHz revision and the hand-off are scripted: `signoff/wenchi_rtr_eco.toml` with its own 1.25 ns constraints (`constraints/func_eco.sdc`) and a `[frozen]` table, the ECO rounds in `eco/` run by `make eco` on a copy of the base's final database, `tests/eco_changes.py` for the 3% change limit and the SLVT share with its bad cases, and `make handoff` and `make handoff-eco` for GDS, LEF abstract, Liberty at three corners, netlist, SPEF and SDC. They have not run on this design. The repair on the routed base met two faults that round 1 shares (RSZ-3006 on a held register, GRT-0703 after a first repair), so round 1 needs the same changes before it runs.
+The 800 MHz revision and the hand-off are scripted: `signoff/wenchi_rtr_eco.toml` with its own 1.25 ns constraints (`constraints/func_eco.sdc`) and a `[frozen]` table, the ECO round in `eco/round1.tcl` run by `make eco` on a copy of the base's final database, `tests/eco_changes.py` for the 3% change limit and the SLVT share with its bad cases, and `make handoff` and `make handoff-eco` for GDS, LEF abstract, Liberty at three corners, netlist, SPEF and SDC. Round 1 swaps threshold flavours within the SLVT cap on new extractions, so that no cell moves and no wire is routed again. None of this has run on this design, and its passes ran only on a routed copy of the platform's gcd block.
 
 What is open:
 
-- Setup at 770 MHz and slew on the routed database: the repair stage of trial r19c with its DRT-1231 retry fixed, back in the flow, then a whole sign-off run.
-- DRC: the power grid's M6 pads (M6.W.2), changed in the floorplan settings and not yet built to a final database and checked by the deck.
-- Two register-file clock pins 0.7 ps outside the 30 ps window (`tests/clock_tree.sh`).
-- Size: 109,983 cells against the planned 100,000 (passes the check's 150,000), and the flow-ordering table above its budget of 25,000 generic cells (the plan, "Cells by unit").
-- The 800 MHz ECO rounds, their figures and the hand-off views, and the release.
-- CI time: 25 minutes in a dry run of `.ci/run` with an empty HOME on commit 0c2b286 (26 on 5cd55dd), against the aim of 20.
-- A whole sign-off run: r19 was checked in six parts with `--only`, so there is no verdict of one run and `runs/signoff.csv` still holds r10f's figures.
+- A routed database of the present RTL, with setup at 770 MHz, slew and the power grid's DRC on it, then a whole sign-off run with `--record` (`runs/signoff.csv` still holds r10f's figures).
+- Setup of the present RTL: the mended allocation lengthened the grant's path (see r21 to r23).
+- Two register-file clock pins 0.7 ps outside the 30 ps window (`tests/clock_tree.sh`, r19).
+- Size: 118,330 cells against the planned 100,000 (passes the check's 150,000), and the flow-ordering table above its budget of 25,000 generic cells (the plan, "Cells by unit").
+- The 800 MHz ECO round, its figures, the hand-off views and the release.
+- CI time: the dry run of `.ci/run` on 80e9cd0 passed in 78 minutes while a placement ran beside it for its first half, and the mutant check alone took 16 minutes, against the aim of 20 for the whole (25 minutes on 0c2b286 before the RTL grew).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | -83.6 ps on the final database (728 of 30,464 endpoints, 15.39 ns missed in all), sign-off slack check; +0.6 ps at global route with its parasitics; +132 ps at TT and +219 ps at FF; an estimate where a path meets a register file | r19, 43d2fb9 (flow f5a5182) |
-| setup at SS, 800 MHz (ECO revision) | slack at least 0 | not measured: the ECO rounds have not run on the routed base | none yet |
-| hold at SS and FF, both revisions | slack at least 0 | base: +16.6 ps at SS, +3.6 ps at FF, +12.7 ps at TT, in both modes (sign-off slack check); 800 MHz: not measured | r19, 43d2fb9 (flow f5a5182) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | present RTL: not routed; -246.1 ps at placement with placement parasitics, before any timing repair. RTL 43d2fb9: -83.6 ps on the final database (728 of 30,464 endpoints, 15.39 ns missed in all), sign-off slack check; +0.6 ps at global route with its parasitics; an estimate where a path meets a register file | r23, 6383110; r19, 43d2fb9 (flow f5a5182) |
+| setup at SS, 800 MHz (ECO revision) | slack at least 0 | not measured: the ECO round has not run on this design | none yet |
+| hold at SS and FF, both revisions | slack at least 0 | present RTL: not routed. RTL 43d2fb9: +16.6 ps at SS, +3.6 ps at FF, +12.7 ps at TT, in both modes (sign-off slack check); 800 MHz: not measured | r19, 43d2fb9 (flow f5a5182) |
 | setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc` and `constraints/func_eco.sdc`; the sign-off sdc check passes (21 of 21 items) | early sign-off, r13a, 646fb82 |
 | link port budgets | 45% of the period (584 ps; 562 ps at 800 MHz) | constrained as specified (sign-off sdc check passes at both periods) | early sign-off, r13a, 646fb82; the ECO configuration on r14's placement |
 | local port budgets | 40% of the period (520 ps; 500 ps at 800 MHz) | constrained as specified (sign-off sdc check passes at both periods) | early sign-off, r13a, 646fb82; the ECO configuration on r14's placement |
-| starting utilization | 46% | 46% by the floorplan generator (core 242.7 by 173.3 um), frozen in flow/floorplan.mk | r18, f4086df; r19, 43d2fb9; r20 |
-| SLVT share | at most 35% of cells | 13.3% on the final database (`make cells`) | r19, 43d2fb9 |
-| global route overflow | none | none after 30 congestion iterations in 28 minutes at a layer adjustment of 0.22, before the repair after global routing; detailed routing ended with no violation | r19, 43d2fb9 (flow f5a5182) |
-| static IR drop | at most 3% per rail, 3 mW per macro | 1.63% on VDD and 1.34% on VSS at 133.1 mW on the workload run (sign-off ir and power checks; estimates, since the register files' model is typical only) | r19, 43d2fb9 |
-| pass-through latency, link to link | at most 8 cycles | 5 cycles | bench `+test=latency`, RTL 43d2fb9 |
-| uniform random throughput | at least 0.70 flits per port per cycle | 0.711 (single-flit packets alone: 0.649) | bench `+test=workload`, RTL 43d2fb9 |
-| placed cells | about 50,000 (estimate) | 133,701 cells on the final database with fill, decap and taps aside (121,668 after synthesis; 109,983 counted by the sign-off size check), at `DEST_ENTRIES` = 32 | r19, 43d2fb9 |
-| ECO changes | at most 3% of instances | not measured: the ECO rounds have not run on the routed base | none yet |
+| starting utilization | 46% | 46% by the floorplan generator (core 249.5 by 178.2 um), frozen in flow/floorplan.mk; r23's netlist fills 48.3% of the core at global placement | r23, 6383110 |
+| SLVT share | at most 35% of cells | RTL 43d2fb9: 13.3% on the final database (`make cells`); present RTL: not routed | r19, 43d2fb9 |
+| global route overflow | none | present RTL: not yet routed. RTL 43d2fb9: none after 30 congestion iterations in 28 minutes at a layer adjustment of 0.22, before the repair after global routing; detailed routing ended with no violation | r19, 43d2fb9 (flow f5a5182) |
+| static IR drop | at most 3% per rail, 3 mW per macro | RTL 43d2fb9: 1.63% on VDD and 1.34% on VSS at 133.1 mW on the workload run (sign-off ir and power checks; estimates, since the register files' model is typical only) | r19, 43d2fb9 |
+| pass-through latency, link to link | at most 8 cycles | 5 cycles | bench `+test=latency`, RTL 6383110 |
+| uniform random throughput | at least 0.70 flits per port per cycle | 0.708 (single-flit packets alone: 0.647) | bench `+test=workload`, RTL 6383110 |
+| placed cells | about 50,000 (estimate) | 130,760 after synthesis and 118,330 counted by the sign-off size check, at `DEST_ENTRIES` = 32; not yet placed to a final database. RTL 43d2fb9: 133,701 on the final database with fill, decap and taps aside | r23, 6383110; r19, 43d2fb9 |
+| ECO changes | at most 3% of instances | not measured: the ECO round has not run on this design | none yet |
 
 Open items are listed in `signoff/pending`, each with its figure and the run behind it.
 
@@ -66,12 +61,13 @@ Use
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: sign-off's function checks on the RTL (lock, design, bench, coverage and mutants), the reference model's tests, the four-state check, and the flow through global placement with the floorplan check, its bad case and the early sign-off, 25 minutes in a dry run on commit 0c2b286 (CI runs this through `.ci/run`) |
+| `make test` | the landing checks: sign-off's function checks on the RTL (lock, design, bench, coverage and mutants), the reference model's tests, the four-state check, and the flow through global placement with the floorplan check, its bad case and the early sign-off, 78 minutes in a dry run on commit 80e9cd0 with a placement running beside it (CI runs this through `.ci/run`) |
 | `make signoff` | the level from the RTL to GDS and its abstract, the whole sign-off run in both modes at every corner with `--record`, which writes the figures of `runs/signoff.csv` (generated, last by run r10f), the project's own checks on the final database (clock tree, cell mix, M7 reservation, abstract, scan shift) and the hand-off views, then the 800 MHz revision (`make signoff-eco`). Detailed routing runs to convergence at 12 threads; in r19 it took 2 hours 46 minutes and 43.4 GB at its peak |
 | `make signoff-eco` | the ECO rounds on the routed base (`make eco`), the sign-off run of `signoff/wenchi_rtr_eco.toml`, the change count with its bad cases (`make eco-count eco-count-bad`) and the ECO's hand-off views |
 | `make handoff` | GDS, LEF abstract (checked), Liberty of each mode at slow, typical and fast, netlist, SPEF and SDC of a revision's final database, into `build/handoff/base/` (`make handoff-eco` for the 800 MHz revision) |
 | `make flow-checks` | the floorplan check, its bad case and the early sign-off on the placed database |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
+| `make place-report` | placed timing at both corners, the worst paths and the failing paths by unit. It builds the placement first when it is missing, so it must not run beside a flow in the same build folder |
 | `make grt-report` | functional timing of the globally routed database at the slow and fast corners, from `constraints/func.sdc` with global-route parasitics |
 | `make model` | the two Murphi models of the flow-ordering and release protocol |
 | `make unit-cells` | the cells of each unit from one hierarchical synthesis with the flow's settings |
