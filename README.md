@@ -13,7 +13,7 @@ Run r19 took the RTL of 43d2fb9 from an empty folder to GDS, and the sign-off co
 
 The earlier RTL of 21a499e could not be closed at 203,233 cells: the size check failed it at 184,580 against 150,000, and detailed routing needed up to two hours an iteration (runs r10d, r10f, r12). The flow-ordering table was therefore changed (the plan, chapter "Flow-ordering table and releases", design review DR-24 to DR-29). The table below gives each target of the specification against what has been measured, with the run and commit behind each figure. Run records are in `runs/` (r01 to r23), the bench's results in `doc/verification.rst` and the design review in `doc/design_review.rst`.
 
-What is closed: the interface and plan, the protocol models (18 runs of `make model`, commit 2ed20cd), the reference model (92 tests), all 12 bench runs with the throughput and latency targets (0.708, single-flit 0.647, 5 cycles), coverage (lines 99.8%, branches 98.9%) and the mutant check (27 of 30, 20 of 20 in control logic) on the RTL of 6383110 with the bench of faaa7ba, the four-state check, and the constraints of both modes. A dry run of `.ci/run` with an empty HOME on commit 80e9cd0 passed these and the flow through global placement with the floorplan check (48.3% of the core in the new outline), its bad case and the early sign-off.
+What is closed: the interface and plan, the protocol models (18 runs of `make model`, commit 2ed20cd), the reference model (92 tests, in the dry run of `.ci/run` on 80e9cd0), all 12 bench runs with the throughput and latency targets (0.708, single-flit 0.647, 5 cycles), coverage (lines 99.8%, branches 98.9%) and the mutant check (27 of 30, 20 of 20 in control logic) on the RTL of 6383110 with the bench of faaa7ba (sign-off function checks at `-j 4`, and again in the dry run of `.ci/run` on 80e9cd0), the four-state check and its bad case (same dry run), and the constraints of both modes. That dry run, with an empty HOME, also passed the flow through global placement with the floorplan check (48.3% of the core in the new outline), its bad case and the early sign-off (placement 2 of 2, exceptions 3 of 3, constrained 19 of 19, sdc 21 of 21 items).
 
 The 800 MHz revision and the hand-off are scripted: `signoff/wenchi_rtr_eco.toml` with its own 1.25 ns constraints (`constraints/func_eco.sdc`) and a `[frozen]` table, the ECO round in `eco/round1.tcl` run by `make eco` on a copy of the base's final database, `tests/eco_changes.py` for the 3% change limit and the SLVT share with its bad cases, and `make handoff` and `make handoff-eco` for GDS, LEF abstract, Liberty at three corners, netlist, SPEF and SDC. Round 1 swaps threshold flavours within the SLVT cap on new extractions, so that no cell moves and no wire is routed again. None of this has run on this design, and its passes ran only on a routed copy of the platform's gcd block.
 
@@ -24,6 +24,8 @@ What is open:
 - Two register-file clock pins 0.7 ps outside the 30 ps window (`tests/clock_tree.sh`, r19).
 - Size: 118,330 cells against the planned 100,000 (passes the check's 150,000), and the flow-ordering table above its budget of 25,000 generic cells (the plan, "Cells by unit").
 - The 800 MHz ECO round, its figures, the hand-off views and the release.
+- The pending rows for slew use the item form `slew/MODE/CORNER`, which the command's help does not name for the electrical check; if the form is wrong they match nothing, and the run fails rather than waiving the items.
+- The figure of the chapter Interface for a time-out at an empty VC queue (`PIN_WAIT` + 6 cycles) was read from the RTL of 43d2fb9 and no test measures it.
 - CI time: the dry run of `.ci/run` on 80e9cd0 passed in 78 minutes while a placement ran beside it for its first half, and the mutant check alone took 16 minutes, against the aim of 20 for the whole (25 minutes on 0c2b286 before the RTL grew).
 
 | target | specification | measured | run, commit |
@@ -31,9 +33,9 @@ What is open:
 | setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | present RTL: not routed; -246.1 ps at placement with placement parasitics, before any timing repair. RTL 43d2fb9: -83.6 ps on the final database (728 of 30,464 endpoints, 15.39 ns missed in all), sign-off slack check; +0.6 ps at global route with its parasitics; an estimate where a path meets a register file | r23, 6383110; r19, 43d2fb9 (flow f5a5182) |
 | setup at SS, 800 MHz (ECO revision) | slack at least 0 | not measured: the ECO round has not run on this design | none yet |
 | hold at SS and FF, both revisions | slack at least 0 | present RTL: not routed. RTL 43d2fb9: +16.6 ps at SS, +3.6 ps at FF, +12.7 ps at TT, in both modes (sign-off slack check); 800 MHz: not measured | r19, 43d2fb9 (flow f5a5182) |
-| setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc` and `constraints/func_eco.sdc`; the sign-off sdc check passes (21 of 21 items) | early sign-off, r13a, 646fb82 |
-| link port budgets | 45% of the period (584 ps; 562 ps at 800 MHz) | constrained as specified (sign-off sdc check passes at both periods) | early sign-off, r13a, 646fb82; the ECO configuration on r14's placement |
-| local port budgets | 40% of the period (520 ps; 500 ps at 800 MHz) | constrained as specified (sign-off sdc check passes at both periods) | early sign-off, r13a, 646fb82; the ECO configuration on r14's placement |
+| setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc` and `constraints/func_eco.sdc`; the sign-off sdc check passes (21 of 21 items) | early sign-off in the dry run of `.ci/run` on 80e9cd0 (RTL 6383110); earlier r13a, 646fb82 |
+| link port budgets | 45% of the period (584 ps; 562 ps at 800 MHz) | constrained as specified (sign-off sdc check passes at both periods) | early sign-off in the dry run of `.ci/run` on 80e9cd0 at 770 MHz; the ECO configuration on r14's placement (646fb82's constraints) |
+| local port budgets | 40% of the period (520 ps; 500 ps at 800 MHz) | constrained as specified (sign-off sdc check passes at both periods) | early sign-off in the dry run of `.ci/run` on 80e9cd0 at 770 MHz; the ECO configuration on r14's placement (646fb82's constraints) |
 | starting utilization | 46% | 46% by the floorplan generator (core 249.5 by 178.2 um), frozen in flow/floorplan.mk; r23's netlist fills 48.3% of the core at global placement | r23, 6383110 |
 | SLVT share | at most 35% of cells | RTL 43d2fb9: 13.3% on the final database (`make cells`); present RTL: not routed | r19, 43d2fb9 |
 | global route overflow | none | present RTL: not yet routed. RTL 43d2fb9: none after 30 congestion iterations in 28 minutes at a layer adjustment of 0.22, before the repair after global routing; detailed routing ended with no violation | r19, 43d2fb9 (flow f5a5182) |
