@@ -6,8 +6,8 @@ repair (r23, ``runs/r21_mended_allocation.rst``). Its clock tree was built
 here for the first time. A rewrite of the route unit and the input port, the
 same function in a shorter form (commit 3c8db5d, r24), took the placement to
 -95.2 ps and the clock tree to -24.2 ps, and its repair after global routing
-was at -3.3 ps when the run was stopped. A second rewrite, of the flow table,
-placed worse and was reverted (r25). Nothing here is routed in detail.
+ended at +9.0 ps on global-route parasitics with no overflow. A second
+rewrite, of the flow table, placed worse and was reverted (r25).
 
 Clock tree of 6383110 (r23)
 ---------------------------
@@ -122,27 +122,56 @@ lines 99.5%, branches 98.3%, mutants 28 of 30 and 20 of 20 in control logic,
 with the survivors 8 and 13 of 6383110. Coverage was 99.8% and 98.9% on
 6383110, and the points left uncovered on the two RTLs were not compared.
 
-Global route of 3c8db5d (r24, unfinished)
-------------------------------------------
+Global route of 3c8db5d (r24)
+-----------------------------
 
-r24's clock-tree database went into the global-route stage at 8 threads with
-the flow of commit 8fada00. The first route took 14 minutes and ended with no
-overflow (1,711,862 um of wire, M2 at 51.1%, M7 at 10.5%). The repair of
+A first attempt at the stage, at 8 threads with the flow of commit 8fada00,
+was stopped in its setup repair at -3.3 ps after 120 iterations and wrote no
+database. The stage was then run again from r24's clock-tree database at 12
+threads with the same flow (8fada00; the global-route inputs are unchanged
+since), and ended after 2 hours 54 minutes (10,419 s, 7.5 GB at its peak).
+
+The first route took 14 minutes and ended with no overflow. The repair of
 slew and capacitance with their margins (30% and 20%) found 166 slew and 1
-capacitance violations and put in 266 buffers on 153 nets in 12 minutes.
-Setup repair, to the 50 ps margin, started from -37.9 ps with 1,663 endpoints
-inside the margin and gained slowly, at about 15 s an iteration on global-route
-parasitics::
+capacitance violations and put in 266 buffers on 153 nets. Setup repair, to
+the 50 ps margin, started from -37.9 ps with 1,663 endpoints inside the
+margin; the slack crossed zero between iterations 120 and 200 and held at
+about +10 ps from iteration 300 on, with the margin still unmet::
 
-   Iter | Resized | Inserted |   WNS    |  EnTNS   | Worst
-      0 |       0 |        0 |  -37.942 |  -1993.3 | u_in[5].error_flow[5]
-     40 |      32 |        9 |  -15.207 |   -748.3 | u_route[5].pointer[3]
-     80 |      65 |       21 |   -8.807 |   -271.2 | u_flow.g_view[14].g_tracked.granted_other
-    120 |      93 |       31 |   -3.270 |    -54.3 | u_flow.g_view[0].g_tracked.granted_other
+   Iter  | Resized | Inserted |   WNS    |  EnTNS   | Worst
+      0  |       0 |        0 |  -37.942 |  -1993.3 | u_in[5].error_flow[5]
+     40  |      32 |        9 |  -15.207 |   -748.3 | u_route[5].pointer[3]
+    120  |      93 |       31 |   -3.270 |    -54.3 | u_flow.g_view[0].g_tracked.granted_other
+    200  |     158 |       55 |   +4.443 |      0.0 | u_flow.unreleased[1][242]
+    400  |     275 |       91 |  +10.156 |      0.0 | u_flow.g_view[4].g_tracked.granted_other
+    800  |     515 |      150 |  +10.695 |      0.0 | u_flow.g_view[13].g_tracked.granted_other
+   final |    2675 |      150 |  +12.161 |      0.0 | u_flow.g_view[22].g_tracked.granted_other
 
-At this pace the bound of 400 iterations takes about 100 minutes, and the
-stage did not end before the run was stopped, so it wrote no database. The
-figures above are from its log.
+The wrapper in ``flow/pre_global_route.tcl`` passes ``-max_iterations 400``,
+yet the log counts past 800 iterations: the bound does not hold the logged
+count, as in r23 (612 against 500). The setup repair took most of the 2 hours
+10 minutes of the repair call (7,778 s with hold). Hold repair, in its call of
+its own, found 127 endpoints and put in 137 buffers, from -1.9 to +10.0 ps.
+Legalization moved cells by at most 7.9 um, the incremental route took 18 s,
+and the antenna check found no violation.
+
+The flow's report at the end of the stage, on global-route parasitics with
+the flow SDC, reads (setup at the slow corner, hold at the fast)::
+
+   worst slack max 8.99       (u_cong.room_bits[0][19] to
+                               u_flow.g_view[22].g_tracked.granted_other)
+   tns max 0.00
+   hold 9.65 ps               (u_in[3].arrival_flit[124] to u_in[3].u_ram.u_high,
+                               an estimate: the register file's model is typical only)
+   max slew violation count 0
+   design area 22,495 um2, 51% utilization; 147,610 cells placed
+   clk period_min 1289.71 ps (fmax 775.4 MHz)
+
+Detailed route of 3c8db5d (r24)
+-------------------------------
+
+The stage started at 12 threads with jemalloc, from r24's global-route
+database. Its first pass ended with 71,165 violations (r19: 73,747).
 
 What was not done
 -----------------
