@@ -167,6 +167,12 @@ the flow SDC, reads (setup at the slow corner, hold at the fast)::
    design area 22,495 um2, 51% utilization; 147,610 cells placed
    clk period_min 1289.71 ps (fmax 775.4 MHz)
 
+``make grt-report`` on the same database, with ``constraints/func.sdc`` and
+global-route parasitics, one corner a session, reads setup +9.0 ps and hold
++21.3 ps at the slow corner, setup +286.8 ps and hold +9.7 ps at the fast
+corner, no failing endpoint, and no slew or capacitance violator at either
+corner.
+
 Detailed route of 3c8db5d (r24)
 -------------------------------
 

@@ -32,7 +32,7 @@ What is open:
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | present RTL: no detailed route yet; +9.0 ps (TNS 0) on global-route parasitics after the repair after global routing; -24.2 ps (TNS -1.09 ns) after the clock tree and its repair, and -95.2 ps at placement before any timing repair, with placement parasitics. RTL 43d2fb9: -83.6 ps on the final database (728 of 30,464 endpoints, 15.39 ns missed in all), sign-off slack check; +0.6 ps at global route with its parasitics; an estimate where a path meets a register file | r24, 3c8db5d; r19, 43d2fb9 (flow f5a5182) |
 | setup at SS, 800 MHz (ECO revision) | slack at least 0 | not measured: the ECO round has not run on this design | none yet |
-| hold at SS and FF, both revisions | slack at least 0 | present RTL: no detailed route yet; +9.7 ps at the fast corner on global-route parasitics after the repair after global routing, an estimate at a register file's pins. RTL 43d2fb9: +16.6 ps at SS, +3.6 ps at FF, +12.7 ps at TT, in both modes (sign-off slack check); 800 MHz: not measured | r24, 3c8db5d; r19, 43d2fb9 (flow f5a5182) |
+| hold at SS and FF, both revisions | slack at least 0 | present RTL: no detailed route yet; +21.3 ps at SS and +9.7 ps at FF in the functional mode on global-route parasitics after the repair after global routing (`make grt-report`), an estimate at a register file's pins. RTL 43d2fb9: +16.6 ps at SS, +3.6 ps at FF, +12.7 ps at TT, in both modes (sign-off slack check); 800 MHz: not measured | r24, 3c8db5d; r19, 43d2fb9 (flow f5a5182) |
 | setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc` and `constraints/func_eco.sdc`; the sign-off sdc check passes (21 of 21 items) | early sign-off in the dry run of `.ci/run` on 80e9cd0 (RTL 6383110); earlier r13a, 646fb82 |
 | link port budgets | 45% of the period (584 ps; 562 ps at 800 MHz) | constrained as specified (sign-off sdc check passes at both periods) | early sign-off in the dry run of `.ci/run` on 80e9cd0 at 770 MHz; the ECO configuration on r14's placement (646fb82's constraints) |
 | local port budgets | 40% of the period (520 ps; 500 ps at 800 MHz) | constrained as specified (sign-off sdc check passes at both periods) | early sign-off in the dry run of `.ci/run` on 80e9cd0 at 770 MHz; the ECO configuration on r14's placement (646fb82's constraints) |
