@@ -6,7 +6,8 @@ repair (r23, ``runs/r21_mended_allocation.rst``). Its clock tree was built
 here for the first time. A rewrite of the route unit and the input port, the
 same function in a shorter form (commit 3c8db5d, r24), took the placement to
 -95.2 ps and the clock tree to -24.2 ps, and its repair after global routing
-ended at +9.0 ps on global-route parasitics with no overflow. A second
+ended at +9.0 ps on global-route parasitics with no overflow; its detailed
+route was stopped unfinished in its third pass. A second
 rewrite, of the flow table, placed worse and was reverted (r25).
 
 Clock tree of 6383110 (r23)
@@ -177,13 +178,25 @@ Detailed route of 3c8db5d (r24)
 -------------------------------
 
 The stage started at 12 threads with jemalloc, from r24's global-route
-database. Its first pass ended with 71,165 violations (r19: 73,747).
+database (148,013 nets against r19's 134,133), and the run was stopped in its
+third pass, unfinished, so it wrote no database. The
+passes went at about half r19's pace, at about 11.5 cores busy on average::
+
+   pass   violations at its end   time     r19
+   0      71,165                  42 min   73,747 in 26 min
+   1      16,446                  71 min   18,006 in 34 min
+   2      (stopped)
+
+The peak was 45.5 GB with jemalloc (r19: 43.4 GB). r19 needed 13 passes and
+2 hours 46 minutes in all, so at this pace the stage would need about five
+hours, more than one session leaves after the global route; the global-route
+database of r24 is kept for the next start.
 
 What was not done
 -----------------
 
-No run of 3c8db5d has reached the end of global routing or detailed routing,
-so none of the routed checks has run on it. An allocator with the head and
+No detailed route of 3c8db5d has finished, so neither the final stage with
+its threshold swaps nor any of the routed sign-off checks has run on it. An allocator with the head and
 VC rounds folded into one check per pair of heads was tried on the unit
 alone: it was 68 ps faster to the grant but three times the cells, and its
 proof of equivalence did not finish, so it was not taken.
