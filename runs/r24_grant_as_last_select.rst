@@ -189,8 +189,7 @@ passes went at about half r19's pace, at about 11.5 cores busy on average::
 
 The peak was 45.5 GB with jemalloc (r19: 43.4 GB). r19 needed 13 passes and
 2 hours 46 minutes in all, so at this pace the stage would need about five
-hours, more than one session leaves after the global route; the global-route
-database of r24 is kept for the next start.
+hours. Its input, r24's global-route database, is kept in the build folder.
 
 What was not done
 -----------------
