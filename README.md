@@ -7,7 +7,7 @@ Wenchi-RTR is the adaptive pass-through router of a memory-fabric expander. The 
 
 The routed block of run r19 (RTL 43d2fb9, the RTL before the present one): the register-file macros in blue, the link pairs two deep at the west and east edges and the host and memory pairs upright on the south edge, and the M7 tracks reserved for the crossing bus outlined in red. `runs/wenchi_rtr_place.png` is r19's placement.
 
-**The block is not signed off, and the present RTL has not been routed.** The RTL of commit 6383110 mends two faults of 43d2fb9 that the bench shows at the ports: a head could be passed over for ever for its input's error-release register or for an output VC that other VCs of its input kept winning, and a waiting head kept a stale view of its flow's pin and count while its input took a flit in every cycle (design review DR-30 to DR-33, DR-23). Four tests cover the faults. They fail on 43d2fb9 and pass on 6383110. The mend lengthened the grant's path: 6383110 placed at -246.1 ps before any timing repair (run r23), against -53.0 ps for 43d2fb9, and its clock tree's repair ended at -106.2 ps. The present RTL (commit 3c8db5d, whose RTL files 0995a0e restores after a reverted change) computes the same function in a shorter form: the route units and input ports work out each register's next value with and without the grant, and the grant selects between them. Each of the two modules was proved equivalent to the one before. The present RTL places at -95.2 ps (TNS -10.6 ns) before any timing repair and reads -24.2 ps (TNS -1.09 ns) with no hold violation after the clock tree and its repair (run r24, an estimate where a path meets a register file), and all 12 bench runs, coverage and the mutant check pass on it (doc/verification.rst). Its global route has no overflow, and after the repair that follows it the block reads +9.0 ps of setup at the slow corner and +9.7 ps of hold at the fast corner with no slew violation, on global-route parasitics (r24, the flow's report at the end of the stage). Its detailed route was stopped unfinished in its third pass (71,165 violations after the first pass and 16,446 after the second, at about half r19's pace), so it has no routed database or sign-off figure yet. The records are `runs/r21_mended_allocation.rst` and `runs/r24_grant_as_last_select.rst`.
+**The block is not signed off, and the present RTL has no finished detailed route.** The RTL of commit 6383110 mends two faults of 43d2fb9 that the bench shows at the ports: a head could be passed over for ever for its input's error-release register or for an output VC that other VCs of its input kept winning, and a waiting head kept a stale view of its flow's pin and count while its input took a flit in every cycle (design review DR-30 to DR-33, DR-23). Four tests cover the faults. They fail on 43d2fb9 and pass on 6383110. The mend lengthened the grant's path: 6383110 placed at -246.1 ps before any timing repair (run r23), against -53.0 ps for 43d2fb9, and its clock tree's repair ended at -106.2 ps. The present RTL (commit 3c8db5d, whose RTL files 0995a0e restores after a reverted change) computes the same function in a shorter form: the route units and input ports work out each register's next value with and without the grant, and the grant selects between them. Each of the two modules was proved equivalent to the one before. The present RTL places at -95.2 ps (TNS -10.6 ns) before any timing repair and reads -24.2 ps (TNS -1.09 ns) with no hold violation after the clock tree and its repair (run r24, an estimate where a path meets a register file), and all 12 bench runs, coverage and the mutant check pass on it (doc/verification.rst). Its global route has no overflow, and after the repair that follows it the block reads +9.0 ps of setup at the slow corner and +9.7 ps of hold at the fast corner with no slew violation, on global-route parasitics (r24 with the flow of 8fada00, the flow's report at the end of the stage; `make grt-report` gives the same setup and +21.3 ps of hold at the slow corner). Its detailed route was stopped unfinished in its third pass (71,165 violations after the first pass and 16,446 after the second, at about half r19's pace), so it has no routed database or sign-off figure yet. The records are `runs/r21_mended_allocation.rst` and `runs/r24_grant_as_last_select.rst`.
 
 Run r19 took the RTL of 43d2fb9 from an empty folder to GDS, and the sign-off command ran on its final database in six parts with `--only`. Routing, LVS, clocks, hold, equivalence, gate-level simulation, IR drop, power, crossings, size and the constraint checks passed, and three checks missed: setup at the slow corner (-83.6 ps, 728 of 30,464 endpoints), slew (311 pins over 320 ps at the slow corner) and DRC (338 markers of M6.W.2 on the power grid's M5 to M8 via stacks). The flow now carries a fix for each, and none has run to a final database: the repair after global routing keeps margins for the detailed routes (setup 50 ps, slew 30%, capacitance 20%), the final stage swaps threshold flavours on the routed wires before the fill cells (`flow/route_repair.tcl` with `flow/swap_repair.tcl`), which moves no cell and routes no net again, and the power grid's via stacks take at most four rows of cuts (0.396 um M6 pads in trial r20's floorplan). The record is `runs/r19_routed_base.rst`.
 
@@ -27,19 +27,19 @@ What is open:
 - The 800 MHz ECO round, its figures, the hand-off views and the release.
 - The pending rows for slew use the item form `slew/MODE/CORNER`, which the command's help does not name for the electrical check; if the form is wrong they match nothing, and the run fails rather than waiving the items.
 - The figure of the chapter Interface for a time-out at an empty VC queue (`PIN_WAIT` + 6 cycles) was read from the RTL of 43d2fb9 and no test measures it.
-- CI time: CI passed in 65 minutes on 860f203, and the dry run of `.ci/run` on 80e9cd0 passed in 78 minutes while a placement ran beside it for its first half, and the mutant check alone took 16 minutes, against the aim of 20 for the whole (25 minutes on 0c2b286 before the RTL grew).
+- CI time: CI passed in 60 minutes (3,573 s) on 2a5881b and in 65 minutes on 860f203, and the dry run of `.ci/run` on 80e9cd0 passed in 78 minutes while a placement ran beside it for its first half, and the mutant check alone took 16 minutes, against the aim of 20 for the whole (25 minutes on 0c2b286 before the RTL grew).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | present RTL: no detailed route yet; +9.0 ps (TNS 0) on global-route parasitics after the repair after global routing; -24.2 ps (TNS -1.09 ns) after the clock tree and its repair, and -95.2 ps at placement before any timing repair, with placement parasitics. RTL 43d2fb9: -83.6 ps on the final database (728 of 30,464 endpoints, 15.39 ns missed in all), sign-off slack check; +0.6 ps at global route with its parasitics; an estimate where a path meets a register file | r24, 3c8db5d; r19, 43d2fb9 (flow f5a5182) |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 770 MHz | slack at least 0 | present RTL: no detailed route yet; +9.0 ps (TNS 0) on global-route parasitics after the repair after global routing; -24.2 ps (TNS -1.09 ns) after the clock tree and its repair, and -95.2 ps at placement before any timing repair, with placement parasitics. RTL 43d2fb9: -83.6 ps on the final database (728 of 30,464 endpoints, 15.39 ns missed in all), sign-off slack check; +0.6 ps at global route with its parasitics; an estimate where a path meets a register file | r24, 3c8db5d (flow 8fada00 from the clock tree on); r19, 43d2fb9 (flow f5a5182) |
 | setup at SS, 800 MHz (ECO revision) | slack at least 0 | not measured: the ECO round has not run on this design | none yet |
-| hold at SS and FF, both revisions | slack at least 0 | present RTL: no detailed route yet; +21.3 ps at SS and +9.7 ps at FF in the functional mode on global-route parasitics after the repair after global routing (`make grt-report`), an estimate at a register file's pins. RTL 43d2fb9: +16.6 ps at SS, +3.6 ps at FF, +12.7 ps at TT, in both modes (sign-off slack check); 800 MHz: not measured | r24, 3c8db5d; r19, 43d2fb9 (flow f5a5182) |
+| hold at SS and FF, both revisions | slack at least 0 | present RTL: no detailed route yet; +21.3 ps at SS and +9.7 ps at FF in the functional mode on global-route parasitics after the repair after global routing (`make grt-report`), an estimate at a register file's pins. RTL 43d2fb9: +16.6 ps at SS, +3.6 ps at FF, +12.7 ps at TT, in both modes (sign-off slack check); 800 MHz: not measured | r24, 3c8db5d (flow 8fada00 from the clock tree on); r19, 43d2fb9 (flow f5a5182) |
 | setup uncertainty, hold uncertainty | 39 ps, 8 ps | as constrained in `constraints/func.sdc` and `constraints/func_eco.sdc`; the sign-off sdc check passes (21 of 21 items) | early sign-off in the dry run of `.ci/run` on 80e9cd0 (RTL 6383110); earlier r13a, 646fb82 |
 | link port budgets | 45% of the period (584 ps; 562 ps at 800 MHz) | constrained as specified (sign-off sdc check passes at both periods) | early sign-off in the dry run of `.ci/run` on 80e9cd0 at 770 MHz; the ECO configuration on r14's placement (646fb82's constraints) |
 | local port budgets | 40% of the period (520 ps; 500 ps at 800 MHz) | constrained as specified (sign-off sdc check passes at both periods) | early sign-off in the dry run of `.ci/run` on 80e9cd0 at 770 MHz; the ECO configuration on r14's placement (646fb82's constraints) |
 | starting utilization | 46% | 46% by the floorplan generator (core 249.5 by 178.2 um), frozen in flow/floorplan.mk; the present netlist fills 47.7% of the core at global placement (`tests/check_floorplan.py`) | r24, 3c8db5d |
 | SLVT share | at most 35% of cells | RTL 43d2fb9: 13.3% on the final database (`make cells`); present RTL: 12.4% of 137,412 cells at placement before timing repair (`make place-report`'s script), not routed | r19, 43d2fb9; r24, 3c8db5d |
-| global route overflow | none | present RTL: none after the first global route (14 minutes, with up to 30 congestion iterations at a layer adjustment of 0.22) and none after the repair's incremental routes; no finished detailed route yet. RTL 43d2fb9: none after 30 congestion iterations in 28 minutes at a layer adjustment of 0.22, before the repair after global routing; detailed routing ended with no violation | r24, 3c8db5d; r19, 43d2fb9 (flow f5a5182) |
+| global route overflow | none | present RTL: none after the first global route (14 minutes, with up to 30 congestion iterations at a layer adjustment of 0.22) and none after the repair's incremental routes; no finished detailed route yet. RTL 43d2fb9: none after 30 congestion iterations in 28 minutes at a layer adjustment of 0.22, before the repair after global routing; detailed routing ended with no violation | r24, 3c8db5d (flow 8fada00 from the clock tree on); r19, 43d2fb9 (flow f5a5182) |
 | static IR drop | at most 3% per rail, 3 mW per macro | RTL 43d2fb9: 1.63% on VDD and 1.34% on VSS at 133.1 mW on the workload run (sign-off ir and power checks; estimates, since the register files' model is typical only) | r19, 43d2fb9 |
 | pass-through latency, link to link | at most 8 cycles | 5 cycles | bench `+test=latency`, RTL 3c8db5d and 6383110 |
 | uniform random throughput | at least 0.70 flits per port per cycle | 0.708 (single-flit packets alone: 0.647) | bench `+test=workload`, RTL 3c8db5d and 6383110 |
