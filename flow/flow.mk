@@ -141,7 +141,7 @@ flow-image: $(FLOW_RESULTS)/3_place.odb
 # clock tree, routing and the final database
 FLOW_CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_cts.tcl post_cts.tcl)
 FLOW_GRT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,grt.mk pre_global_route.tcl post_global_route.tcl)
-FLOW_ROUTE_INPUTS = $(FLOW_ROOT)/flow/route.mk
+FLOW_ROUTE_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,route.mk pre_detail_route.tcl)
 FLOW_FINAL_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,final.mk pre_final_report.tcl route_repair.tcl swap_repair.tcl swap_extract.tcl)
 
 .PHONY: cts grt grt-report route final abstract route-image
@@ -192,10 +192,40 @@ FLOW_ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 # and fell to 4 to 6 GB between batches.
 FLOW_ROUTE_THREADS ?= 12
 
+# The router writes a snapshot after each iteration into route_snapshots/,
+# beside a copy of the route's input hash, and the snapshots are removed once
+# the routed database is written. A route that was stopped goes on from its
+# newest snapshot with 'make route-resume' (ROUTE_RESUME=FILE names another),
+# whose result stands in for the whole stage; it refuses snapshots of other
+# inputs.
+FLOW_ROUTE_SNAPSHOTS = $(FLOW_RESULTS)/route_snapshots
+
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/route.inputs
 	@test -r $(FLOW_ROUTE_MALLOC) || { echo "flow: $(FLOW_ROUTE_MALLOC) is missing (apt install libjemalloc2)"; exit 1; }
 	rm -f $(FLOW_RESULTS)/5_2_route.odb
-	LD_PRELOAD=$(FLOW_ROUTE_MALLOC) $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route
+	rm -rf $(FLOW_ROUTE_SNAPSHOTS)
+	mkdir -p $(FLOW_ROUTE_SNAPSHOTS)
+	cp $(FLOW_RESULTS)/route.inputs $(FLOW_ROUTE_SNAPSHOTS)/route.inputs
+	FLOW_ROUTE_SNAPSHOT_DIR=$(FLOW_ROUTE_SNAPSHOTS)/run0 LD_PRELOAD=$(FLOW_ROUTE_MALLOC) \
+	  $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route
+	test -s $@ && rm -rf $(FLOW_ROUTE_SNAPSHOTS)
+
+.PHONY: route-resume
+route-resume: $(FLOW_RESULTS)/route.inputs
+	@test -r $(FLOW_ROUTE_MALLOC) || { echo "flow: $(FLOW_ROUTE_MALLOC) is missing (apt install libjemalloc2)"; exit 1; }
+	@cmp -s $(FLOW_RESULTS)/route.inputs $(FLOW_ROUTE_SNAPSHOTS)/route.inputs || \
+	  { echo "route-resume: no snapshots of the present route inputs in $(FLOW_ROUTE_SNAPSHOTS)"; exit 1; }
+	@snapshot=$${ROUTE_RESUME:-$$(ls -t $(FLOW_ROUTE_SNAPSHOTS)/run*/drt_iter*.odb 2>/dev/null | head -n 1)}; \
+	case "$$snapshot" in $(FLOW_ROUTE_SNAPSHOTS)/*.odb) ;; \
+	  *) echo "route-resume: no snapshot under $(FLOW_ROUTE_SNAPSHOTS) ($$snapshot)"; exit 1;; esac; \
+	test -s "$$snapshot" || { echo "route-resume: $$snapshot is missing"; exit 1; }; \
+	run=$(FLOW_ROUTE_SNAPSHOTS)/run$$(ls -d $(FLOW_ROUTE_SNAPSHOTS)/run* | wc -l); \
+	echo "route-resume: from $$snapshot, new snapshots in $$run"; \
+	rm -f $(FLOW_RESULTS)/5_2_route.odb; \
+	FLOW_ROUTE_RESUME=$${snapshot#$(FLOW_RESULTS)/} FLOW_ROUTE_SNAPSHOT_DIR=$$run LD_PRELOAD=$(FLOW_ROUTE_MALLOC) \
+	  $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_resume.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_resume
+	test -s $(FLOW_RESULTS)/5_2_route.odb && rm -rf $(FLOW_ROUTE_SNAPSHOTS)
 
 # threshold swaps on extractions of the routed wires (flow/route_repair.tcl,
 # before the fill cells), fill, final report and GDS; the register file has no
