@@ -7,7 +7,8 @@ here for the first time. A rewrite of the route unit and the input port, the
 same function in a shorter form (commit 3c8db5d, r24), took the placement to
 -95.2 ps and the clock tree to -24.2 ps, and its repair after global routing
 ended at +9.0 ps on global-route parasitics with no overflow; its detailed
-route was stopped unfinished in its third pass. A second
+route went through four passes, which are kept as a snapshot, and has not
+ended. A second
 rewrite, of the flow table, placed worse and was reverted (r25).
 
 Clock tree of 6383110 (r23)
@@ -177,19 +178,37 @@ corner.
 Detailed route of 3c8db5d (r24)
 -------------------------------
 
-The stage started at 12 threads with jemalloc, from r24's global-route
-database (148,013 nets against r19's 134,133), and the run was stopped in its
-third pass, unfinished, so it wrote no database. The
-passes went at about half r19's pace, at about 11.5 cores busy on average::
+The stage ran twice at 12 threads with jemalloc, from r24's global-route
+database (148,013 nets against r19's 134,133). Neither run ended, so neither
+wrote a routed database. The router is deterministic at a fixed thread count:
+both runs reached the same counts at the end of each pass.
 
-   pass   violations at its end   time     r19
-   0      71,165                  42 min   73,747 in 26 min
-   1      16,446                  71 min   18,006 in 34 min
-   2      (stopped)
+The first run was stopped in its third pass. The second ran with the flow of
+commit c9262c3, under which the router writes the database after each of its
+passes (``route_snapshots/``, removed once the stage ends), and it was
+stopped in its fifth pass; its snapshot after the fourth pass (iteration 3)
+is kept in the build folder, and ``make route-resume`` goes on from it::
 
-The peak was 45.5 GB with jemalloc (r19: 43.4 GB). r19 needed 13 passes and
-2 hours 46 minutes in all, so at this pace the stage would need about five
-hours. Its input, r24's global-route database, is kept in the build folder.
+   pass   violations   first run   second run   r19
+   0      71,165       42 min      58 min       73,747 in 26 min
+   1      16,446       71 min      81 min       18,006 in 34 min
+   2      13,892       (stopped)   58 min       15,938 in 31 min
+   3      934                      47 min       1,532 in 18 min
+   4                               (stopped)    355 in 8 min
+
+The second run's passes took more processor time than the first's for the
+same work (11.0 against 8.0 core-hours in pass 0), so the machine ran slower
+during it; the router kept about 11.5 of the 12 threads busy in both. The
+peak was 45.6 GB (r19: 43.4 GB). r19 needed 13 passes and 2 hours 46 minutes
+in all, and its passes after the fourth took 56 minutes.
+
+A resumed route keeps the wires of the snapshot: in its first three
+iterations the router routes only the nets that have none, and its repair of
+violations then goes on from the snapshot's wires. On a routed copy of the
+platform's gcd block, a resume from the snapshot of iteration 1 (9
+violations) kept all 763 um of wire through those three iterations (13
+violations at their check) and ended with none in the next. It has not yet
+run on this design.
 
 What was not done
 -----------------
