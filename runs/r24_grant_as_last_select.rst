@@ -178,27 +178,31 @@ corner.
 Detailed route of 3c8db5d (r24)
 -------------------------------
 
-The stage ran twice at 12 threads with jemalloc, from r24's global-route
-database (148,013 nets against r19's 134,133). Neither run ended, so neither
-wrote a routed database. The router is deterministic at a fixed thread count:
-both runs reached the same counts at the end of each pass.
+The stage ran three times at 12 threads with jemalloc, from r24's
+global-route database (148,013 nets against r19's 134,133). No run ended, so
+none wrote a routed database. The router is deterministic at a fixed thread
+count: the runs reached the same counts at the end of each pass.
 
-The first run was stopped in its third pass. The second ran with the flow of
+The first run was stopped in its third pass. The second, with the same flow,
+ended its first pass in 58 minutes (71,165 violations) and was stopped in its
+second, since it kept no snapshot and a stop before its end would have lost
+every pass.
+The third ran with the flow of
 commit c9262c3, under which the router writes the database after each of its
 passes (``route_snapshots/``, removed once the stage ends), and it was
 stopped in its fifth pass; its snapshot after the fourth pass (iteration 3)
 is kept in the build folder, and ``make route-resume`` goes on from it::
 
-   pass   violations   first run   second run   r19
+   pass   violations   first run   third run    r19
    0      71,165       42 min      58 min       73,747 in 26 min
    1      16,446       71 min      81 min       18,006 in 34 min
    2      13,892       (stopped)   58 min       15,938 in 31 min
    3      934                      47 min       1,532 in 18 min
    4                               (stopped)    355 in 8 min
 
-The second run's passes took more processor time than the first's for the
-same work (11.0 against 8.0 core-hours in pass 0), so the machine ran slower
-during it; the router kept about 11.5 of the 12 threads busy in both. The
+The second and third runs' passes took more processor time than the first's
+for the same work (11.2 and 11.0 against 8.0 core-hours in pass 0), so the
+machine ran slower during them; the router kept about 11.5 of the 12 threads busy in each. The
 peak was 45.6 GB (r19: 43.4 GB). r19 needed 13 passes and 2 hours 46 minutes
 in all, and its passes after the fourth took 56 minutes.
 

@@ -60,4 +60,4 @@ r25_flow_match_by_head,2a38c18 (clean build; 6 threads; flow c032ff1; reverted b
 r24_grant_as_last_select,3c8db5d (r24 clock-tree database; 8 threads; flow 8fada00),5_1_grt setup repair after 120 iterations (slow corner; global-route parasitics; from the log; stage stopped unfinished),-3.3,-54,,0,,249.5x178.2,131096
 r24_grant_as_last_select,3c8db5d (r24 clock-tree database; 12 threads; flow 8fada00),5_1_grt (slow corner for setup and fast for hold; global-route parasitics; after the repair after global routing),9.0,0,9.7,0,,249.5x178.2,131096
 r24_grant_as_last_select,3c8db5d (r24 global-route database; 12 threads; flow 8fada00),5_2_route violations after the second of the detailed router's passes (from the log; stage stopped unfinished in its third pass),,,,,16446,249.5x178.2,131096
-r24_grant_as_last_select,3c8db5d (r24 global-route database; 12 threads; flow c9262c3),5_2_route violations after the fourth of the detailed router's passes (from the log; second run; stopped in its fifth pass; snapshot kept),,,,,934,249.5x178.2,131096
+r24_grant_as_last_select,3c8db5d (r24 global-route database; 12 threads; flow c9262c3),5_2_route violations after the fourth of the detailed router's passes (from the log; third run; stopped in its fifth pass; snapshot kept),,,,,934,249.5x178.2,131096

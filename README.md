@@ -20,7 +20,7 @@ The 800 MHz revision and the hand-off are scripted: `signoff/wenchi_rtr_eco.toml
 What is open:
 
 - A routed database of the present RTL, with setup at 770 MHz, slew and the power grid's DRC on it, then a whole sign-off run with `--record` (`runs/signoff.csv` still holds r10f's figures).
-- Detailed routing time: r24's second run took 4 hours 4 minutes for its first four passes, against r19's 1 hour 49 minutes for the same passes at the same 12 threads, for 10% more nets. r19's passes after its fourth took 56 minutes. The route goes on from r24's snapshot after the fourth pass (`make route-resume`). A resume keeps the snapshot's wires on the platform's gcd block, and has not yet run on this design.
+- Detailed routing time: r24's third run took 4 hours 4 minutes for its first four passes, against r19's 1 hour 49 minutes for the same passes at the same 12 threads, for 10% more nets. r19's passes after its fourth took 56 minutes. The route goes on from r24's snapshot after the fourth pass (`make route-resume`). A resume keeps the snapshot's wires on the platform's gcd block, and has not yet run on this design.
 - Setup of the present RTL on routed wires: +9.0 ps on global-route parasitics after the repair after global routing (r24), short of the 50 ps margin that the repair keeps for the detailed routes; r19 lost 84 ps between its global and its detailed routes.
 - Two register-file clock pins 0.7 ps outside the 30 ps window (`tests/clock_tree.sh`, r19).
 - Size: 118,553 cells against the planned 100,000 (passes the check's 150,000), and the flow-ordering table above its budget of 25,000 generic cells (the plan, "Cells by unit").
