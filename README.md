@@ -7,7 +7,7 @@ Wenchi-RTR is the adaptive pass-through router of a memory-fabric expander. The 
 
 The routed block of run r19 (RTL 43d2fb9, the RTL before the present one): the register-file macros in blue, the link pairs two deep at the west and east edges and the host and memory pairs upright on the south edge, and the M7 tracks reserved for the crossing bus outlined in red. `runs/wenchi_rtr_place.png` is r19's placement.
 
-**The block is not signed off, and the present RTL has no finished detailed route.** The RTL of commit 6383110 mends two faults of 43d2fb9 that the bench shows at the ports: a head could be passed over for ever for its input's error-release register or for an output VC that other VCs of its input kept winning, and a waiting head kept a stale view of its flow's pin and count while its input took a flit in every cycle (design review DR-30 to DR-33, DR-23). Four tests cover the faults. They fail on 43d2fb9 and pass on 6383110. The mend lengthened the grant's path: 6383110 placed at -246.1 ps before any timing repair (run r23), against -53.0 ps for 43d2fb9, and its clock tree's repair ended at -106.2 ps. The present RTL (commit 3c8db5d, whose RTL files 0995a0e restores after a reverted change) computes the same function in a shorter form: the route units and input ports work out each register's next value with and without the grant, and the grant selects between them. Each of the two modules was proved equivalent to the one before. The present RTL places at -95.2 ps (TNS -10.6 ns) before any timing repair and reads -24.2 ps (TNS -1.09 ns) with no hold violation after the clock tree and its repair (run r24, an estimate where a path meets a register file), and all 12 bench runs, coverage and the mutant check pass on it (doc/verification.rst). Its global route has no overflow, and after the repair that follows it the block reads +9.0 ps of setup at the slow corner and +9.7 ps of hold at the fast corner with no slew violation, on global-route parasitics (r24 with the flow of 8fada00, the flow's report at the end of the stage; `make grt-report` gives the same setup and +21.3 ps of hold at the slow corner). Its detailed route has run four passes (71,165, 16,446, 13,892 and 934 violations at their ends, r24) and was stopped. The flow keeps a snapshot of the database after each pass, and `make route-resume` goes on from the fourth. It has no routed database or sign-off figure yet. The records are `runs/r21_mended_allocation.rst` and `runs/r24_grant_as_last_select.rst`.
+**The block is not signed off, and the present RTL has no finished detailed route.** The RTL of commit 6383110 mends two faults of 43d2fb9 that the bench shows at the ports: a head could be passed over for ever for its input's error-release register or for an output VC that other VCs of its input kept winning, and a waiting head kept a stale view of its flow's pin and count while its input took a flit in every cycle (design review DR-30 to DR-33, DR-23). Four tests cover the faults. They fail on 43d2fb9 and pass on 6383110. The mend lengthened the grant's path: 6383110 placed at -246.1 ps before any timing repair (run r23), against -53.0 ps for 43d2fb9, and its clock tree's repair ended at -106.2 ps. The present RTL (commit 3c8db5d, whose RTL files 0995a0e restores after a reverted change) computes the same function in a shorter form: the route units and input ports work out each register's next value with and without the grant, and the grant selects between them. Each of the two modules was proved equivalent to the one before. The present RTL places at -95.2 ps (TNS -10.6 ns) before any timing repair and reads -24.2 ps (TNS -1.09 ns) with no hold violation after the clock tree and its repair (run r24, an estimate where a path meets a register file), and all 12 bench runs, coverage and the mutant check pass on it (doc/verification.rst). Its global route has no overflow, and after the repair that follows it the block reads +9.0 ps of setup at the slow corner and +9.7 ps of hold at the fast corner with no slew violation, on global-route parasitics (r24 with the flow of 8fada00, the flow's report at the end of the stage; `make grt-report` gives the same setup and +21.3 ps of hold at the slow corner). Its detailed route has run four passes (71,165, 16,446, 13,892 and 934 violations at their ends, r24's third run, RTL 3c8db5d with the flow of c9262c3) and was stopped. The flow keeps a snapshot of the database after each pass, and `make route-resume` goes on from the fourth. It has no routed database or sign-off figure yet. The records are `runs/r21_mended_allocation.rst` and `runs/r24_grant_as_last_select.rst`.
 
 Run r19 took the RTL of 43d2fb9 from an empty folder to GDS, and the sign-off command ran on its final database in six parts with `--only`. Routing, LVS, clocks, hold, equivalence, gate-level simulation, IR drop, power, crossings, size and the constraint checks passed, and three checks missed: setup at the slow corner (-83.6 ps, 728 of 30,464 endpoints), slew (311 pins over 320 ps at the slow corner) and DRC (338 markers of M6.W.2 on the power grid's M5 to M8 via stacks). The flow now carries a fix for each, and none has run to a final database: the repair after global routing keeps margins for the detailed routes (setup 50 ps, slew 30%, capacitance 20%), the final stage swaps threshold flavours on the routed wires before the fill cells (`flow/route_repair.tcl` with `flow/swap_repair.tcl`), which moves no cell and routes no net again, and the power grid's via stacks take at most four rows of cuts (0.396 um M6 pads in trial r20's floorplan). The record is `runs/r19_routed_base.rst`.
 
@@ -20,7 +20,7 @@ The 800 MHz revision and the hand-off are scripted: `signoff/wenchi_rtr_eco.toml
 What is open:
 
 - A routed database of the present RTL, with setup at 770 MHz, slew and the power grid's DRC on it, then a whole sign-off run with `--record` (`runs/signoff.csv` still holds r10f's figures).
-- Detailed routing time: r24's third run took 4 hours 4 minutes for its first four passes, against r19's 1 hour 49 minutes for the same passes at the same 12 threads, for 10% more nets. r19's passes after its fourth took 56 minutes. The route goes on from r24's snapshot after the fourth pass (`make route-resume`). A resume keeps the snapshot's wires on the platform's gcd block, and has not yet run on this design.
+- Detailed routing time: r24's third run (RTL 3c8db5d, flow c9262c3) took 4 hours 4 minutes for its first four passes, against r19's 1 hour 49 minutes for the same passes at the same 12 threads, for 10% more nets. r19's passes after its fourth took 56 minutes. The route goes on from r24's snapshot after the fourth pass (`make route-resume`). A resume keeps the snapshot's wires on the platform's gcd block, and has not yet run on this design.
 - Setup of the present RTL on routed wires: +9.0 ps on global-route parasitics after the repair after global routing (r24), short of the 50 ps margin that the repair keeps for the detailed routes; r19 lost 84 ps between its global and its detailed routes.
 - Two register-file clock pins 0.7 ps outside the 30 ps window (`tests/clock_tree.sh`, r19).
 - Size: 118,553 cells against the planned 100,000 (passes the check's 150,000), and the flow-ordering table above its budget of 25,000 generic cells (the plan, "Cells by unit").
