@@ -27,7 +27,7 @@ What is open:
 - The 800 MHz ECO round, its figures, the hand-off views and the release.
 - The pending rows for slew use the item form `slew/MODE/CORNER`, which the command's help does not name for the electrical check; if the form is wrong they match nothing, and the run fails rather than waiving the items.
 - The figure of the chapter Interface for a time-out at an empty VC queue (`PIN_WAIT` + 6 cycles) was read from the RTL of 43d2fb9 and no test measures it.
-- CI time: CI passed in 71 minutes (4,289 s) on 45f7bb3, in 60 minutes (3,573 s) on 2a5881b and in 65 minutes on 860f203, and the dry run of `.ci/run` on 80e9cd0 passed in 78 minutes while a placement ran beside it for its first half, and the mutant check alone took 16 minutes, against the aim of 20 for the whole (25 minutes on 0c2b286 before the RTL grew).
+- CI time: CI passed in 68 minutes (4,073 s) on 2754bd2, in 71 minutes (4,289 s) on 45f7bb3, in 60 minutes (3,573 s) on 2a5881b and in 65 minutes on 860f203, and the dry run of `.ci/run` on 80e9cd0 passed in 78 minutes while a placement ran beside it for its first half, against the aim of 20 for the whole. Its test command (`make -j 3 test JOBS=4 FLOW_THREADS=8`) in a clean worktree of 2754bd2 with an empty HOME passed in 36 minutes (2,164 s) while a clock-tree stage ran beside it: the function checks ended after 10 minutes (mutants 615 s), and the flow path set the whole, with synthesis 10 minutes, floorplan 5, global placement 16 and the early sign-off 3 (25 minutes on 0c2b286 before the RTL grew).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
