@@ -7,8 +7,8 @@ here for the first time. A rewrite of the route unit and the input port, the
 same function in a shorter form (commit 3c8db5d, r24), took the placement to
 -95.2 ps and the clock tree to -24.2 ps, and its repair after global routing
 ended at +9.0 ps on global-route parasitics with no overflow; its detailed
-route went through four passes, which are kept as a snapshot, and has not
-ended. A second
+route went through four passes and was stopped; the databases were lost
+with the machine, and r26 rebuilt them with the same figures. A second
 rewrite, of the flow table, placed worse and was reverted (r25).
 
 Clock tree of 6383110 (r23)
@@ -191,7 +191,7 @@ The third ran with the flow of
 commit c9262c3, under which the router writes the database after each of its
 passes (``route_snapshots/``, removed once the stage ends), and it was
 stopped in its fifth pass; its snapshot after the fourth pass (iteration 3)
-is kept in the build folder, and ``make route-resume`` goes on from it::
+was lost with the machine before a resume ran (``runs/r26_rebuild_and_route.rst``)::
 
    pass   violations   first run   third run    r19
    0      71,165       42 min      58 min       73,747 in 26 min

@@ -61,3 +61,5 @@ r24_grant_as_last_select,3c8db5d (r24 clock-tree database; 8 threads; flow 8fada
 r24_grant_as_last_select,3c8db5d (r24 clock-tree database; 12 threads; flow 8fada00),5_1_grt (slow corner for setup and fast for hold; global-route parasitics; after the repair after global routing),9.0,0,9.7,0,,249.5x178.2,131096
 r24_grant_as_last_select,3c8db5d (r24 global-route database; 12 threads; flow 8fada00),5_2_route violations after the second of the detailed router's passes (from the log; stage stopped unfinished in its third pass),,,,,16446,249.5x178.2,131096
 r24_grant_as_last_select,3c8db5d (r24 global-route database; 12 threads; flow c9262c3),5_2_route violations after the fourth of the detailed router's passes (from the log; third run; stopped in its fifth pass; snapshot kept),,,,,934,249.5x178.2,131096
+r26_rebuild_and_route,3c8db5d (rebuilt from synthesis; placement 8 threads; clock tree 4; global route 12; flow c9262c3),5_1_grt (slow corner for setup and fast for hold; global-route parasitics; after the repair after global routing; the flow's report),9.0,0,9.7,0,,249.5x178.2,131096
+r26_rebuild_and_route,3c8db5d (r26 global-route database; 12 threads; flow c9262c3),5_2_route violations after the sixth of the detailed router's passes (from the log; stopped in its seventh pass; snapshots kept),,,,,57,249.5x178.2,131096
